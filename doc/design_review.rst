@@ -1,0 +1,198 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, and the
+faults below were each shown with a failing case. Later cases found while
+writing the specification and the RTL are listed with the same columns. Every
+row names the test or run that covers it. Bench runs are named by their
+plusargs (``test=restart`` is the run started with ``+test=restart``).
+
+Findings of the plan review
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Counting from beat k+1 made the latency 11, 12 or 14 cycles depending
+       on spacing, over the bound of 13.
+     - high
+     - Coefficients are read with beat k, decision k+1 joins at the products
+       stage, spacing within a symbol is one or two cycles, and every subband
+       launches at the same offset. The latency is 10 cycles.
+     - ``test=cadence`` and ``test=workload`` fail on any subband whose
+       latency is not 10; goal ``bench_latency_cycles``.
+   * - DR-2
+     - A restarted symbol read subbands on port B while the aborted symbol
+       wrote them on port A, and the kit model returns the old word.
+     - high
+     - A beat that breaks the order or the spacing aborts the symbol and
+       squashes every subband in flight. The SRAM wrappers assert that port A
+       and port B never address one word in one cycle.
+     - ``test=restart``, restarts at every spacing from 1 to 11 cycles with
+       the wrapper assertion active.
+   * - DR-3
+     - The decision store was read one address ahead of the launch, so
+       address 0 was never read and 511 wrapped onto a rewritten word, and
+       the PN generator was one subband late.
+     - high
+     - The read and the PN generator follow the beat in the input register,
+       address 0 is read while waiting for beat 0, and the k-1 terms of
+       subband 0 and k+1 terms of subband 511 are zero.
+     - Every run checks subbands 0 and 511 against the model;
+       ``test=pilots`` puts pilot symbols between data symbols.
+   * - DR-4
+     - Gating a stage by its own valid froze ``out_valid`` high after the last
+       subband.
+     - high
+     - Valid bits and ``out_valid`` are never gated, and each data bank is
+       gated by the valid of the data entering it.
+     - ``test=cadence`` checks ``out_valid`` low in idle gaps between symbols.
+   * - DR-5
+     - Register-port inputs straight into ``core_clk`` flops had -0.55 ns of
+       slack, and ``reg_rdata`` from a core flop had none.
+     - high
+     - The port is registered in ``cfg_clk`` flops on both sides and every
+       crossing runs flop to flop.
+     - Sign-off timing of ``func`` at both corners, with the port budgets and
+       the 8.0 ns crossing bound.
+   * - DR-6
+     - A reset of one domain alone completed or tore a register transfer.
+     - high
+     - Both bridge halves are reset by either reset, the request payload is
+       held in ``cfg_clk`` flops, and a cut transfer is not acknowledged.
+     - ``test=resets``: each reset alone and both together at the minimum
+       length, in each cycle of a read and a write, with an access in the
+       first cycle after each reset.
+   * - DR-7
+     - ``reg_ack`` could rise on the edge that loads the read data, so the
+       requester read the previous value.
+     - medium
+     - ``reg_ack`` rises from a ``cfg_clk`` flop one cycle after the capture.
+     - ``test=registers``: back-to-back reads of registers with different
+       values.
+   * - DR-8
+     - Rewriting the notch mask took about 320 core cycles and tore across a
+       running symbol.
+     - medium
+     - Writes go to a shadow set, and a commit copies it to the active set at
+       the next beat 0.
+     - ``test=commit``: a commit during a running symbol applies from the
+       next symbol exactly.
+   * - DR-9
+     - An asynchronous clear emptied the output bank at an arbitrary phase of
+       the equalizer's capture window.
+     - medium
+     - The output bank has no asynchronous reset and ``out_valid`` is cleared
+       synchronously.
+     - ``test=resets`` asserts the core reset at several phases and checks
+       that ``out_*`` change only at ``core_clk`` edges.
+   * - DR-10
+     - A stock clock tree reached about 2.9 ns of insertion delay, over 2.7 ns.
+     - medium
+     - A designed trunk of large buffers 400 to 500 um apart, gates at the
+       leaves, the register file beside the aligner.
+     - The clock-tree run and the project's insertion-delay report at the slow
+       corner.
+   * - DR-11
+     - A macro clock 0.5 ns early left port-A hold failing by about 0.3 ns on
+       328 pins.
+     - medium
+     - The macro clock pins hang on an ungated branch about 1.0 ns ahead of
+       the registers.
+     - Hold and setup on every macro pin after the clock tree at both corners.
+
+Cases from the second review
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R2-1
+     - With back-to-back symbols a commit at beat 0 changed the step
+       exponents of the last subbands of the previous symbol, still in the
+       pipeline.
+     - medium
+     - Every subband uses the control set selected at its own symbol's
+       beat 0.
+     - ``test=commit`` commits before a back-to-back symbol boundary.
+   * - R2-2
+     - A late or missing beat k+1 let subband k complete with a wrong
+       lookahead decision, and a lost beat 511 cost the next good symbol.
+     - high
+     - The symbol is aborted in the second cycle without beat k+1. Beat 511
+       needs no lookahead and always completes.
+     - ``test=restart`` drops beats inside a symbol and drops beat 511.
+   * - R2-3
+     - ``cfg_rst_n`` alone cleared the core half of the bridge between
+       ``core_clk`` edges while it wrote a notch word, and ``core_rst_n`` alone
+       dropped ``reg_ack`` between ``cfg_clk`` edges.
+     - high
+     - Each reset reaches the other domain's half only through a synchronizer
+       of that domain, for assertion as well as release. Payload flops have no
+       reset.
+     - ``test=resets``; the crossing check of sign-off.
+   * - R2-4
+     - A core reset during a register access left the requester waiting for
+       an acknowledge that never came.
+     - medium
+     - After either reset, a ``reg_req`` that is still high is taken as a new
+       request and acknowledged.
+     - ``test=resets`` holds a request across each reset.
+   * - R2-5
+     - An asynchronous core reset could change the valid and the gate enables
+       of the output bank inside their setup window, sending a mixed set with
+       ``out_valid`` high.
+     - medium
+     - The core reset is synchronized to ``core_clk``. It clears ``out_valid``
+       and blocks the output bank's gates first, and resets the pipeline one
+       cycle later.
+     - ``test=resets`` with the core reset at several phases.
+
+Cases found in design
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D-1
+     - A breaking beat 0 used at once as a new symbol needs the history of
+       subband 0, which was not read while the symbol ran, and the aborted
+       symbol's write in stage 9 can hit the word that the new symbol reads.
+     - high
+     - The breaking beat is dropped, the abort is judged at the ports so that
+       no aborted subband reaches the write stage after the abort cycle, and a
+       beat 0 from the next cycle on starts the new symbol.
+     - ``test=restart`` at spacings 1 and 2, with the wrapper assertion.
+   * - D-2
+     - A decision-store write at the read stage could not be squashed by an
+       abort.
+     - medium
+     - The shifted history is written together with the coefficients in
+       cycle 10.
+     - ``test=restart`` checks the history of later symbols after each abort.
+   * - D-3
+     - The read of address 0 while waiting for beat 0 met the initializer's
+       write of address 0.
+     - low
+     - The decision store is not read while the initializer runs.
+     - Every run passes the initialization sweep with the wrapper assertion
+       active.
