@@ -12,7 +12,8 @@ IHP SG13G2 as level ``condor_ce``, top module ``condor_ce``.
 The requirements are those of the Condor-CE block implementation
 specification. This document fixes what that specification leaves to the
 design: number formats, the pipeline, the beat rules, the register map, the
-resets and the floorplan. Everything seen at the ports is given in
+resets and the floorplan. Everything seen at the ports and registers, the
+beat rules, the register map and the resets among it, is given in
 :doc:`interface`.
 
 Signal model
@@ -207,41 +208,6 @@ state and then steps it once. Beats without the pilot flag leave it unchanged.
 Over a whole pilot symbol, beat k therefore uses the state reached after k
 steps from the seed.
 
-Beat rules
-----------
-
-A beat is a cycle with ``in_valid`` high. There is no backpressure. Beats are
-judged at the ports, in the cycle in which they arrive.
-
-* While the core is in reset or initializing, every beat is dropped.
-* While the aligner waits for a symbol, a beat with index 0 is accepted and
-  starts a symbol. Any other beat is dropped without error.
-* While a symbol runs and beat n is due, a beat with index n that arrives
-  one or two cycles after the accepted beat n-1 is accepted. After beat 511
-  is accepted the symbol is complete and the aligner waits again.
-* A beat with any other index, 0 included, arriving while a symbol runs,
-  aborts the symbol and is dropped.
-* If two cycles pass after accepted beat n-1 (n-1 below 511) without a beat,
-  the symbol is aborted in the second of those cycles.
-
-So the legal spacing of beats within a symbol is one or two cycles: back to
-back, or one beat every two cycles at the sample rate. Between symbols the
-spacing is free.
-
-An abort sets the sticky sequence error in ``STATUS``, and the aligner waits
-for the next beat 0. Every subband accepted in the nine cycles before the
-abort cycle is squashed. It writes neither store and gives no ``out_valid``.
-Subbands accepted ten or more cycles before the abort cycle complete
-normally, so the stores keep the writes of every subband that left before the
-abort and nothing of the squashed ones. A beat that arrives in the abort cycle
-is never used, even when its index is 0. A beat 0 one cycle later, or any later
-cycle, starts a new symbol.
-
-These rules keep port A and port B of a macro off one word in one cycle,
-because a squashed subband never reaches the write stage and a new symbol
-reads address 0 of the decision store no earlier than the cycle after the
-abort.
-
 Pipeline and latency
 --------------------
 
@@ -286,130 +252,6 @@ While the aligner waits for a symbol, the decision store is read at address
 511 the read address wraps to 0, which is the same word for the next symbol.
 A subband's coefficients are next read at least 512 cycles after they were
 written, so the update never needs a bypass.
-
-Control set, shadow and commit
-------------------------------
-
-The control set is the mode register, the step register and the 512-bit notch
-mask. Register writes go to a shadow copy. Writing 1 to bit 0 of ``COMMIT``
-marks a commit pending. If a commit is pending in the cycle in which a beat 0
-is accepted, the whole shadow set is copied to the active set for that symbol,
-and the commit is no longer pending. Every subband of a symbol is processed
-with the active set that its beat 0 selected, including the subbands of the
-previous symbol that are still in the pipeline while the next symbol starts.
-Writing the shadow set while a commit is pending changes what the commit will
-copy.
-
-Register map
-------------
-
-Addresses count 32-bit words. Unlisted addresses read as zero and ignore
-writes. Every access is acknowledged.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Address
-     - Name
-     - Bits
-     - Access
-     - Reset
-     - Meaning
-   * - 0x0000
-     - ``MODE``
-     - 0 adapt enable, 1 leakage enable
-     - read, write (shadow)
-     - 0x3
-     - 0 in bit 0 freezes every coefficient; 0 in bit 1 removes the leakage terms
-   * - 0x0001
-     - ``STEP``
-     - 3:0 class 0, 7:4 class 1, 11:8 class 2, 15:12 class 3
-     - read, write (shadow)
-     - 0x8764
-     - step exponents s, the step is 2^-s
-   * - 0x0002
-     - ``COMMIT``
-     - 0
-     - write 1 to request, reads pending
-     - 0
-     - copy the shadow set at the next beat 0
-   * - 0x0003
-     - ``STATUS``
-     - 0 commit pending, 1 initializing, 2 sequence error
-     - read; write 1 to bit 2 clears it
-     - 0x2 after reset
-     - bit 2 is sticky and set by every abort
-   * - 0x0010 to 0x001F
-     - ``NOTCH0`` to ``NOTCH15``
-     - bit i of word w is subband 32w + i
-     - read, write (shadow)
-     - 0
-     - 1 freezes the subband's coefficients
-
-Unused bits read as zero. Reads of the shadow registers return the shadow
-copy.
-
-Register port
--------------
-
-The port is a four-phase handshake on ``cfg_clk``. The requester raises
-``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable, and holds
-them until ``reg_ack`` is high. The block raises ``reg_ack``, with
-``reg_rdata`` valid for as long as ``reg_ack`` is high. The requester then
-lowers ``reg_req``, and the block lowers ``reg_ack``. A new request may be
-raised at any time after ``reg_ack`` is low.
-
-The ``cfg_clk`` half of the bridge loads ``reg_we``, ``reg_addr`` and
-``reg_wdata`` into its own flops when it takes a request, and raises a request
-level that crosses to ``core_clk`` through a two-flop synchronizer. The core
-half performs the access once and raises an acknowledge level, which crosses
-back through a two-flop synchronizer. The ``cfg_clk`` half captures the read
-data under the synchronized level, and ``reg_ack`` rises from a ``cfg_clk``
-flop one cycle after that capture. The return to idle passes both levels back
-to zero before the next request is taken. Every crossing runs flop to flop.
-
-Resets
-------
-
-``core_rst_n`` and ``cfg_rst_n`` are asynchronous, active low, and may be
-asserted alone or together. Each must be held low for at least 8 cycles of
-``cfg_clk`` (160 ns) with both clocks running. That is enough for every
-synchronizer, the pipeline and the handshake in both directions.
-
-Inside the block, each reset reaches the logic of the other domain only
-through a synchronizer of that domain, for assertion as well as release, so
-that no flop of a running domain changes between its clock edges. In
-``test_mode`` the synchronizers are bypassed and the resets act directly.
-
-A core reset:
-
-* clears ``out_valid`` at a ``core_clk`` edge first, then resets the pipeline.
-  The output bank has no reset of its own, so ``out_*`` change only at
-  ``core_clk`` edges.
-* drops every subband in flight, resets the register file (shadow and active
-  sets to their reset values, no commit pending, no sequence error), and both
-  halves of the bridge.
-* is followed by the initialization sweep.
-
-A ``cfg_clk`` reset resets both halves of the bridge and nothing else. The
-control set, the stores and the pipeline keep running.
-
-While either reset holds the bridge, ``reg_req`` is not taken and
-``reg_ack`` stays low. A transfer that either reset cuts is not acknowledged.
-It may or may not have been performed. After the reset, a ``reg_req`` that is
-still high is taken as a new request and acknowledged, so a requester that
-holds its request across a reset gets its acknowledge and the access is
-performed again. Every register write is idempotent, so the result is the
-same as one access.
-
-Initialization
---------------
-
-After every core reset the initializer writes all 512 addresses, one per
-cycle, with unity gain (real 64, imaginary 0), zero leakage terms and zero
-decisions. ``STATUS`` bit 1 is high while it runs. Beats are dropped until it
-ends, and then the aligner waits for beat 0. The register port works during
-the sweep.
 
 Clocks and modes
 ----------------

@@ -220,8 +220,8 @@ module condor_ce_update
       end
 
       // add and saturate
-      // A delta outside W + 1 bits saturates whatever the old value, so only
-      // the low W + 1 bits go through the adder.
+      // A delta wider than BITS + 1 bits saturates whatever the old value, so
+      // only its low BITS + 1 bits go through the adder.
       logic delta_fits;
       logic [BITS+1:0] old_wide;
       logic [BITS+1:0] delta_narrow;

@@ -1,0 +1,362 @@
+Interface
+=========
+
+This is everything that the block shows at its ports and registers. A
+testbench written from this page and from the arithmetic in
+:doc:`specification` can check every output bit and every acknowledge.
+
+Ports
+-----
+
+Every input is sampled at the rising edge of its clock and every output is
+driven from a flop of its clock. Widths follow ``LEAK_TERMS``, so
+``out_coef`` is 224 bits at the planned size.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 6 8 12 10 42
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Use
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - west
+     - core clock, 8.0 ns
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - west
+     - core reset, asserted low
+   * - ``in_valid``
+     - in
+     - 1
+     - ``core_clk``
+     - west
+     - beat valid, no backpressure
+   * - ``in_index``
+     - in
+     - 9
+     - ``core_clk``
+     - west
+     - subband index k
+   * - ``in_sample_re``, ``in_sample_im``
+     - in
+     - 12 each
+     - ``core_clk``
+     - west
+     - received sample
+   * - ``in_decision``
+     - in
+     - 5
+     - ``core_clk``
+     - west
+     - PAM decision, two's complement
+   * - ``in_pilot``
+     - in
+     - 1
+     - ``core_clk``
+     - west
+     - the PN generator replaces the decision
+   * - ``out_valid``
+     - out
+     - 1
+     - ``core_clk``
+     - east
+     - coefficient beat valid
+   * - ``out_index``
+     - out
+     - 9
+     - ``core_clk``
+     - east
+     - subband index
+   * - ``out_coef``
+     - out
+     - 224
+     - ``core_clk``
+     - east
+     - refined set, gain then leakage terms
+   * - ``cfg_clk``
+     - in
+     - 1
+     -
+     - north
+     - register clock, 20 ns
+   * - ``cfg_rst_n``
+     - in
+     - 1
+     - async
+     - north
+     - register-side reset, asserted low
+   * - ``reg_req``, ``reg_we``
+     - in
+     - 1 each
+     - ``cfg_clk``
+     - north
+     - four-phase request, write when high
+   * - ``reg_addr``
+     - in
+     - 16
+     - ``cfg_clk``
+     - north
+     - word address
+   * - ``reg_wdata``
+     - in
+     - 32
+     - ``cfg_clk``
+     - north
+     - write data
+   * - ``reg_ack``
+     - out
+     - 1
+     - ``cfg_clk``
+     - north
+     - four-phase acknowledge
+   * - ``reg_rdata``
+     - out
+     - 32
+     - ``cfg_clk``
+     - north
+     - read data, valid while ``reg_ack`` is high
+   * - ``test_mode``, ``scan_en``
+     - in
+     - 1 each
+     -
+     - south
+     - test controls, 0 in functional use
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8 each
+     - shift clock
+     - south
+     - scan chains, connected by the flow
+
+Output stream
+-------------
+
+``out_valid`` is high for one cycle for each subband that completes,
+exactly 10 cycles after the cycle in which its beat was at the ports.
+``out_index`` carries k and ``out_coef`` the refined set in the layout of
+:doc:`specification`. When ``out_valid`` is low, ``out_index`` and
+``out_coef`` hold their last values and carry no meaning. A symbol of
+back-to-back beats gives 512 consecutive output beats, and a symbol at one
+beat every two cycles gives one output beat every two cycles.
+
+Beat rules
+----------
+
+A beat is a cycle with ``in_valid`` high. There is no backpressure. Beats are
+judged at the ports, in the cycle in which they arrive.
+
+* While the core is in reset or initializing, every beat is dropped.
+* While the aligner waits for a symbol, a beat with index 0 is accepted and
+  starts a symbol. Any other beat is dropped without error.
+* While a symbol runs and beat n is due, a beat with index n that arrives
+  one or two cycles after the accepted beat n-1 is accepted. After beat 511
+  is accepted the symbol is complete and the aligner waits again.
+* A beat with any other index, 0 included, arriving while a symbol runs,
+  aborts the symbol and is dropped.
+* If two cycles pass after accepted beat n-1 (n-1 below 511) without a beat,
+  the symbol is aborted in the second of those cycles.
+
+So the legal spacing of beats within a symbol is one or two cycles: back to
+back, or one beat every two cycles at the sample rate. Between symbols the
+spacing is free.
+
+An abort sets the sticky sequence error in ``STATUS``, and the aligner waits
+for the next beat 0. Every subband accepted in the nine cycles before the
+abort cycle is squashed. It writes neither store and gives no ``out_valid``.
+Subbands accepted ten or more cycles before the abort cycle complete
+normally, so the stores keep the writes of every subband that left before the
+abort and nothing of the squashed ones. A beat that arrives in the abort cycle
+is never used, even when its index is 0. A beat 0 one cycle later, or any later
+cycle, starts a new symbol.
+
+These rules keep port A and port B of a macro off one word in one cycle,
+because a squashed subband never reaches the write stage and a new symbol
+reads address 0 of the decision store no earlier than the cycle after the
+abort.
+
+Control set, shadow and commit
+------------------------------
+
+The control set is the mode register, the step register and the 512-bit notch
+mask. Register writes go to a shadow copy. Writing 1 to bit 0 of ``COMMIT``
+marks a commit pending. If a commit is pending in the cycle in which a beat 0
+is accepted, the whole shadow set is copied to the active set for that symbol,
+and the commit is no longer pending. Every subband of a symbol is processed
+with the active set that its beat 0 selected, including the subbands of the
+previous symbol that are still in the pipeline while the next symbol starts.
+Writing the shadow set while a commit is pending changes what the commit will
+copy.
+
+Register map
+------------
+
+Addresses count 32-bit words. Unlisted addresses read as zero and ignore
+writes. Every access is acknowledged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Bits
+     - Access
+     - Reset
+     - Meaning
+   * - 0x0000
+     - ``MODE``
+     - 0 adapt enable, 1 leakage enable
+     - read, write (shadow)
+     - 0x3
+     - 0 in bit 0 freezes every coefficient; 0 in bit 1 removes the leakage terms
+   * - 0x0001
+     - ``STEP``
+     - 3:0 class 0, 7:4 class 1, 11:8 class 2, 15:12 class 3
+     - read, write (shadow)
+     - 0x8764
+     - step exponents s, the step is 2^-s
+   * - 0x0002
+     - ``COMMIT``
+     - 0
+     - write 1 to request, reads pending
+     - 0
+     - copy the shadow set at the next beat 0
+   * - 0x0003
+     - ``STATUS``
+     - 0 commit pending, 1 initializing, 2 sequence error
+     - read; write 1 to bit 2 clears it
+     - 0x2 after reset
+     - bit 2 is sticky and set by every abort
+   * - 0x0010 to 0x001F
+     - ``NOTCH0`` to ``NOTCH15``
+     - bit i of word w is subband 32w + i
+     - read, write (shadow)
+     - 0
+     - 1 freezes the subband's coefficients
+
+Unused bits read as zero. Reads of the shadow registers return the shadow
+copy.
+
+Register port
+-------------
+
+The port is a four-phase handshake on ``cfg_clk``. The requester raises
+``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable, and holds
+them until ``reg_ack`` is high. The block raises ``reg_ack``, with
+``reg_rdata`` valid for as long as ``reg_ack`` is high. The requester then
+lowers ``reg_req``, and the block lowers ``reg_ack``. A new request may be
+raised at any time after ``reg_ack`` is low.
+
+The ``cfg_clk`` half of the bridge loads ``reg_we``, ``reg_addr`` and
+``reg_wdata`` into its own flops when it takes a request, and raises a request
+level that crosses to ``core_clk`` through a two-flop synchronizer. The core
+half performs the access once and raises an acknowledge level, which crosses
+back through a two-flop synchronizer. The ``cfg_clk`` half captures the read
+data under the synchronized level, and ``reg_ack`` rises from a ``cfg_clk``
+flop one cycle after that capture. The return to idle passes both levels back
+to zero before the next request is taken. Every crossing runs flop to flop.
+
+From the ``cfg_clk`` edge that takes a request to ``reg_ack`` rising is 6 to
+8 ``cfg_clk`` cycles, and from ``reg_req`` low to the next request being taken
+is 3 to 5, so back-to-back transfers take about 12 ``cfg_clk`` cycles each.
+
+Resets
+------
+
+``core_rst_n`` and ``cfg_rst_n`` are asynchronous, active low, and may be
+asserted alone or together. Each must be held low for at least 8 cycles of
+``cfg_clk`` (160 ns) with both clocks running. That is enough for every
+synchronizer, the pipeline and the handshake in both directions.
+
+Inside the block, each reset reaches the logic of the other domain only
+through a synchronizer of that domain, for assertion as well as release, so
+that no flop of a running domain changes between its clock edges. In
+``test_mode`` the synchronizers are bypassed and the resets act directly.
+
+A core reset:
+
+* clears ``out_valid`` at a ``core_clk`` edge first, then resets the pipeline.
+  The output bank has no reset of its own, so ``out_*`` change only at
+  ``core_clk`` edges.
+* drops every subband in flight, resets the register file (shadow and active
+  sets to their reset values, no commit pending, no sequence error), and both
+  halves of the bridge.
+* is followed by the initialization sweep.
+
+A ``cfg_clk`` reset resets both halves of the bridge and nothing else. The
+control set, the stores and the pipeline keep running.
+
+While either reset holds the bridge, ``reg_req`` is not taken and
+``reg_ack`` stays low. A transfer that either reset cuts is not acknowledged.
+It may or may not have been performed. After the reset, a ``reg_req`` that is
+still high is taken as a new request and acknowledged, so a requester that
+holds its request across a reset gets its acknowledge and the access is
+performed again. A repeated write leaves the same contents, with two
+exceptions that the requester must allow for. A repeated write of 1 to
+``STATUS`` bit 2 also clears an error set between the two accesses, and a
+repeated ``COMMIT`` can be taken twice if a beat 0 falls between them.
+
+The synchronizers take time. A core reset holds the ``cfg_clk`` half of the
+bridge from the third ``cfg_clk`` edge after ``core_rst_n`` falls, so in the
+first 60 ns of a core reset a transfer can still be acknowledged, with correct
+read data, while the register file is already being reset. ``reg_ack`` can
+then fall while ``reg_req`` is still high. The core reset clears
+``out_valid`` at the second ``core_clk`` edge after ``core_rst_n`` falls and
+resets the pipeline at the third. A ``cfg_clk`` reset holds its own half at
+once and releases it at the third ``cfg_clk`` edge after ``cfg_rst_n`` rises.
+
+Initialization
+--------------
+
+After every core reset the initializer writes all 512 addresses, one per
+cycle, with unity gain (real 64, imaginary 0), zero leakage terms and zero
+decisions. ``STATUS`` bit 1 is high while it runs. Beats are dropped until it
+ends, and then the aligner waits for beat 0. The register port works during
+the sweep.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - shadow write while a symbol runs
+     - no effect on any subband until a commit is taken at a beat 0
+   * - commit acknowledged before beat 0 is at the ports
+     - the new set applies to every subband of that symbol, and to none of the
+       previous symbol's, even those still in the pipeline
+   * - commit transfer in flight while beat 0 arrives
+     - the order is free: the set applies to this symbol or the next one,
+       and ``STATUS`` bit 0 shows which (it is still 1 if the next symbol
+       takes it)
+   * - ``COMMIT`` written in the very cycle in which the core side accepts a
+       beat 0
+     - the commit stays pending for the next beat 0. A commit that was already
+       pending is taken by this beat 0 with the shadow set as it was before
+       that cycle's write.
+   * - a beat 0 that takes a commit, in a symbol that is later aborted
+     - the commit is used up, and the new set stays active for the following
+       symbols
+   * - abort and a write of 1 to ``STATUS`` bit 2 in the same cycle
+     - the abort wins and the bit stays set
+   * - beat 0 while a symbol runs
+     - the running symbol is aborted and the beat is dropped. A beat 0 from the
+       next cycle on starts a new symbol.
+   * - beat 0 in the last cycle of the initialization sweep
+     - dropped while ``STATUS`` bit 1 is high. From the cycle in which it reads
+       0, a beat 0 is accepted.
+   * - two reads of different registers back to back
+     - each ``reg_rdata`` belongs to its own request
+   * - a write access
+     - ``reg_rdata`` returns the register's contents from before the write
