@@ -144,7 +144,9 @@ Output stream
 exactly 10 cycles after the cycle in which its beat was at the ports.
 ``out_index`` carries k and ``out_coef`` the refined set in the layout of
 :doc:`specification`. When ``out_valid`` is low, ``out_index`` and
-``out_coef`` hold their last values and carry no meaning. A symbol of
+``out_coef`` carry no meaning. They change only at ``core_clk`` edges, and
+they can change with ``out_valid`` low in the cycle in which a squashed
+subband would have left. A symbol of
 back-to-back beats gives 512 consecutive output beats, and a symbol at one
 beat every two cycles gives one output beat every two cycles.
 
@@ -278,8 +280,7 @@ synchronizer, the pipeline and the handshake in both directions.
 
 Inside the block, each reset reaches the logic of the other domain only
 through a synchronizer of that domain, for assertion as well as release, so
-that no flop of a running domain changes between its clock edges. In
-``test_mode`` the synchronizers are bypassed and the resets act directly.
+that no flop of a running domain changes between its clock edges.
 
 A core reset:
 
@@ -312,6 +313,14 @@ then fall while ``reg_req`` is still high. The core reset clears
 ``out_valid`` at the second ``core_clk`` edge after ``core_rst_n`` falls and
 resets the pipeline at the third. A ``cfg_clk`` reset holds its own half at
 once and releases it at the third ``cfg_clk`` edge after ``cfg_rst_n`` rises.
+The first request is taken at the fourth edge, so a request held across a
+``cfg_clk`` reset is acknowledged no sooner than the tenth ``cfg_clk`` edge
+after the release.
+
+In ``test_mode`` the synchronizers are bypassed. ``core_rst_n`` then holds the
+pipeline and both bridge halves while it is low and clears ``out_valid`` at
+every ``core_clk`` edge, and ``cfg_rst_n`` holds both bridge halves while it
+is low. Each release takes effect at once.
 
 Initialization
 --------------

@@ -111,6 +111,8 @@ module condor_ce_tb;
   int register_writes;
   int latency_min;
   int latency_max;
+  int earliest_ack_edge;
+  int cfg_releases_timed;
 
   function automatic void summary();
     $display("summary: %0d output beats checked, latency %0d to %0d cycles", checked_beats, latency_min, latency_max);
@@ -118,6 +120,9 @@ module condor_ce_tb;
              model.accepted_beats, model.dropped_beats, model.aborts, model.squashed, model.completed);
     $display("summary: %0d symbols started, %0d complete, %0d register reads, %0d writes",
              model.symbols_started, model.symbols_completed, register_reads, register_writes);
+    if (cfg_releases_timed > 0)
+      $display("summary: %0d cfg_clk reset releases judged, first reg_ack at edge %0d after the release at the earliest",
+               cfg_releases_timed, earliest_ack_edge);
     for (int i = 0; i < EV_COUNT; i++)
       $display("summary: arithmetic case %-32s %0d", event_name(i), model.event_count[i]);
   endfunction
@@ -299,9 +304,12 @@ module condor_ce_tb;
   bit checks_on = 0;
   longint accept_cycle_of[SUBBANDS];
 
+  bit test_mode_at_edge = 0;
+
   always @(posedge core_clk) begin
     if (!core_rst_n) core_edges_in_reset++;
     else core_edges_in_reset = 0;
+    test_mode_at_edge = test_mode;
   end
 
   function automatic void check_model_fault();
@@ -332,6 +340,10 @@ module condor_ce_tb;
 
   function automatic void check_bank_hold();
     bit may_change;
+    if (test_mode_at_edge) begin
+      bank_loaded = 0;
+      return;
+    end
     may_change = model.squashed_due_at(cycle) || (core_reset_seen && core_edges_in_reset < RESET_GRACE_EDGES);
     if (out_valid === 1'b1 || may_change) begin
       bank_loaded = 1;
@@ -356,6 +368,8 @@ module condor_ce_tb;
     expected = model.output_due(cycle);
     check_model_fault();
     if (!checks_on) return;
+    if (test_mode_at_edge && core_edges_in_reset > 0 && out_valid !== 1'b0)
+      fail($sformatf("cycle %0d: out_valid %b at a core_clk edge with core_rst_n low in test_mode", cycle, out_valid));
     if (expected.valid) begin
       if (out_valid === 1'b1) begin
         int latency;
@@ -458,12 +472,47 @@ module condor_ce_tb;
       fail($sformatf("reg_ack or reg_rdata changed at %0t ns, between cfg_clk edges", $realtime));
   end
 
+  // cfg_clk edges since cfg_rst_n rose. A release that falls on a cfg_clk
+  // edge is left unjudged, because the order of the two events is arbitrary.
+  realtime cfg_release_time = -1.0;
+  int edges_since_cfg_release = 0;
+  bit cfg_release_timed = 0;
+
+  always @(posedge cfg_rst_n) begin
+    cfg_release_time = $realtime;
+    edges_since_cfg_release = 0;
+    cfg_release_timed = checks_on && !test_mode && $realtime != last_cfg_rise;
+  end
+
+  always @(posedge cfg_clk) begin
+    if ($realtime == cfg_release_time) cfg_release_timed = 0;
+    if (cfg_rst_n) edges_since_cfg_release++;
+  end
+
+  // The cfg_clk half leaves a cfg_clk reset at the third edge after the
+  // release, takes the request at the fourth and needs six more to
+  // acknowledge, so no reg_ack before edge 10.
+  localparam int CFG_RELEASE_ACK_EDGE = 10;
+
+  function automatic void check_ack_after_cfg_release();
+    if (!cfg_release_timed) return;
+    cfg_release_timed = 0;
+    if (test_mode) return;
+    cfg_releases_timed++;
+    if (earliest_ack_edge == 0 || edges_since_cfg_release < earliest_ack_edge)
+      earliest_ack_edge = edges_since_cfg_release;
+    if (edges_since_cfg_release < CFG_RELEASE_ACK_EDGE)
+      fail($sformatf("reg_ack rose at cfg_clk edge %0d after cfg_rst_n rose at %0t ns, expected edge %0d or later",
+                     edges_since_cfg_release, cfg_release_time, CFG_RELEASE_ACK_EDGE));
+  endfunction
+
   always @(negedge cfg_clk) begin
     if (checks_on) begin
       if (cfg_edges_in_reset >= RESET_GRACE_EDGES && reg_ack)
         fail("reg_ack high while a reset holds the bridge");
       if (!cfg_rst_n && reg_ack)
         fail("reg_ack high while cfg_rst_n is low, which acts on the cfg_clk half at once");
+      if (reg_ack === 1'b1 && !ack_sampled) check_ack_after_cfg_release();
       if (core_rst_n && cfg_rst_n && cfg_edges_in_reset == 0) begin
         if (reg_ack && !ack_sampled && !request_seen)
           fail("reg_ack rose without a request");
@@ -652,11 +701,10 @@ module condor_ce_tb;
   endtask
 
   // Resets
+  // In test_mode the core reset also reaches the cfg_clk half at once.
   task automatic assert_resets(bit core, bit cfg);
-    if (cfg) begin
-      last_cfg_reset_fall = $realtime;
-      cfg_rst_n = 0;
-    end
+    if (cfg || (core && test_mode)) last_cfg_reset_fall = $realtime;
+    if (cfg) cfg_rst_n = 0;
     if (core) core_rst_n = 0;
   endtask
 
@@ -693,9 +741,14 @@ module condor_ce_tb;
     if (first_access && !reg_busy) reg_transfer(0, ADDR_STATUS, 32'h0, unused, 1);
   endtask
 
-  // Let the reset synchronizers release before the first assertion, so that
-  // every asynchronous reset sees a falling edge, gated flops included.
+  // Pulse both resets once unchecked and let the synchronizers release, then
+  // apply the checked reset. The second falling edge reaches every flop with
+  // an asynchronous reset, gated ones included, whatever the start state.
   task automatic power_up();
+    #0.5;
+    assert_resets(1, 1);
+    #(RESET_CFG_CYCLES * cfg_period);
+    release_resets();
     #(5 * cfg_period + 1.3);
     checks_on = 1;
     reset_pulse(1, 1, 1);
@@ -1279,7 +1332,111 @@ module condor_ce_tb;
       push_symbol(1, 0, 0);
       wait_drain();
     end
+    test_mode_resets();
     clear_sequence_error(model.sequence_error);
+  endtask
+
+  // Resets in test_mode, where the synchronizers are bypassed
+  localparam int TEST_MODE_ACK_EDGE_MIN = 7;
+  localparam int TEST_MODE_ACK_EDGE_MAX = 9;
+
+  function automatic bit near_clock_edge(realtime now);
+    real core_half;
+    real cfg_half;
+    real core_offset;
+    real cfg_offset;
+    core_half = core_period / 2.0;
+    cfg_half = cfg_period / 2.0;
+    core_offset = now - $floor(now / core_half) * core_half;
+    cfg_offset = (now - cfg_phase) - $floor((now - cfg_phase) / cfg_half) * cfg_half;
+    return core_offset < 0.5 || core_offset > core_half - 0.5 || cfg_offset < 0.5 || cfg_offset > cfg_half - 0.5;
+  endfunction
+
+  task automatic wait_clear_of_edges();
+    while (near_clock_edge($realtime)) #0.25;
+  endtask
+
+  task automatic count_edges_to_ack(output int edges);
+    edges = 0;
+    do begin
+      @(posedge cfg_clk);
+      edges++;
+      @(negedge cfg_clk);
+    end while (reg_ack !== 1'b1 && edges < ACK_TIMEOUT_CYCLES);
+  endtask
+
+  // Assert the resets in test_mode while reg_ack is high, raise a read while
+  // they hold, then release. The release acts at once, so the first cfg_clk
+  // edge takes the read and reg_ack follows 6 to 8 cycles later.
+  task automatic test_mode_pulse(bit core, bit cfg, int address);
+    string name;
+    realtime release_at;
+    logic [31:0] status;
+    int edges;
+    name = core ? (cfg ? "both resets" : "core reset") : "cfg reset";
+
+    // assert while a read is being acknowledged
+    fork
+      reg_check(address);
+      begin
+        do @(negedge cfg_clk); while (reg_ack !== 1'b1);
+        wait_clear_of_edges();
+        if (reg_ack !== 1'b1) fail($sformatf("test_mode %s: reg_ack fell before the assertion", name));
+        if (core && out_valid !== 1'b1) fail($sformatf("test_mode %s: outputs not streaming at the assertion", name));
+        test_mode = 1;
+        assert_resets(core, cfg);
+        #0.01;
+        if (reg_ack !== 1'b0) fail($sformatf("test_mode %s: reg_ack %b just after the assertion, expected 0 at once", name, reg_ack));
+      end
+    join
+    release_at = $realtime + RESET_CFG_CYCLES * cfg_period;
+
+    // hold a request across the release
+    #(2 * cfg_period);
+    fork
+      reg_transfer(0, ADDR_STATUS, 32'h0, status, 1);
+      begin
+        #(release_at - $realtime);
+        wait_clear_of_edges();
+        release_resets();
+        count_edges_to_ack(edges);
+        $display("cycle %0d: test_mode %s, held read acknowledged at cfg_clk edge %0d after the release", cycle, name, edges);
+        if (edges < TEST_MODE_ACK_EDGE_MIN || edges > TEST_MODE_ACK_EDGE_MAX)
+          fail($sformatf("test_mode %s: held read acknowledged at cfg_clk edge %0d after the release, expected %0d to %0d",
+                         name, edges, TEST_MODE_ACK_EDGE_MIN, TEST_MODE_ACK_EDGE_MAX));
+      end
+    join
+    if (core && !status[1])
+      fail($sformatf("test_mode %s: STATUS %h during the sweep, initialization did not restart", name, status));
+  endtask
+
+  // Only reset behaviour is judged in test_mode. The bench leaves it under a
+  // full functional reset, so that the synchronizers start from reset.
+  task automatic test_mode_resets();
+    $display("cycle %0d: test_mode resets, no commit pending and no sequence error first", cycle);
+    push_symbol(1, 0, 0);
+    wait_drain();
+    clear_sequence_error(model.sequence_error);
+
+    $display("cycle %0d: test_mode core reset while outputs stream and reg_ack is high", cycle);
+    push_symbol(1, 0, 0);
+    wait_accepted(100);
+    while (out_valid !== 1'b1) @(negedge core_clk);
+    test_mode_pulse(1, 0, ADDR_MODE);
+
+    $display("cycle %0d: test_mode cfg reset during the initialization sweep", cycle);
+    test_mode_pulse(0, 1, ADDR_STEP);
+
+    $display("cycle %0d: both resets in test_mode, then functional mode under a full reset", cycle);
+    wait_clear_of_edges();
+    assert_resets(1, 1);
+    #(2 * cfg_period);
+    test_mode = 0;
+    reset_pulse(1, 1, 1);
+    wait_init();
+    check_all_registers();
+    push_symbol(1, 0, 0);
+    wait_drain();
   endtask
 
   // Random traffic with register activity
@@ -1408,6 +1565,8 @@ module condor_ce_tb;
     core_reset_seen = 0;
     core_reset_flushed = 1;
     checked_beats = 0;
+    earliest_ack_edge = 0;
+    cfg_releases_timed = 0;
     bank_loaded = 0;
     bank_index = 0;
     bank_coef = 0;

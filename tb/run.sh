@@ -46,7 +46,7 @@ echo "build: verilator, ${#sources[@]} files, into $out/obj"
 start=$(date +%s.%N)
 if ! verilator --binary --timing -j 4 --build-jobs 4 \
     -Wno-fatal -Wno-lint -Wno-style \
-    +define+FUNCTIONAL --timescale 1ns/1ps \
+    --x-initial unique --x-assign unique +define+FUNCTIONAL --timescale 1ns/1ps \
     --top-module condor_ce_tb -Mdir "$out/obj" -o condor_ce_tb \
     "${sources[@]}" > "$out/logs/build.log" 2>&1; then
   tail -40 "$out/logs/build.log"
