@@ -144,7 +144,8 @@ Output stream
 exactly 10 cycles after the cycle in which its beat was at the ports.
 ``out_index`` carries k and ``out_coef`` the refined set in the layout of
 :doc:`specification`. When ``out_valid`` is low, ``out_index`` and
-``out_coef`` carry no meaning. They change only at ``core_clk`` edges, and
+``out_coef`` carry no meaning. A core reset clears ``out_index`` to 0 with
+``out_valid``. They change only at ``core_clk`` edges, and
 they can change with ``out_valid`` low in the cycle in which a squashed
 subband would have left. A symbol of
 back-to-back beats gives 512 consecutive output beats, and a symbol at one

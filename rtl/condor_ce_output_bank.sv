@@ -33,17 +33,22 @@ module condor_ce_output_bank
   // Hold the data bank while the output is cleared
   assign bank_load = load & ~out_clear;
 
+  // Clear the index with the valid
+  // The index is cleared at a clock edge too, so that it is never unknown after a reset.
+  logic index_load;
   logic clock_index;
+
+  assign index_load = bank_load | out_clear;
 
   condor_ce_clock_gate u_gate_index (
     .clk       (clk),
-    .enable    (bank_load),
+    .enable    (index_load),
     .scan_en   (scan_en),
     .gated_clk (clock_index)
   );
 
   always_ff @(posedge clock_index) begin
-    out_index <= index_s8;
+    out_index <= out_clear ? '0 : index_s8;
   end
 
   for (genvar word = 0; word < WORDS; word++) begin : g_word

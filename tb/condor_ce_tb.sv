@@ -345,7 +345,16 @@ module condor_ce_tb;
       return;
     end
     may_change = model.squashed_due_at(cycle) || (core_reset_seen && core_edges_in_reset < RESET_GRACE_EDGES);
-    if (out_valid === 1'b1 || may_change) begin
+    if (checks_on && core_rst_n === 1'b0 && core_edges_in_reset >= RESET_GRACE_EDGES) begin
+      // A core reset clears out_index to 0 and holds out_coef
+      if (out_index !== 9'd0)
+        fail($sformatf("cycle %0d: out_index is %0d during a core reset, not 0", cycle, out_index));
+      if (bank_loaded && out_coef !== bank_coef)
+        fail($sformatf("cycle %0d: out_coef changed during a core reset", cycle));
+      bank_index = out_index;
+      bank_coef = out_coef;
+      bank_loaded = 1;
+    end else if (out_valid === 1'b1 || may_change) begin
       bank_loaded = 1;
       bank_index = out_index;
       bank_coef = out_coef;
