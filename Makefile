@@ -14,7 +14,8 @@ export BUILD THREADS
 
 RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2>/dev/null)
 FLOW_SETTINGS = flow/settings.tcl flow/views.tcl
-SDC_FILES = constraints/condor_ce_func.sdc constraints/condor_ce_shift.sdc
+FUNC_SDC = constraints/condor_ce_func.sdc
+SDC_FILES = $(FUNC_SDC) constraints/condor_ce_shift.sdc
 LOGS = $(BUILD)/logs
 
 .PHONY: synth floorplan scan pdn global_place place timing check-flow ci-flow
@@ -46,11 +47,12 @@ $(BUILD)/synth.stamp: $(DESIGN_JSON) $(RTL_FILES) flow/synth.tcl flow/abc.script
 	$(stamp)
 
 $(BUILD)/synth.v: $(BUILD)/synth.stamp
+	@rm -f $@
 	RTL_FILES="$(RTL_FILES)" $(YOSYS) -c flow/synth.tcl 2>&1 | tee $(LOGS)/synth.log | grep -E '^(Synthesis|ERROR)' || true
 	@grep -q '^Synthesis:' $(LOGS)/synth.log && test -s $@ || { tail -30 $(LOGS)/synth.log; exit 1; }
 	@cat $(BUILD)/reports/synth_cells.rpt
 
-$(BUILD)/floorplan.stamp: $(BUILD)/synth.v flow/floorplan.tcl $(FLOW_SETTINGS) $(SDC_FILES) FORCE
+$(BUILD)/floorplan.stamp: $(BUILD)/synth.v flow/floorplan.tcl $(FLOW_SETTINGS) FORCE
 	$(stamp)
 
 $(BUILD)/floorplan.odb: $(BUILD)/floorplan.stamp
@@ -68,13 +70,13 @@ $(BUILD)/pdn.stamp: $(BUILD)/scan.odb flow/pdn.tcl $(FLOW_SETTINGS) FORCE
 $(BUILD)/pdn.odb: $(BUILD)/pdn.stamp
 	$(call run_openroad,pdn)
 
-$(BUILD)/global_place.stamp: $(BUILD)/pdn.odb flow/global_place.tcl $(FLOW_SETTINGS) $(SDC_FILES) FORCE
+$(BUILD)/global_place.stamp: $(BUILD)/pdn.odb flow/global_place.tcl $(FLOW_SETTINGS) $(FUNC_SDC) FORCE
 	$(stamp)
 
 $(BUILD)/global_place.odb: $(BUILD)/global_place.stamp
 	$(call run_openroad,global_place)
 
-$(BUILD)/placed.stamp: $(BUILD)/global_place.odb flow/place.tcl flow/stitch.tcl $(FLOW_SETTINGS) $(SDC_FILES) FORCE
+$(BUILD)/placed.stamp: $(BUILD)/global_place.odb flow/place.tcl flow/stitch.tcl $(FLOW_SETTINGS) $(FUNC_SDC) FORCE
 	$(stamp)
 
 $(BUILD)/placed.odb: $(BUILD)/placed.stamp
@@ -92,7 +94,7 @@ check-flow: $(BUILD)/placed.odb
 	MODE=func $(OPENROAD) -exit -no_init -threads $(THREADS) flow/check_flow.tcl 2>&1 | tee $(LOGS)/check_func.log
 	MODE=shift $(OPENROAD) -exit -no_init -threads $(THREADS) flow/check_flow.tcl 2>&1 | tee $(LOGS)/check_shift.log
 
-ci-flow: check-flow timing
+ci-flow: check-flow timing check-floorplan-selftest
 
 # Floorplan and scan targets
 check-floorplan: $(BUILD)/placed.odb
@@ -113,3 +115,124 @@ check-floorplan-selftest: $(BUILD)/placed.odb
 
 clean-flow:
 	rm -rf $(BUILD)
+
+# Scan shift and four-state simulations
+.PHONY: scan-shift scan-shift-selftest four-state four-state-selftest own-checks
+
+SCAN_DATABASE ?= $(BUILD)/placed.odb
+
+scan-shift: $(SCAN_DATABASE)
+	scripts/scan_shift.sh $(SCAN_DATABASE) 2>&1 | tee $(LOGS)/scan_shift.log
+
+scan-shift-selftest: $(SCAN_DATABASE)
+	@echo "scan-shift-selftest: a scan flop with its scan input on scan_en must fail"
+	@if SCAN_WORK=$(BUILD)/scan_shift_broken SCAN_NETLIST_EDIT='0,/\.SCD(/s/\.SCD([^)]*)/.SCD(scan_en)/' \
+	    scripts/scan_shift.sh $(SCAN_DATABASE) > $(LOGS)/scan_shift_broken.log 2>&1; then \
+	    cat $(LOGS)/scan_shift_broken.log; echo "scan-shift-selftest: the broken chain passed"; exit 1; \
+	fi
+	@grep -m2 '^scan: FAIL phase' $(LOGS)/scan_shift_broken.log || \
+	    { tail -20 $(LOGS)/scan_shift_broken.log; echo "scan-shift-selftest: no chain failure"; exit 1; }
+	@echo "scan-shift-selftest: a report with one flop moved from chain 4 to chain 3 must fail"
+	@mkdir -p $(BUILD)/scan_shift_moved
+	@awk '$$2 == 3 { $$6 += 1 } $$2 == 4 { $$6 -= 1 } { print }' $(BUILD)/reports/scan_chains.rpt \
+	    > $(BUILD)/scan_shift_moved/scan_chains.rpt
+	@if SCAN_WORK=$(BUILD)/scan_shift_moved SCAN_REPORT=$(BUILD)/scan_shift_moved/scan_chains.rpt \
+	    scripts/scan_shift.sh $(SCAN_DATABASE) > $(LOGS)/scan_shift_moved.log 2>&1; then \
+	    cat $(LOGS)/scan_shift_moved.log; echo "scan-shift-selftest: the wrong lengths passed"; exit 1; \
+	fi
+	@for chain in 3 4; do \
+	    grep -m1 "^scan: FAIL phase core_alone chain $$chain length" $(LOGS)/scan_shift_moved.log || \
+	    { tail -20 $(LOGS)/scan_shift_moved.log; echo "scan-shift-selftest: no failure of chain $$chain"; exit 1; }; \
+	done
+	@echo "scan-shift-selftest: a missing database must fail"
+	@if SCAN_WORK=$(BUILD)/scan_shift_missing scripts/scan_shift.sh $(BUILD)/missing.odb \
+	    > $(LOGS)/scan_shift_missing.log 2>&1; then \
+	    cat $(LOGS)/scan_shift_missing.log; echo "scan-shift-selftest: the missing database passed"; exit 1; \
+	fi
+	@grep -m1 '^scan_shift: FAIL missing input' $(LOGS)/scan_shift_missing.log || \
+	    { tail -20 $(LOGS)/scan_shift_missing.log; echo "scan-shift-selftest: no failure to read"; exit 1; }
+
+four-state: $(BUILD)/synth.v
+	scripts/four_state.sh 2>&1 | tee $(LOGS)/four_state.log
+
+four-state-selftest: $(BUILD)/synth.v
+	@echo "four-state-selftest: resets driven to X must fail"
+	@if FOUR_STATE_WORK=$(BUILD)/four_state_reset_x FOUR_STATE_PLUSARGS=+reset_x \
+	    scripts/four_state.sh > $(LOGS)/four_state_reset_x.log 2>&1; then \
+	    cat $(LOGS)/four_state_reset_x.log; echo "four-state-selftest: X resets passed"; exit 1; \
+	fi
+	@grep -m1 '^four_state: FAIL reg_ack X or Z' $(LOGS)/four_state_reset_x.log || \
+	    { tail -20 $(LOGS)/four_state_reset_x.log; echo "four-state-selftest: no reg_ack failure"; exit 1; }
+	@echo "four-state-selftest: a netlist whose out_valid flop never clears must fail"
+	@if FOUR_STATE_WORK=$(BUILD)/four_state_stuck_valid FOUR_STATE_SOURCE=synth \
+	    FOUR_STATE_NETLIST_EDIT='/u_output_bank\.out_valid[^ ]*_DFF/,/);/s/\.D([^)]*)/.D(out_valid)/' \
+	    scripts/four_state.sh > $(LOGS)/four_state_stuck_valid.log 2>&1; then \
+	    cat $(LOGS)/four_state_stuck_valid.log; echo "four-state-selftest: the stuck out_valid passed"; exit 1; \
+	fi
+	@grep -m1 '^four_state: FAIL out_valid X or Z' $(LOGS)/four_state_stuck_valid.log || \
+	    { tail -20 $(LOGS)/four_state_stuck_valid.log; echo "four-state-selftest: no out_valid failure"; exit 1; }
+	@echo "four-state-selftest: a missing netlist must fail"
+	@if FOUR_STATE_WORK=$(BUILD)/four_state_missing FOUR_STATE_SOURCE=synth FOUR_STATE_NETLIST=$(BUILD)/missing.v \
+	    scripts/four_state.sh > $(LOGS)/four_state_missing.log 2>&1; then \
+	    cat $(LOGS)/four_state_missing.log; echo "four-state-selftest: the missing netlist passed"; exit 1; \
+	fi
+	@grep -m1 '^four_state: FAIL missing netlist' $(LOGS)/four_state_missing.log || \
+	    { tail -20 $(LOGS)/four_state_missing.log; echo "four-state-selftest: no failure to read"; exit 1; }
+
+own-checks: scan-shift-selftest scan-shift four-state-selftest four-state
+
+# Clock tree, routing and finishing
+LAYOUT_SETTINGS = flow/layout_settings.tcl flow/stage_reports.tcl
+
+.PHONY: cts global_route route final insertion insertion-selftest
+
+cts: $(BUILD)/cts.odb
+global_route: $(BUILD)/grt.odb
+route: $(BUILD)/routed.odb
+final: $(BUILD)/final.gds
+
+$(BUILD)/cts.stamp: $(BUILD)/placed.odb flow/cts.tcl $(LAYOUT_SETTINGS) $(FLOW_SETTINGS) $(SDC_FILES) FORCE
+	$(stamp)
+
+$(BUILD)/cts.odb: $(BUILD)/cts.stamp
+	$(call run_openroad,cts)
+
+$(BUILD)/grt.stamp: $(BUILD)/cts.odb flow/global_route.tcl $(LAYOUT_SETTINGS) $(FLOW_SETTINGS) $(SDC_FILES) FORCE
+	$(stamp)
+
+$(BUILD)/grt.odb: $(BUILD)/grt.stamp
+	$(call run_openroad,global_route)
+
+$(BUILD)/routed.stamp: $(BUILD)/grt.odb flow/route.tcl $(LAYOUT_SETTINGS) $(FLOW_SETTINGS) $(SDC_FILES) FORCE
+	$(stamp)
+
+$(BUILD)/routed.odb: $(BUILD)/routed.stamp
+	$(call run_openroad,route)
+
+$(BUILD)/final.stamp: $(BUILD)/routed.odb flow/final.tcl flow/stream_gds.py flow/layout_picture.py $(LAYOUT_SETTINGS) $(FLOW_SETTINGS) FORCE
+	$(stamp)
+
+$(BUILD)/final.gds: $(BUILD)/final.stamp
+	$(call run_openroad,final)
+
+# Clock insertion at every flop and macro
+insertion: $(BUILD)/routed.odb
+	ODB=$(BUILD)/routed.odb $(OPENROAD) -exit -no_init -threads $(THREADS) scripts/report_insertion.tcl 2>&1 | tee $(LOGS)/insertion.log
+
+insertion-selftest: $(BUILD)/routed.odb
+	@echo "insertion-selftest: a limit of 1.0 ns must fail"
+	@if ODB=$(BUILD)/routed.odb LIMIT=1.0 $(OPENROAD) -exit -no_init -threads $(THREADS) scripts/report_insertion.tcl \
+	    > $(LOGS)/insertion_tight.log 2>&1; then \
+	    cat $(LOGS)/insertion_tight.log; echo "insertion-selftest: the tight limit passed"; exit 1; \
+	fi
+	@grep -m1 '^Insertion: FAIL flop .* over 1.000' $(LOGS)/insertion_tight.log || \
+	    { tail -20 $(LOGS)/insertion_tight.log; echo "insertion-selftest: no flop over the limit"; exit 1; }
+	@echo "insertion-selftest: a missing database must fail"
+	@if ODB=$(BUILD)/missing.odb $(OPENROAD) -exit -no_init -threads $(THREADS) scripts/report_insertion.tcl \
+	    > $(LOGS)/insertion_missing.log 2>&1; then \
+	    cat $(LOGS)/insertion_missing.log; echo "insertion-selftest: the missing database passed"; exit 1; \
+	fi
+	@grep -m1 '^Insertion: FAIL cannot read' $(LOGS)/insertion_missing.log || \
+	    { tail -20 $(LOGS)/insertion_missing.log; echo "insertion-selftest: no failure to read"; exit 1; }
+	@echo "insertion-selftest: the routed database must pass"
+	ODB=$(BUILD)/routed.odb $(OPENROAD) -exit -no_init -threads $(THREADS) scripts/report_insertion.tcl 2>&1 | tee $(LOGS)/insertion.log

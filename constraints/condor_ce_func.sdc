@@ -47,17 +47,13 @@ set_input_delay {*}$cfg_outside -min 0.0 $register_inputs
 set_output_delay {*}$cfg_outside -max 8.0 $register_outputs
 set_output_delay {*}$cfg_outside -min 0.0 $register_outputs
 
-# Scan ports, chains 0 to 6 on core_clk and chain 7 on cfg_clk
-set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay {*}$core_outside -max 3.2 $core_scan_inputs
-set_input_delay {*}$core_outside -min 0.0 $core_scan_inputs
-set_output_delay {*}$core_outside -max 3.2 $core_scan_outputs
-set_output_delay {*}$core_outside -min 0.0 $core_scan_outputs
-set_input_delay {*}$cfg_outside -max 8.0 [get_ports {scan_in[7]}]
-set_input_delay {*}$cfg_outside -min 0.0 [get_ports {scan_in[7]}]
-set_output_delay {*}$cfg_outside -max 8.0 [get_ports {scan_out[7]}]
-set_output_delay {*}$cfg_outside -min 0.0 [get_ports {scan_out[7]}]
+# Scan ports
+# Bound the scan ports to one core_clk period. They carry no data while scan_en is held low, so they have no budget and no hold check in this mode.
+set_max_delay 8.0 -ignore_clock_latency -from [get_ports {scan_in[*]}]
+set_false_path -hold -from [get_ports {scan_in[*]}]
+# Bound the chain ends to the scan outputs in the same way.
+set_max_delay 8.0 -ignore_clock_latency -to [get_ports {scan_out[*]}]
+set_false_path -hold -to [get_ports {scan_out[*]}]
 
 # Asynchronous resets
 # Bound each reset input to one core_clk period. It has no clock at the pin, so there is no hold check to keep.

@@ -29,23 +29,15 @@ source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
 set cfg_outside [at_mean_arrival cfg_clk]
 
-# Sample interface on core_clk
-set sample_inputs [get_ports {in_valid in_index[*] in_sample_re[*] in_sample_im[*] in_decision[*] in_pilot}]
-set_input_delay {*}$core_outside -max 3.6 $sample_inputs
-set_input_delay {*}$core_outside -min 0.0 $sample_inputs
-
-# Coefficient stream on core_clk
-set coefficient_outputs [get_ports {out_valid out_index[*] out_coef[*]}]
-set_output_delay {*}$core_outside -max 4.4 $coefficient_outputs
-set_output_delay {*}$core_outside -min 0.0 $coefficient_outputs
-
-# Register port on cfg_clk
-set register_inputs [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
-set register_outputs [get_ports {reg_ack reg_rdata[*]}]
-set_input_delay {*}$cfg_outside -max 8.0 $register_inputs
-set_input_delay {*}$cfg_outside -min 0.0 $register_inputs
-set_output_delay {*}$cfg_outside -max 8.0 $register_outputs
-set_output_delay {*}$cfg_outside -min 0.0 $register_outputs
+# Functional ports
+# Bound the functional ports to 8 ns, as in the other bounds. No data passes them during shift, so they have no budget and no hold check in this mode.
+set functional_inputs [get_ports {in_valid in_index[*] in_sample_re[*] in_sample_im[*] in_decision[*] in_pilot reg_req reg_we reg_addr[*] reg_wdata[*]}]
+set_max_delay 8.0 -ignore_clock_latency -from $functional_inputs
+set_false_path -hold -from $functional_inputs
+# Bound the functional outputs in the same way.
+set functional_outputs [get_ports {out_valid out_index[*] out_coef[*] reg_ack reg_rdata[*]}]
+set_max_delay 8.0 -ignore_clock_latency -to $functional_outputs
+set_false_path -hold -to $functional_outputs
 
 # Scan ports, chains 0 to 6 on core_clk and chain 7 on cfg_clk
 set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
@@ -60,14 +52,14 @@ set_output_delay {*}$cfg_outside -max 16.0 [get_ports {scan_out[7]}]
 set_output_delay {*}$cfg_outside -min 0.0 [get_ports {scan_out[7]}]
 
 # Asynchronous resets
-# Bound each reset input to one core_clk period. It has no clock at the pin, so there is no hold check to keep.
+# Bound each reset input to 8 ns. It has no clock at the pin, so there is no hold check to keep.
 set_max_delay 8.0 -ignore_clock_latency -from [get_ports {core_rst_n cfg_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n cfg_rst_n}]
 
 # Register port crossing
-# Bound the request and acknowledge crossings to one core_clk period. Both arrive at two-flop synchronizers, so hold is not checked across the clocks.
+# Bound the request and acknowledge crossings to 8 ns. Both arrive at two-flop synchronizers, so hold is not checked across the clocks.
 set_max_delay 8.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks cfg_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks cfg_clk]
-# Bound the request data, held stable while the request level crosses, to one core_clk period. It is sampled only after the level is synchronized.
+# Bound the request data, held stable while the request level crosses, to 8 ns. It is sampled only after the level is synchronized.
 set_max_delay 8.0 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks core_clk]

@@ -1,6 +1,6 @@
 # Condor-CE flow checks
 
-source flow/settings.tcl
+source [expr {[info exists ::env(SETTINGS)] ? $::env(SETTINGS) : "flow/settings.tcl"}]
 source flow/views.tcl
 set_thread_count $threads
 
@@ -29,16 +29,32 @@ foreach line [split $sdc_log \n] {
 }
 
 # Look for unconstrained endpoints and other setup faults
+# An endpoint that check_setup lists but a set_max_delay bounds is constrained, as sign-off counts it.
 utl::teeStringBegin
 check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
 set setup_log [string trim [utl::teeStringEnd]]
-if {[regexp {There are (\d+) unconstrained endpoints} $setup_log -> count]} {
-    fail "$count unconstrained endpoints"
-}
+set unconstrained {}
+set listing 0
 foreach line [split $setup_log \n] {
-    if {[regexp {^Warning: (.*)} $line -> message] && ![string match "*unconstrained endpoints*" $message]} {
+    if {[regexp {^Warning: There are \d+ unconstrained endpoints} $line]} {
+        set listing 1
+    } elseif {[regexp {^Warning: (.*)} $line -> message]} {
+        set listing 0
         fail "check_setup: $message"
+    } elseif {$listing && [regexp {^\s+(\S+)$} $line -> endpoint]} {
+        set object [expr {[string first / $endpoint] >= 0 ? [get_pins $endpoint] : [get_ports $endpoint]}]
+        sta::redirect_string_begin
+        report_checks -through $object -format end
+        set paths [sta::redirect_string_end]
+        if {![regexp {\((MET|VIOLATED)\)} $paths]} {
+            lappend unconstrained $endpoint
+        }
     }
+}
+if {[llength $unconstrained]} {
+    fail "[llength $unconstrained] unconstrained endpoints, first [lindex $unconstrained 0]"
+} else {
+    puts "Check: every endpoint is constrained"
 }
 
 # Check the macros

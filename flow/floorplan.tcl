@@ -13,7 +13,6 @@ foreach lef $macro_lefs {
 read_slow_libraries
 read_verilog $build_dir/synth.v
 link_design $design
-read_sdc [dict get $sdc_files func]
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

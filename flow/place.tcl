@@ -12,9 +12,24 @@ set block [ord::get_db_block]
 # Stitch the chains by placement
 source flow/stitch.tcl
 
-# Split constant drivers so that each tie cell sits by its loads
+# Split constant drivers so that each tie cell sits by its load
 repair_tie_fanout [lindex $tie_low 0]/[lindex $tie_low 1]
 repair_tie_fanout [lindex $tie_high 0]/[lindex $tie_high 1]
+
+# Buffer every port
+# buffer_ports skips the inputs held by case analysis, so the test controls get theirs by name.
+# insert_buffer crashes without -buffer_name and -net_name.
+buffer_ports
+foreach port {test_mode scan_en} {
+    insert_buffer -buffer_cell $port_buffer -net $port -buffer_name ${port}_buffer -net_name ${port}_buffered
+}
+
+# Buffer the scan enable, the chain ends and other long nets
+# Free the test controls first, because repair skips nets that case analysis holds constant.
+unset_case_analysis [get_ports {test_mode scan_en}]
+set_wire_rc -signal -layers $signal_rc_layers
+set_wire_rc -clock -layers $clock_rc_layers
+repair_design
 
 # Legalize
 detailed_placement

@@ -19,8 +19,8 @@ puts "Placed timing, mode $mode, slow corner, placement parasitics, ideal clocks
 report_worst_slack -max
 report_worst_slack -min
 report_tns
-report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -format end
-report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -format end
+report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -sort_by_slack -format summary
+report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -sort_by_slack -format summary
 report_checks -path_delay max -fields {slew cap fanout} -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 utl::teeFileEnd

@@ -6,7 +6,6 @@ set_thread_count $threads
 
 read_db $build_dir/floorplan.odb
 read_slow_libraries
-read_sdc [dict get $sdc_files func]
 
 # Swap every flop for its scan twin
 # Run this before the power grid, because scan_replace crashes on IHP once the grid is built.

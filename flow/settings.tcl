@@ -74,14 +74,13 @@ set top_strap_width 2.8
 set top_strap_pitch 60.0
 set macro_strap_width 2.0
 set macro_strap_pitch 30.0
-set turned_strap_width 2.8
-set turned_strap_pitch 30.0
 
 # Placement
 set place_density 0.55
 set timing_driven 1
 set signal_rc_layers {Metal2 Metal3}
 set clock_rc_layers {Metal4 Metal5}
+set port_buffer sg13g2_buf_4
 
 # Scan chains by clock, scan ports numbered in this order
 set scan_chains {core_clk 7 cfg_clk 1}

@@ -66,30 +66,29 @@ foreach lib [dict get $macro_libs slow] {
 }
 yosys tee -o $report_dir/synth_stat.rpt stat {*}$liberty_args
 
-set total 0
-set buffers 0
-set flops 0
-set by_type [dict create]
+# Count cells by kind from the statistics
 set file [open $report_dir/synth_stat.rpt r]
 set stat [read $file]
 close $file
+set counts [dict create cells 0 buffers 0 flops 0 clock_gates 0 macros 0]
 foreach line [split $stat \n] {
-    if {[regexp {^\s+(\d+)\s+[\d.E+-]*\s*(sg13g2_\w+|RM_IHPSG13_\w+)\s*$} $line -> count cell]} {
-        dict set by_type $cell $count
+    if {![regexp {^\s+(\d+)\s+\S+\s+(sg13g2_\w+|RM_IHPSG13_\w+)\s*$} $line -> count cell]} continue
+    dict incr counts cells $count
+    switch -glob $cell {
+        sg13g2_buf_* { dict incr counts buffers $count }
+        sg13g2_*df* { dict incr counts flops $count }
+        sg13g2_slgcp_* { dict incr counts clock_gates $count }
+        RM_IHPSG13_* { dict incr counts macros $count }
     }
 }
-dict for {cell count} $by_type {
-    incr total $count
-    if {[string match sg13g2_buf_* $cell]} { incr buffers $count }
-    if {[string match sg13g2_df* $cell] || [string match sg13g2_sdf* $cell]} { incr flops $count }
-}
+dict set counts cells_without_buffers [expr {[dict get $counts cells] - [dict get $counts buffers]}]
 set file [open $report_dir/synth_cells.rpt w]
-puts $file "cells                [format %7d $total]"
-puts $file "cells_without_buffers [format %6d [expr {$total - $buffers}]]"
-puts $file "buffers              [format %7d $buffers]"
-puts $file "flops                [format %7d $flops]"
+foreach key {cells cells_without_buffers buffers flops clock_gates macros} {
+    puts $file [format "%-22s %7d" $key [dict get $counts $key]]
+}
 close $file
-puts "Synthesis: $total cells, [expr {$total - $buffers}] without buffers, $flops flops"
+puts "Synthesis: [dict get $counts cells] cells, [dict get $counts cells_without_buffers] without buffers, [dict get $counts flops] flops"
 
 # Write the netlist
-yosys write_verilog -noattr -noexpr -nohex -nodec $build_dir/synth.v
+yosys write_verilog -noattr -noexpr -nohex -nodec $build_dir/synth.v.tmp
+file rename -force $build_dir/synth.v.tmp $build_dir/synth.v

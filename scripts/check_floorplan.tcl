@@ -284,19 +284,31 @@ proc clock_source {iterm} {
     }
     return ""
 }
-proc is_first_stage {inst} {
-    global synchronizer_first_stage
-    if {[regexp $synchronizer_first_stage [$inst getName]]} { return 1 }
-    set net [[$inst findITerm D] getNet]
-    if {$net eq "NULL"} { return 0 }
+# Follow a net through buffers to the pins and ports that it reaches
+proc sinks {net} {
+    set found {}
+    if {$net eq "NULL"} { return $found }
+    foreach bterm [$net getBTerms] {
+        lappend found [list port $bterm]
+    }
     foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal] && [[$iterm getInst] findITerm SCD] ne "NULL"} {
-            set source [clock_source [[$iterm getInst] findITerm CLK]]
-            return [expr {$source ne [clock_source [$inst findITerm CLK]]}]
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[string match sg13g2_buf_* [[$inst getMaster] getName]] || [string match sg13g2_dlygate* [[$inst getMaster] getName]]} {
+            lappend found {*}[sinks [[$inst findITerm X] getNet]]
+        } else {
+            lappend found [list pin $iterm]
         }
     }
-    return 0
+    return $found
 }
+
+# Synchronizer first stages, by the name that the synchronizer wrapper gives them
+proc is_first_stage {inst} {
+    global synchronizer_first_stage
+    return [regexp $synchronizer_first_stage [$inst getName]]
+}
+
 set problems {}
 set total_chains 0
 dict for {clock count} $scan_chains { incr total_chains $count }
@@ -304,9 +316,26 @@ if {$scan_chains ne $target_chains} {
     lappend problems "settings ask for chains $scan_chains, the plan for $target_chains"
 }
 set scan_flops 0
+set first_stages 0
 foreach inst [$block getInsts] {
-    if {[$inst findITerm SCD] ne "NULL"} { incr scan_flops }
+    if {[$inst findITerm SCD] eq "NULL"} continue
+    incr scan_flops
+    if {[is_first_stage $inst]} {
+        incr first_stages
+        set data_loads 0
+        foreach sink [sinks [[$inst findITerm Q] getNet]] {
+            lassign $sink kind object
+            if {$kind eq "port" || [[$object getMTerm] getName] eq "D"} { incr data_loads }
+        }
+        if {$data_loads != 1} {
+            lappend problems "synchronizer stage [$inst getName] feeds $data_loads data pins, not one second stage"
+        }
+    }
 }
+if {$first_stages == 0} {
+    lappend problems "no flop matches the synchronizer pattern $synchronizer_first_stage"
+}
+puts "Floorplan check: $first_stages synchronizer first stages"
 set stitched 0
 set lengths [dict create]
 set chain 0
@@ -319,13 +348,20 @@ dict for {clock count} $target_chains {
         set clocks {}
         while {$net ne "NULL"} {
             set next ""
-            foreach iterm [$net getITerms] {
-                if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "SCD"} { set next [$iterm getInst] }
+            set ports {}
+            foreach sink [sinks $net] {
+                lassign $sink kind object
+                if {$kind eq "port"} { lappend ports [$object getName] }
+                if {$kind eq "pin" && [[$object getMTerm] getName] eq "SCD"} { set next [$object getInst] }
             }
             if {$next eq ""} break
             if {$last ne "" && [is_first_stage $last]} {
-                set second_d [[$next findITerm D] getNet]
-                if {$second_d ne [[$last findITerm Q] getNet]} {
+                set follows 0
+                foreach sink [sinks [[$last findITerm Q] getNet]] {
+                    lassign $sink kind object
+                    if {$kind eq "pin" && [$object getInst] eq $next && [[$object getMTerm] getName] eq "D"} { set follows 1 }
+                }
+                if {!$follows} {
                     lappend problems "chain $chain: synchronizer stage [$last getName] is not followed by its second stage"
                 }
             }
@@ -336,7 +372,7 @@ dict for {clock count} $target_chains {
             if {$length > $scan_flops} break
         }
         set scan_out [$block findBTerm "scan_out\[$chain\]"]
-        if {$length == 0 || $scan_out eq "NULL" || [$scan_out getNet] ne $net} {
+        if {$length == 0 || "scan_out\[$chain\]" ni $ports} {
             lappend problems "chain $chain does not run from scan_in\[$chain\] to scan_out\[$chain\]"
         } else {
             if {[dict keys $clocks] ne [list $clock]} {

@@ -1,0 +1,139 @@
+Floorplan and clocking
+======================
+
+The floorplan follows the data flow. Samples and decisions enter on the west
+edge, seven coefficient macros surround a central band that holds the
+prediction and update logic, and the refined set leaves on the east edge.
+The scripts ``flow/floorplan.tcl``, ``flow/pdn.tcl`` and ``flow/cts.tcl``
+find every object by query and build what this page describes.
+
+Sizes
+-----
+
+The outline starts from the specification's estimate and is fixed at RTL
+freeze from the measured cell area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Derivation
+     - Area
+   * - macros
+     - 7 x 685.49 x 219.77 um + 402.61 x 219.77 um
+     - 1.143 mm2
+   * - standard cells
+     - 31,000 cells and about 4,000 scan flops after clock tree and repair
+     - about 0.58 mm2
+   * - core at 46% utilization
+     - (1.143 + 0.58) / 0.46
+     - about 3.75 mm2
+   * - core at 3:2
+     - width 2,370.24 um, height 1,580.04 um
+     - 3.745 mm2
+   * - die
+     - core plus a margin for the power grid, 2,390.40 x 1,602.72 um
+     - 3.831 mm2
+
+A row of three macros is 3 x 685.49 um plus two 20 um gaps, 2,096 um, which
+leaves 274 um at the west end of each row for the register port (north) and
+the scan pins (south). The central band between the rows is
+1,580.04 - 2 x 219.77 = 1,140.5 um high, so the turned east macro (685.49 um)
+and the turned decision macro (402.61 um) fit in it with free edge above and
+below them.
+
+Macros
+------
+
+Every macro has its signal pins on one long edge, which faces the central
+band.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Position
+     - Orientation
+     - Pins face
+   * - coefficient words 4, 5, 6
+     - north row, flush with the core top
+     - R0
+     - south
+   * - coefficient words 1, 2, 3
+     - south row, flush with the core bottom
+     - MX
+     - north
+   * - coefficient word 0 (gain)
+     - east column, in the central band
+     - R270
+     - west
+   * - decision store
+     - west column, lower half
+     - R90
+     - east
+
+Each macro has a halo, and rows are cut under the macros and their halos.
+Soft blockages keep logic out of the mouths of the two channels of each row,
+20 um wide and 260 um deep, because the buses of both neighbours converge
+there.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Edge
+     - Span
+   * - ``in_*``, ``core_clk``, ``core_rst_n``
+     - west, above the decision macro
+     - 653.7 to 1,351.6 um
+   * - ``out_*``
+     - east, above and below the gain macro
+     - 241.1 to 448.6 um and 1,154.1 to 1,361.6 um
+   * - ``reg_*``, ``cfg_clk``, ``cfg_rst_n``
+     - north, west of the north row
+     - 20.1 to 273.8 um
+   * - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - south, west of the south row
+     - 20.1 to 273.8 um
+
+Power grid
+----------
+
+The grid has Metal1 rails, Metal5 straps and TopMetal1 straps. The block's
+supply pins are its TopMetal1 straps, 2.8 um wide at a 60 um pitch, and
+TopMetal2 is left to the chip. Metal5 straps cross the upright Metal4 supply
+pins of the six unturned macros. The TopMetal1 strap offset is chosen by
+script so that the straps cross every Metal4 supply pin of the two turned
+macros, which lie across the TopMetal1 direction.
+
+Clock tree
+----------
+
+``core_clk`` enters on the west edge and runs as a placed trunk of large
+buffers to the centre of the die, 4 stops over 1,440 um, 480 um apart. From
+the last stop a balanced tree with clusters of at most 8 sinks reaches the
+4,703 flops. The 16 macro clock pins hang on a separate branch that leaves
+the trunk one stop early and skips the gate and leaf levels, so that the
+macros are clocked about 1 ns before the registers that feed and capture
+them. The port-A inputs need 0.85 ns (address) and 1.03 ns (write data) of
+hold at the slow corner, and the read-data capture keeps about 0.45 ns of
+setup after a 6.7 ns access.
+
+The budget at the slow corner is 2.7 ns of insertion delay at every flop and
+macro clock pin: at most 1.2 ns for the trunk and 0.7 ns for gates and
+leaves, with the rest as margin. ``scripts/report_insertion.tcl`` measures it
+on the routed database.
+
+``cfg_clk`` enters on the north edge and clocks the 92 flops of the bridge
+behind the north-west corner through a plain tree.
+
+Scan
+----
+
+Every flop is a scan flop. Chains are stitched by placement after global
+placement: seven chains of 657 to 659 flops on ``core_clk`` and one of 92 flops
+on ``cfg_clk``, so no chain crosses a clock domain. No chain ends on the first
+stage of a synchronizer.

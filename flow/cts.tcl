@@ -1,0 +1,193 @@
+# Condor-CE clock tree
+
+source flow/settings.tcl
+source flow/views.tcl
+source flow/layout_settings.tcl
+source flow/stage_reports.tcl
+set_thread_count $threads
+
+read_db $build_dir/placed.odb
+read_repair_corners
+read_sdc [dict get $sdc_files func]
+source $platform_rc
+set_wire_rc -signal -layers $signal_rc_layers
+set_wire_rc -clock -layers $clock_rc_layers
+set_dont_use $repair_dont_use
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+proc um {value} { return [expr {round($value * $::dbu)}] }
+proc microns {value} { return [expr {$value / double($::dbu)}] }
+
+# Free the macro clock pins from core_clk
+# The port may have an input buffer, so the trunk starts on whichever net the macros share, next to the port.
+set core_port [$block findBTerm core_clk]
+set macro_sinks {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach pin $macro_clock_pins {
+        lappend macro_sinks [$inst findITerm $pin]
+    }
+}
+set core_net [[lindex $macro_sinks 0] getNet]
+foreach iterm $macro_sinks {
+    if {[$iterm getNet] ne $core_net} {
+        error "Clock tree: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] is not on [$core_net getName]"
+    }
+}
+if {$core_net ne [$core_port getNet]} {
+    set buffered 0
+    foreach iterm [$core_net getITerms] {
+        set input [[$iterm getInst] findITerm A]
+        if {[$iterm isOutputSignal] && $input ne "NULL" && [$input getNet] eq [$core_port getNet]} {
+            set buffered 1
+        }
+    }
+    if {!$buffered} {
+        error "Clock tree: the macros are neither on core_clk nor behind its port buffer"
+    }
+}
+foreach iterm $macro_sinks {
+    $iterm disconnect
+}
+puts "Clock tree: [llength $macro_sinks] macro clock pins taken off [$core_net getName]"
+
+# Lay the trunk stops from the port to the core centre
+set core [$block getCoreArea]
+set port_box [$core_port getBBox]
+set start_x [expr {[microns [$core xMin]] + 10.0}]
+set start_y [microns [expr {([$port_box yMin] + [$port_box yMax]) / 2}]]
+set end_x [microns [expr {([$core xMin] + [$core xMax]) / 2}]]
+set end_y [microns [expr {([$core yMin] + [$core yMax]) / 2}]]
+set trunk_length [expr {abs($end_x - $start_x) + abs($end_y - $start_y)}]
+set hops [expr {int(ceil($trunk_length / $trunk_max_spacing))}]
+set trunk_spacing [expr {$trunk_length / $hops}]
+if {$trunk_spacing < $trunk_min_spacing} {
+    error "Clock tree: trunk stops would stand [format %.0f $trunk_spacing] um apart"
+}
+puts [format "Clock tree: trunk of %d stops over %.0f um, %.0f um apart" [expr {$hops + 1}] $trunk_length $trunk_spacing]
+
+# Place one clock buffer centred on a point, on the row and site grid
+# The buffer is fixed where it lands, so legalization moves its neighbours instead of the trunk.
+proc clock_buffer {name x y input output} {
+    global block trunk_cell
+    set master [[ord::get_db] findMaster $trunk_cell]
+    set inst [odb::dbInst_create $block $master $name]
+    set left [um [expr {$x - [microns [$master getWidth]] / 2}]]
+    set bottom [um $y]
+    set row_found ""
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {$bottom >= [$box yMin] && $bottom < [$box yMax] && $left >= [$box xMin] && $left + [$master getWidth] <= [$box xMax]} {
+            set row_found $row
+            break
+        }
+    }
+    if {$row_found eq ""} {
+        error "Clock tree: no row takes $name at $x $y"
+    }
+    lassign [$row_found getOrigin] row_x row_y
+    set site_width [[$row_found getSite] getWidth]
+    $inst setOrient [$row_found getOrient]
+    $inst setLocation [expr {$row_x + ($left - $row_x) / $site_width * $site_width}] $row_y
+    $inst setPlacementStatus FIRM
+    [$inst findITerm A] connect $input
+    [$inst findITerm X] connect $output
+    lassign [$inst getLocation] placed_x placed_y
+    puts [format "Clock tree: %-18s at %7.1f %7.1f drives %s" $name [microns $placed_x] [microns $placed_y] [$output getName]]
+    return $inst
+}
+
+# Build the trunk and move the register loads to its tap
+set core_loads [$core_net getITerms]
+set trunk_nets [list $core_net]
+set trunk_buffers {}
+for {set stop 0} {$stop <= $hops} {incr stop} {
+    set x [expr {$start_x + ($end_x - $start_x) * $stop / $hops}]
+    set y [expr {$start_y + ($end_y - $start_y) * $stop / $hops}]
+    set output [odb::dbNet_create $block [expr {$stop == $hops ? "core_clk_tap" : "core_clk_trunk_$stop"}]]
+    $output setSigType CLOCK
+    lappend trunk_buffers [clock_buffer clock_trunk_$stop $x $y [lindex $trunk_nets end] $output]
+    lappend trunk_nets $output
+}
+set tap_net [lindex $trunk_nets end]
+foreach iterm $core_loads {
+    $iterm disconnect
+    $iterm connect $tap_net
+}
+
+# Hang the macros on a branch that leaves the trunk early
+# The branch root sits at the tap but is fed from an earlier trunk stop, and skips the gate and leaf levels of the register tree.
+# The macros then clock about 1 ns ahead of their registers, which port-A hold needs.
+set macro_net [odb::dbNet_create $block core_clk_macro]
+$macro_net setSigType CLOCK
+set macro_input [lindex $trunk_nets end-$macro_tap_offset]
+clock_buffer clock_macro_root $end_x [expr {$end_y - 10.0}] $macro_input $macro_net
+foreach iterm $macro_sinks {
+    $iterm connect $macro_net
+}
+
+# Build the register tree from the tap and the macro tree from their root
+# The tree builder starts where a clock is defined, so core_clk is moved to the tap for this step and the trunk is left as placed.
+# Gated and free branches are then balanced together, which a list of root nets would not do.
+set core_period [get_property [get_clocks core_clk] period]
+create_clock -name core_clk -period $core_period [get_pins clock_trunk_$hops/X]
+create_clock -name core_clk_macro -period $core_period [get_pins clock_macro_root/X]
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+    -sink_clustering_enable -sink_clustering_size $cluster_size -sink_clustering_max_diameter $cluster_diameter \
+    -distance_between_buffers $clock_buffer_distance -repair_clock_nets
+delete_clock [get_clocks core_clk_macro]
+
+# Legalize the trunk and the tree
+global_connect
+detailed_placement
+check_placement -verbose
+
+# Measure the tree with core_clk back at its port
+read_sdc [dict get $sdc_files func]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+foreach name [concat [lmap inst $trunk_buffers {$inst getName}] clock_macro_root] {
+    puts [format "Clock tree: %-18s output at %.3f ns" $name [get_property [get_pins $name/X] arrival_max_rise]]
+}
+print_insertion "Clock tree" [measure_insertion]
+
+# Read the constraints again so that port budgets follow the tree
+set ::clock_tree_built 1
+read_sdc [dict get $sdc_files func]
+estimate_parasitics -placement
+print_corner_timing "Clock tree before repair"
+
+# Free scan_en while repairing
+# Case analysis holds it in every mode, so repair would neither buffer its net nor fix hold on the chains.
+unset_case_analysis [get_ports scan_en]
+
+# Repair slew, capacitance and fanout, then setup, then hold
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+global_connect
+
+# Report the repaired tree under the mode's own constraints
+estimate_parasitics -placement
+read_sdc [dict get $sdc_files func]
+print_corner_timing "Clock tree after repair"
+set report $build_dir/reports/cts.rpt
+utl::teeFileBegin $report
+puts "Clock tree, both corners, placement parasitics, propagated clocks"
+print_insertion "Clock tree" [measure_insertion]
+report_clock_skew
+foreach scene $repair_corners {
+    report_checks -path_delay max -scenes $scene -group_path_count 5 -endpoint_path_count 1 -format end
+    report_checks -path_delay min -scenes $scene -group_path_count 5 -endpoint_path_count 1 -format end
+}
+report_checks -path_delay max -fields {slew cap fanout} -digits 3
+report_checks -path_delay min -fields {slew cap fanout} -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators -max_count 20
+report_design_area
+utl::teeFileEnd
+puts "Clock tree: wrote $report"
+
+finish_stage cts

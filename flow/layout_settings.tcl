@@ -1,0 +1,66 @@
+# Condor-CE clock tree, routing and finishing settings
+
+# Platform files
+# The platform's layer resistance and capacitance are correlated with its extraction rules. The technology LEF's own
+# values make Metal2 five times less resistive and half as capacitive, which hides setup misses until extraction.
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set platform_rc $platform_dir/setRC.tcl
+set extraction_rules $platform_dir/rcx_patterns.rules
+
+# Timing corners
+# Every stage from the clock tree on repairs and reports at both corners, with the macros' own views.
+set repair_corners {slow fast}
+
+proc read_repair_corners {} {
+    global repair_corners
+    define_corners {*}$repair_corners
+    foreach corner $repair_corners {
+        read_libraries $corner
+    }
+}
+
+# Clock trunk
+set trunk_cell sg13g2_buf_16
+set trunk_max_spacing 500
+set trunk_min_spacing 400
+set macro_clock_pins {A_CLK B_CLK}
+set macro_tap_offset 2
+
+# Clock tree
+set clock_root_buffer sg13g2_buf_16
+set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cluster_size 8
+set cluster_diameter 60
+set clock_buffer_distance 400
+set insertion_limit 2.7
+
+# Timing repair
+set repair_dont_use {sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set slew_margin 20
+set cap_margin 40
+set setup_margin 0.1
+set hold_margin 0.1
+set route_hold_margin 0.05
+
+# Global routing
+set routing_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set congestion_iterations 50
+
+# Antennas and detailed routing
+set antenna_diode sg13g2_antennanp
+set antenna_iterations 5
+set antenna_margin 20
+set route_end_iteration 64
+set antenna_rounds 2
+
+# Finishing
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set cell_gds $kit_dir/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+set macro_gds [lmap master [list $coefficient_macro $decision_macro] {string cat $kit_dir/sg13g2_sram/gds/$master.gds}]
+set stream_technology $platform_dir/sg13g2.lyt
+set stream_layer_map $platform_dir/sg13g2.map
+set stream_layer_colours $platform_dir/sg13g2.lyp
+set picture_width 800
+
+# The kit's SRAM layouts hold these bit-cell frames empty.
+set empty_cells_allowed {RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)}

@@ -1,0 +1,31 @@
+# Scan shift netlist export
+
+read_db $::env(SCAN_DATABASE)
+set block [ord::get_db_block]
+
+# Collect the physical-only masters
+set physical_types {CORE_SPACER CORE_ANTENNACELL CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}
+set physical_masters {}
+foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+        if {[$master getType] in $physical_types} { lappend physical_masters [$master getName] }
+    }
+}
+
+# Count what stays and what is left out
+set kept 0
+set left_out 0
+set scan_flops 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getName] in $physical_masters} {
+        incr left_out
+    } else {
+        incr kept
+        if {[$master findMTerm SCD] ne "NULL"} { incr scan_flops }
+    }
+}
+puts "Scan netlist: $kept instances, $scan_flops scan flops, $left_out physical-only cells left out"
+
+write_verilog -remove_cells $physical_masters $::env(SCAN_NETLIST)
+puts "Scan netlist: wrote $::env(SCAN_NETLIST)"
