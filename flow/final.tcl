@@ -5,7 +5,7 @@ source flow/views.tcl
 source flow/layout_settings.tcl
 set_thread_count $threads
 
-read_db $build_dir/routed.odb
+read_db $build_dir/eco.odb
 
 # Fill the empty sites
 # Plain fill only, because the kit's decap cells break M1.b beside some cells.

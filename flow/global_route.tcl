@@ -46,22 +46,25 @@ if {$overflow eq ""} {
 }
 puts "Global route: total overflow $overflow"
 
-# Sum the congested edges by layer and region
+# List the twenty most congested regions
 # Regions are 200 um squares, so a channel mouth or a macro edge shows as a few heavy squares.
 if {$overflow > 0} {
     set regions [dict create]
     if {[file exists $congestion_report]} {
         set handle [open $congestion_report]
+        set direction ""
         foreach line [split [read $handle] \n] {
-            if {[regexp {bbox = \(\s*([-\d.]+),\s*([-\d.]+)\s*\) - \(\s*([-\d.]+),\s*([-\d.]+)\s*\) on Layer (\S+)} $line -> x1 y1 x2 y2 layer]} {
-                set key [format "%s x %4d y %4d" $layer [expr {int(($x1 + $x2) / 400) * 200}] [expr {int(($y1 + $y2) / 400) * 200}]]
+            regexp {violation type: (\S+) congestion} $line -> direction
+            if {[regexp {bbox = \(\s*([-\d.]+),\s*([-\d.]+)\s*\) - \(\s*([-\d.]+),\s*([-\d.]+)\s*\)} $line -> x1 y1 x2 y2]} {
+                set key [format "%s edges in the square at x %4d y %4d um" [string tolower $direction] \
+                    [expr {int(($x1 + $x2) / 400) * 200}] [expr {int(($y1 + $y2) / 400) * 200}]]
                 dict incr regions $key
             }
         }
         close $handle
     }
-    foreach {region edges} [lsort -integer -decreasing -stride 2 -index 1 $regions] {
-        puts "Global route: $edges congested edges on $region"
+    foreach {region edges} [lrange [lsort -integer -decreasing -stride 2 -index 1 $regions] 0 39] {
+        puts "Global route: $edges congested $region"
     }
     error "Global route: overflow $overflow, see $congestion_report"
 }

@@ -24,6 +24,8 @@ set trunk_cell sg13g2_buf_16
 set trunk_max_spacing 500
 set trunk_min_spacing 400
 set macro_clock_pins {A_CLK B_CLK}
+
+# The macro branch leaves the trunk this many stops before the register tap.
 set macro_tap_offset 2
 
 # Clock tree

@@ -64,7 +64,7 @@ if {$routed} {
     }
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $extraction_rules
-    set spef $build_dir/reports/insertion_slow.spef
+    set spef $build_dir/insertion_slow.spef
     write_spef $spef
     read_spef $spef
     puts "Insertion: parasitics extracted from the routed wires"

@@ -1,0 +1,86 @@
+# Condor-CE post-route repair
+
+source flow/settings.tcl
+source flow/views.tcl
+source flow/layout_settings.tcl
+source flow/stage_reports.tcl
+
+set_thread_count $threads
+read_db $build_dir/routed.odb
+read_repair_corners
+set ::clock_tree_built 1
+read_sdc [dict get $sdc_files func]
+set_propagated_clock [all_clocks]
+source $platform_rc
+set_dont_use $repair_dont_use
+
+# Read the routed stage's extracted parasitics
+# The detailed router lengthens some nets past what global routing estimated, so slew and capacitance are
+# repaired again on extracted parasitics. Extraction in this session would drop the router's patches from the
+# database, so the route stage's SPEF is read instead.
+foreach corner $repair_corners {
+    read_spef -corner $corner $build_dir/routed.spef
+}
+print_corner_timing "ECO, before"
+
+# Record where every cell stands
+set block [ord::get_db_block]
+set places [dict create]
+foreach inst [$block getInsts] {
+    dict set places [$inst getName] [$inst getLocation]
+}
+
+# Repair slew and capacitance
+# Free scan_en as the earlier stages do, so that its net is repaired too.
+unset_case_analysis [get_ports scan_en]
+global_route -start_incremental
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+detailed_placement
+set_case_analysis 0 [get_ports scan_en]
+
+# Reroute the nets of new and moved cells
+set touched [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $places $name] && [dict get $places $name] eq [$inst getLocation]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        dict set touched [$net getName] $net
+    }
+}
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "ECO: [dict size $touched] nets rerouted"
+global_route -end_incremental
+global_connect
+set drc_report $build_dir/reports/eco_drc.rpt
+detailed_route -output_drc $drc_report -droute_end_iter $route_end_iteration -verbose 1
+
+# Stop on an open net or an antenna fault
+if {![design_is_routed -verbose]} {
+    error "ECO: some nets are not routed"
+}
+set antenna_nets [check_antennas -report_file $build_dir/reports/eco_antennas.rpt]
+if {$antenna_nets > 0} {
+    repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_margin
+    global_connect
+    detailed_route -output_drc $drc_report -droute_end_iter $route_end_iteration -verbose 1
+    set antenna_nets [check_antennas -report_file $build_dir/reports/eco_antennas.rpt]
+}
+puts "ECO: $antenna_nets nets break antenna rules"
+finish_stage eco
+
+# Time the repaired block on extracted parasitics
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $extraction_rules
+write_spef $build_dir/eco.spef
+foreach corner $repair_corners {
+    read_spef -corner $corner $build_dir/eco.spef
+}
+print_corner_timing "ECO, extracted"
+report_check_types -max_slew -max_capacitance -max_fanout -violators
