@@ -189,6 +189,7 @@ LAYOUT_SETTINGS = flow/layout_settings.tcl flow/stage_reports.tcl
 cts: $(BUILD)/cts.odb
 global_route: $(BUILD)/grt.odb
 route: $(BUILD)/routed.odb
+eco: $(BUILD)/eco.odb
 final: $(BUILD)/final.gds
 
 $(BUILD)/cts.stamp: $(BUILD)/placed.odb flow/cts.tcl $(LAYOUT_SETTINGS) $(FLOW_SETTINGS) $(SDC_FILES) FORCE
@@ -209,7 +210,13 @@ $(BUILD)/routed.stamp: $(BUILD)/grt.odb flow/route.tcl $(LAYOUT_SETTINGS) $(FLOW
 $(BUILD)/routed.odb: $(BUILD)/routed.stamp
 	$(call run_openroad,route)
 
-$(BUILD)/final.stamp: $(BUILD)/routed.odb flow/final.tcl flow/stream_gds.py flow/layout_picture.py $(LAYOUT_SETTINGS) $(FLOW_SETTINGS) FORCE
+$(BUILD)/eco.stamp: $(BUILD)/routed.odb flow/eco.tcl $(LAYOUT_SETTINGS) $(FLOW_SETTINGS) $(SDC_FILES) FORCE
+	$(stamp)
+
+$(BUILD)/eco.odb: $(BUILD)/eco.stamp
+	$(call run_openroad,eco)
+
+$(BUILD)/final.stamp: $(BUILD)/eco.odb flow/final.tcl flow/stream_gds.py flow/layout_picture.py $(LAYOUT_SETTINGS) $(FLOW_SETTINGS) FORCE
 	$(stamp)
 
 $(BUILD)/final.gds: $(BUILD)/final.stamp
@@ -236,3 +243,39 @@ insertion-selftest: $(BUILD)/routed.odb
 	    { tail -20 $(LOGS)/insertion_missing.log; echo "insertion-selftest: no failure to read"; exit 1; }
 	@echo "insertion-selftest: the routed database must pass"
 	ODB=$(BUILD)/routed.odb $(OPENROAD) -exit -no_init -threads $(THREADS) scripts/report_insertion.tcl 2>&1 | tee $(LOGS)/insertion.log
+
+# Supply feed points for the static drop, from the final database
+power-sources: $(BUILD)/final.gds
+	DATABASE=$(BUILD)/final.odb $(OPENROAD) -exit -no_init scripts/power_sources.tcl 2>&1 | tee $(LOGS)/power_sources.log
+	@git diff --quiet -- signoff/condor_ce.sources.toml || echo "power-sources: signoff/condor_ce.sources.toml changed, commit it"
+
+# Checks on every landing
+.PHONY: ci signoff power-sources
+ci:
+	scripts/ci.sh
+
+# Whole sign-off from the sources
+signoff: $(BUILD)/final.gds power-sources
+	$(MAKE) own-checks SCAN_DATABASE=$(BUILD)/final.odb
+	$(MAKE) insertion
+	signoff run signoff/condor_ce.toml --out build/signoff/condor_ce
+
+# Hand-off views of the final database
+.PHONY: views
+
+VIEWS = $(BUILD)/views
+
+views: $(VIEWS)/$(DESIGN).lef
+
+$(BUILD)/views.stamp: $(BUILD)/final.gds $(BUILD)/final.odb flow/handoff.tcl flow/spef_strip.py $(LAYOUT_SETTINGS) $(FLOW_SETTINGS) $(SDC_FILES) FORCE
+	$(stamp)
+
+$(VIEWS)/$(DESIGN).lef: $(BUILD)/views.stamp
+	@rm -rf $(VIEWS)
+	@mkdir -p $(VIEWS)
+	cp $(BUILD)/final.gds $(VIEWS)/$(DESIGN).gds
+	@for view in abstract slow fast func shift; do \
+	    echo "views: writing the $$view view"; \
+	    VIEW=$$view $(OPENROAD) -exit -no_init -threads $(THREADS) flow/handoff.tcl 2>&1 | tee $(LOGS)/handoff_$$view.log | grep -E '^(Hand-off|spef_strip|worst|Error)' || exit 1; \
+	done
+	@ls -l $(VIEWS)

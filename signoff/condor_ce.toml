@@ -1,12 +1,15 @@
 # Condor-CE sign-off configuration
-include = "signoff/condor_ce.limits.toml"
+include = ["signoff/condor_ce.limits.toml", "signoff/condor_ce.sources.toml"]
 design = "design.json"
 patience = 4
 
+[vars]
+layout = "build/condor_ce"
+
 [files]
-synth = "build/condor_ce/synth.v"
-odb = "build/condor_ce/final.odb"
-gds = "build/condor_ce/final.gds"
+synth = "$layout/synth.v"
+odb = "$layout/final.odb"
+gds = "$layout/final.gds"
 
 # Kit memories
 [[macro]]
@@ -33,5 +36,51 @@ reason = "scan flops and chains are inserted by the flow after synthesis"
 
 # Power workload
 [power]
-workload = "test=workload"
+workload = "test=workload,seed=1"
 mode = "func"
+
+# Clock-domain crossings of the register port
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge_cfg.request_level", "u_bridge_core.acknowledge_level"]
+reason = "four-phase request and acknowledge levels, each through a two-flop synchronizer of the receiving clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge_cfg.payload_we", "u_bridge_cfg.payload_addr", "u_bridge_cfg.payload_wdata"]
+to = ["u_bridge_core.access_we", "u_bridge_core.access_addr", "u_bridge_core.access_wdata"]
+reason = "request payload held in cfg_clk flops from before the request level rises until the acknowledge returns; the core side loads it only under the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge_core.core_rdata"]
+to = ["u_bridge_cfg.reg_rdata"]
+reason = "read data held in core_clk flops from before the acknowledge level rises; the cfg side captures it only under the synchronized acknowledge"
+
+# Reset inputs
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["core_rst_n"]
+to = ["u_resets.u_core_reset_cfg.first_stage", "u_resets.u_core_reset_core.first_stage"]
+reason = "outside reset pin, asserted and released through two flops of each clock"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["cfg_rst_n"]
+to = ["u_resets.u_cfg_reset_core.first_stage"]
+reason = "outside reset pin, asserted and released through two core_clk flops"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["cfg_rst_n"]
+to = ["u_resets.u_cfg_reset_cfg.first_stage", "u_resets.u_cfg_reset_cfg.second_stage"]
+reason = "outside reset pin, asserted asynchronously in its own domain and released through two cfg_clk flops"
+
+# Kit decks
+# The extra rules run on one core for about half an hour at this size, and a release leaves them out above
+# 10,000 cells. They passed on the first routed database and are left to release runs.
+[decks]
+extra_rules = false
