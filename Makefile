@@ -255,7 +255,7 @@ ci:
 	scripts/ci.sh
 
 # Whole sign-off from the sources
-signoff: $(BUILD)/final.gds power-sources
+signoff: $(BUILD)/final.gds power-sources views
 	$(MAKE) own-checks SCAN_DATABASE=$(BUILD)/final.odb
 	$(MAKE) insertion
 	signoff run signoff/condor_ce.toml --out build/signoff/condor_ce

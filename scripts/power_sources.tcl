@@ -42,7 +42,7 @@ foreach net_name {VDD VSS} {
 # Place a feed point where each chip strap crosses a block strap of its net
 set file [open $output w]
 puts $file "# Supply feed points for the static drop, written by scripts/power_sources.tcl"
-puts $file "# from $database: chip TopMetal2 straps every $chip_strap_pitch um, VSS offset by half a pitch"
+puts $file "# from the final database: chip TopMetal2 straps every $chip_strap_pitch um, VSS offset by half a pitch"
 puts $file "\[power.sources\]"
 foreach net_name {VDD VSS} {
     set first [expr {$net_name eq "VDD" ? $chip_strap_pitch / 2 : $chip_strap_pitch}]
