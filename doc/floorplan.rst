@@ -35,6 +35,16 @@ freeze from the measured cell area.
      - core plus a margin for the power grid, 2,390.40 x 1,602.72 um
      - 3.831 mm2
 
+The RTL was frozen at commit 7e3e8c5, and the outline was then checked
+against the measured area. Synthesis of the frozen RTL gives 583,400 um2 of
+standard cells, which with the macros fills 46.1% of the core above at the
+floorplan stage (``IFP-0104`` in the floorplan log). A core of exactly 46%
+at 3:2 would be 2,372.7 x 1,581.8 um, within 0.1% of the nominal size in
+each direction, so the nominal outline is the frozen one: core
+2,370.24 x 1,580.04 um (3.745 mm2) and die 2,390.40 x 1,602.72 um
+(3.831 mm2). After the clock tree, repair and tie cells the cells and
+macros fill 49.0% of the core (the second sign-off run).
+
 A row of three macros is 3 x 685.49 um plus two 20 um gaps, 2,096 um, which
 leaves 274 um at the west end of each row for the register port (north) and
 the scan pins (south). The central band between the rows is

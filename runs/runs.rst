@@ -29,3 +29,33 @@ standard-cell area.
      -
      - 587,887
      - :doc:`placement_trial`
+   * - first sign-off
+     - d4afb6b
+     - final, signoff FAIL
+     - +0.318
+     - 0
+     - +0.082 (fast)
+     - 0
+     - 0
+     - 685,524
+     - :doc:`signoff_first`
+   * - ECO on the first routing
+     - bc59c85
+     - ECO, flow extraction
+     - +0.569
+     - 0
+     - +0.042 (fast)
+     - 0
+     - 0
+     -
+     - :doc:`signoff_first`
+   * - second sign-off
+     - bc59c85
+     - final, SIGNOFF PASS
+     - +0.497
+     - 0
+     - +0.059 (fast)
+     - 0
+     - 0
+     - 690,376
+     - :doc:`signoff_second`
