@@ -59,3 +59,13 @@ standard-cell area.
      - 0
      - 690,376
      - :doc:`signoff_second`
+   * - make signoff from a clean checkout
+     - 43671ea
+     - views and own checks, SIGNOFF PASS
+     - +0.497
+     - 0
+     - +0.059 (fast)
+     - 0
+     - 0
+     - 690,376
+     - :doc:`signoff_second`

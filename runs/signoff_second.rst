@@ -58,3 +58,10 @@ capacitance misses. The rest of the gain in setup came from the trunk buffers
 being fixed on the row grid before legalization. The DRC extra rules were not
 run here. Power and drop rest on the kit's SRAM Liberty, which has no
 extracted view of the macros' inside, so the macro share is an estimate.
+
+``make signoff`` on a clean checkout of commit 43671ea then rebuilt the same
+database from synthesis in 46 minutes at 8 threads, with every stage's slack
+equal to the figures above, passed ``make own-checks`` and ``make insertion``
+(flops 0.811 to 2.271 ns, macro pins 0.949 to 0.986 ns, macro lead 1.094 to
+1.207 ns at the slow corner on the flow's extraction) and gave SIGNOFF PASS,
+with ``record`` passing against ``runs/signoff.csv``.

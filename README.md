@@ -12,9 +12,12 @@ with seven 512x32 coefficient macros and one 512x16 decision macro.
 
 ## Status
 
-The full-size design passes `signoff` with SIGNOFF PASS in both modes
-(`func`, `shift`) at the slow, typical and fast corners, on the routed and
-repaired database of commit 485da3b (run record `runs/signoff_second.rst`).
+The full-size design is signed off. `make signoff` on a clean checkout of
+commit 43671ea rebuilt every stage to GDS in 46 minutes at 8 threads, passed
+the own checks (scan shift through all eight chains, four-state reset
+simulation, insertion delay) and gave SIGNOFF PASS in both modes (`func`,
+`shift`) at the slow, typical and fast corners, with the same figures as the
+second sign-off run (`runs/signoff_second.rst`).
 The RTL is frozen at commit 7e3e8c5. The kit's extra DRC rules were run on
 the first routed database and passed; the passing run leaves them to release
 runs. The outline is frozen at core 2,370.24 x 1,580.04 um and die
@@ -23,25 +26,25 @@ stage (`doc/floorplan.rst` gives the derivation).
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Clock period, `core_clk` | 8.0 ns | setup slack +0.497 ns at the slow corner | signoff_second |
-| Clock period, `cfg_clk` | 20 ns | met in the same run | signoff_second |
-| Hold, 50 ps uncertainty, fast corner | slack >= 0 | +0.059 ns | signoff_second |
-| Setup uncertainty 0.25 ns, 5% OCV | applied | in the SDC, checked by `sdc` | signoff_second |
-| West input delay | 3.6 ns | met, port skew 0.119 ns | signoff_second |
-| East output delay | 4.4 ns | met | signoff_second |
-| Register port on `cfg_clk` | 8 ns | met | signoff_second |
-| Clock insertion at every flop and macro pin | <= 2.7 ns | 2.27 ns worst flop, macros 0.95 to 0.99 ns (estimate on the flow's extraction) | `make insertion` on the routed database |
+| Clock period, `core_clk` | 8.0 ns | setup slack +0.497 ns at the slow corner | make signoff, 43671ea |
+| Clock period, `cfg_clk` | 20 ns | met in the same run | make signoff, 43671ea |
+| Hold, 50 ps uncertainty, fast corner | slack >= 0 | +0.059 ns | make signoff, 43671ea |
+| Setup uncertainty 0.25 ns, 5% OCV | applied | in the SDC, checked by `sdc` | make signoff, 43671ea |
+| West input delay | 3.6 ns | met, port skew 0.119 ns | make signoff, 43671ea |
+| East output delay | 4.4 ns | met | make signoff, 43671ea |
+| Register port on `cfg_clk` | 8 ns | met | make signoff, 43671ea |
+| Clock insertion at every flop and macro pin | <= 2.7 ns | 2.27 ns worst flop, macros 0.95 to 0.99 ns (estimate on the flow's extraction) | `make insertion`, 43671ea |
 | Decision in to coefficients out | <= 13 cycles, fixed | 10 cycles for every subband | bench, `bench_latency_cycles` |
 | Symbol of back-to-back beats | 512 cycles | 512 | bench, `bench_symbol_cycles` |
-| Static IR drop per rail | <= 3% | 0.31% (3.75 mV) at 90.0 mW | signoff_second |
-| Cells | about 31,000 | 29,858 logic cells, 41,873 placed with ties and buffers | signoff_second |
-| Coverage | 90% lines and branches | 100% and 100% | signoff_second |
-| Mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | signoff_second |
-| DRC, LVS | clean | 0 markers (main rules), LVS clean | signoff_second |
+| Static IR drop per rail | <= 3% | 0.31% (3.75 mV) at 90.0 mW, of which 40.7 mW in the macros (estimate) | make signoff, 43671ea |
+| Cells | about 31,000 | 29,858 logic cells, 41,873 placed with ties and buffers | make signoff, 43671ea |
+| Coverage | 90% lines and branches | 100% and 100% | make signoff, 43671ea |
+| Mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | make signoff, 43671ea |
+| DRC, LVS | clean | 0 markers (main rules), LVS clean | make signoff, 43671ea |
 
-Figures marked "estimate" rest on placement parasitics or on the kit's
-SRAM Liberty without extraction. Every miss is listed with its figure in
-`signoff/pending`.
+Figures marked "estimate" rest on the flow's own extraction or on the kit's
+SRAM Liberty, whose macro power is a typical table and not an extracted
+view. No check is open, so there is no `signoff/pending`.
 
 ## Using the repository
 
