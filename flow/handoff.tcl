@@ -110,7 +110,7 @@ switch $view {
         set mode $view
 
         # Write the mode's constraints as timed after the tree
-        # The port budgets then name the register pins they were measured at, and no sign-off helper is needed to read them.
+        # The port budgets then name the register pins they were measured at, so the file reads without the sign-off tool's SDC procedures.
         read_corner slow
         set ::clock_tree_built 1
         read_sdc [dict get $sdc_files $mode]
