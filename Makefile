@@ -14,6 +14,10 @@ export BUILD THREADS
 
 RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2>/dev/null)
 FLOW_SETTINGS = flow/settings.tcl flow/views.tcl
+LAYOUT_SETTINGS = flow/layout_settings.tcl flow/stage_reports.tcl
+# Wire RC of the placement stages, platform or lef (flow/layout_settings.tcl)
+PLACEMENT_RC ?= platform
+export PLACEMENT_RC
 FUNC_SDC = constraints/condor_ce_func.sdc
 SDC_FILES = $(FUNC_SDC) constraints/condor_ce_shift.sdc
 LOGS = $(BUILD)/logs
@@ -70,19 +74,24 @@ $(BUILD)/pdn.stamp: $(BUILD)/scan.odb flow/pdn.tcl $(FLOW_SETTINGS) FORCE
 $(BUILD)/pdn.odb: $(BUILD)/pdn.stamp
 	$(call run_openroad,pdn)
 
-$(BUILD)/global_place.stamp: $(BUILD)/pdn.odb flow/global_place.tcl $(FLOW_SETTINGS) $(FUNC_SDC) FORCE
+# The placement RC choice is a file whose content changes only with the choice, so that the stages see it as an input.
+$(BUILD)/placement_rc.setting: FORCE
+	@mkdir -p $(@D)
+	@echo "$(PLACEMENT_RC)" | cmp -s - $@ || echo "$(PLACEMENT_RC)" > $@
+
+$(BUILD)/global_place.stamp: $(BUILD)/pdn.odb $(BUILD)/placement_rc.setting flow/global_place.tcl $(LAYOUT_SETTINGS) $(FLOW_SETTINGS) $(FUNC_SDC) FORCE
 	$(stamp)
 
 $(BUILD)/global_place.odb: $(BUILD)/global_place.stamp
 	$(call run_openroad,global_place)
 
-$(BUILD)/placed.stamp: $(BUILD)/global_place.odb flow/place.tcl flow/stitch.tcl $(FLOW_SETTINGS) $(FUNC_SDC) FORCE
+$(BUILD)/placed.stamp: $(BUILD)/global_place.odb flow/place.tcl flow/stitch.tcl $(LAYOUT_SETTINGS) $(FLOW_SETTINGS) $(FUNC_SDC) FORCE
 	$(stamp)
 
 $(BUILD)/placed.odb: $(BUILD)/placed.stamp
 	$(call run_openroad,place)
 
-$(BUILD)/timing.stamp: $(BUILD)/placed.odb flow/report_timing.tcl $(FLOW_SETTINGS) $(SDC_FILES) FORCE
+$(BUILD)/timing.stamp: $(BUILD)/placed.odb flow/report_timing.tcl $(LAYOUT_SETTINGS) $(FLOW_SETTINGS) $(SDC_FILES) FORCE
 	$(stamp)
 
 $(BUILD)/reports/timing_func_slow.rpt: $(BUILD)/timing.stamp
@@ -182,7 +191,6 @@ four-state-selftest: $(BUILD)/synth.v
 own-checks: scan-shift-selftest scan-shift four-state-selftest four-state
 
 # Clock tree, routing and finishing
-LAYOUT_SETTINGS = flow/layout_settings.tcl flow/stage_reports.tcl
 
 .PHONY: cts global_route route final insertion insertion-selftest
 

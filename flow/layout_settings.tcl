@@ -7,6 +7,24 @@ set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set platform_rc $platform_dir/setRC.tcl
 set extraction_rules $platform_dir/rcx_patterns.rules
 
+# Wire RC of the placement stages
+# "platform" estimates wires with the platform's per-layer values from global placement on, as every later stage does.
+# "lef" keeps the technology LEF's values before the clock tree, the flow's earlier choice, which runs/correlation.rst
+# compares against. make passes PLACEMENT_RC and reruns global placement when it changes.
+set placement_rc [expr {[info exists ::env(PLACEMENT_RC)] ? $::env(PLACEMENT_RC) : "platform"}]
+
+proc set_placement_wire_rc {} {
+    global placement_rc platform_rc signal_rc_layers clock_rc_layers
+    switch -- $placement_rc {
+        platform { uplevel #0 [list source $platform_rc] }
+        lef {}
+        default { error "PLACEMENT_RC must be platform or lef, not $placement_rc" }
+    }
+    set_wire_rc -signal -layers $signal_rc_layers
+    set_wire_rc -clock -layers $clock_rc_layers
+    puts "Wire RC: $placement_rc values on [join $signal_rc_layers /] for signals, [join $clock_rc_layers /] for clocks"
+}
+
 # Timing corners
 # Every stage from the clock tree on repairs and reports at both corners, with the macros' own views.
 set repair_corners {slow fast}

@@ -2,6 +2,8 @@
 
 source flow/settings.tcl
 source flow/views.tcl
+source flow/layout_settings.tcl
+source flow/stage_reports.tcl
 set_thread_count $threads
 
 read_db $build_dir/global_place.odb
@@ -27,8 +29,7 @@ foreach port {test_mode scan_en} {
 # Buffer the scan enable, the chain ends and other long nets
 # Free the test controls first, because repair skips nets that case analysis holds constant.
 unset_case_analysis [get_ports {test_mode scan_en}]
-set_wire_rc -signal -layers $signal_rc_layers
-set_wire_rc -clock -layers $clock_rc_layers
+set_placement_wire_rc
 repair_design
 
 # Legalize
@@ -38,6 +39,11 @@ check_placement -verbose
 
 # Connect the supplies of the new cells
 global_connect
+
+# Report timing on the legal placement, ideal clocks, under the mode's own constraints
+read_sdc [dict get $sdc_files func]
+estimate_parasitics -placement
+print_corner_timing "Detailed placement" slow
 
 finish_stage placed
 write_def $build_dir/placed.def

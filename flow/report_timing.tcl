@@ -2,14 +2,15 @@
 
 source flow/settings.tcl
 source flow/views.tcl
+source flow/layout_settings.tcl
+source flow/stage_reports.tcl
 set_thread_count $threads
 
 set mode $::env(MODE)
 read_db $build_dir/placed.odb
 read_slow_libraries
 read_sdc [dict get $sdc_files $mode]
-set_wire_rc -signal -layers $signal_rc_layers
-set_wire_rc -clock -layers $clock_rc_layers
+set_placement_wire_rc
 estimate_parasitics -placement
 
 # Report the worst paths

@@ -140,14 +140,20 @@ proc print_insertion {prefix measured} {
 }
 
 # Print setup and hold at each corner
-proc print_corner_timing {prefix} {
-    foreach corner $::repair_corners {
+proc print_corner_timing {prefix {corners ""}} {
+    if {$corners eq ""} {
+        set corners $::repair_corners
+    }
+    foreach corner $corners {
         set scene [sta::find_scene $corner]
         set figures {}
         foreach side {max min} {
             lappend figures [expr {[sta::worst_slack_scene $scene $side] * 1e9}]
             lappend figures [expr {[sta::total_negative_slack_scene_cmd $scene $side] * 1e9}]
         }
-        puts [format "%s: %-4s setup WNS %7.3f TNS %9.3f, hold WNS %7.3f TNS %9.3f ns" $prefix $corner {*}$figures]
+        set path [lindex [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack -scenes $corner] 0]
+        set worst [expr {$path eq "" ? "none" : [get_full_name [get_property $path endpoint]]}]
+        puts [format "%s: %-4s setup WNS %7.3f TNS %9.3f, hold WNS %7.3f TNS %9.3f ns, worst setup end %s" \
+            $prefix $corner {*}$figures $worst]
     }
 }

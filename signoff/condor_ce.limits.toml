@@ -85,3 +85,9 @@ max = 512
 [[goal]]
 figure = "bench_latency_cycles"
 max = 13
+
+# Clocks, modes, floorplan: the outline set at RTL freeze, a 3:2 rectangle from 46% utilization
+# (die 2,390.40 x 1,602.72 um)
+[[goal]]
+figure = "die_area_um2"
+max = 3831500
