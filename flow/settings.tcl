@@ -20,6 +20,15 @@ set cell_libs [dict create \
     slow $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
     typ $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
     fast $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
+
+# Sign-off times the cells with the flow platform's copy of the kit's Liberty (revision 0.1.3), and libs.ref holds 0.1.4,
+# whose tables put some register paths 0.27 ns apart at the slow corner. The layout stages time with the platform's
+# copy, so that repair sees sign-off's delays. Synthesis keeps libs.ref, so that the frozen netlist stays as it is.
+set platform_lib_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
+set timing_cell_libs [dict create]
+foreach corner $corner_names {
+    dict set timing_cell_libs $corner $platform_lib_dir/[file tail [dict get $cell_libs $corner]]
+}
 set macro_corner_suffix [dict create slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C]
 set macro_libs [dict create]
 foreach corner $corner_names {
