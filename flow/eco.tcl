@@ -27,7 +27,7 @@ print_corner_timing "ECO, before"
 set block [ord::get_db_block]
 set places [dict create]
 foreach inst [$block getInsts] {
-    dict set places [$inst getName] [$inst getLocation]
+    dict set places [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
 # Repair slew and capacitance
@@ -35,14 +35,29 @@ foreach inst [$block getInsts] {
 unset_case_analysis [get_ports scan_en]
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+
+# Legalize only the new and resized cells
+# Legalizing everything moved neighbours up to 44 um and rerouted 194 nets, one of which lost 0.8 ns, so every
+# unchanged cell is locked while the new ones find sites.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $places $name] || [lindex [dict get $places $name] 1] ne [[$inst getMaster] getName]} continue
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+}
 detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
 set_case_analysis 0 [get_ports scan_en]
 
 # Reroute the nets of new and moved cells
 set touched [dict create]
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $places $name] && [dict get $places $name] eq [$inst getLocation]} continue
+    if {[dict exists $places $name] && [dict get $places $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net isSpecial]} continue
