@@ -34,6 +34,13 @@ foreach inst [$block getInsts] {
 # Free scan_en as the earlier stages do, so that its net is repaired too.
 unset_case_analysis [get_ports scan_en]
 global_route -start_incremental
+
+# Estimate wires for the repair
+# Without an estimate the repair sizes its new buffers for nets without wire (EST-0027). One buf_1 that it put on a
+# 205 fF net of eight loads cost 0.85 ns, so the repair sees placement estimates instead of the SPEF.
+set_wire_rc -signal -layers $signal_rc_layers
+set_wire_rc -clock -layers $clock_rc_layers
+estimate_parasitics -placement
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 
 # Legalize only the new and resized cells
