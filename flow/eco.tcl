@@ -41,7 +41,14 @@ global_route -start_incremental
 set_wire_rc -signal -layers $signal_rc_layers
 set_wire_rc -clock -layers $clock_rc_layers
 estimate_parasitics -placement
+
+# Split fanout with strong buffers only
+# The nets that reach this repair are mostly long nets that antenna diodes pushed past the fanout limit, and the
+# repair splits them with its smallest buffer. With placement estimates a buf_1 still drove 93 fF and cost 0.3 ns.
+set small_buffers {sg13g2_buf_1 sg13g2_buf_2}
+set_dont_use $small_buffers
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+unset_dont_use $small_buffers
 
 # Legalize only the new and resized cells
 # Legalizing everything moved neighbours up to 44 um and rerouted 194 nets, one of which lost 0.8 ns, so every
