@@ -44,8 +44,9 @@ estimate_parasitics -placement
 
 # Split fanout with strong buffers only
 # The nets that reach this repair are mostly long nets that antenna diodes pushed past the fanout limit, and the
-# repair splits them with its smallest buffer. With placement estimates a buf_1 still drove 93 fF and cost 0.3 ns.
-set small_buffers {sg13g2_buf_1 sg13g2_buf_2}
+# repair splits them with its smallest buffer. With placement estimates a buf_1 still drove 93 fF and cost 0.3 ns,
+# and with buf_1 and buf_2 barred it took a delay cell, so those are barred as well.
+set small_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set_dont_use $small_buffers
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 unset_dont_use $small_buffers
