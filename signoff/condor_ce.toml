@@ -80,7 +80,7 @@ to = ["u_resets.u_cfg_reset_cfg.first_stage", "u_resets.u_cfg_reset_cfg.second_s
 reason = "outside reset pin, asserted asynchronously in its own domain and released through two cfg_clk flops"
 
 # Kit decks
-# The extra rules run on one core for about half an hour at this size, and a release leaves them out above
-# 10,000 cells. They passed on the first routed database and are left to release runs.
+# A release run leaves the extra rules out above 10,000 cells, so every whole run checks them. They take about
+# half an hour on one core at this size.
 [decks]
-extra_rules = false
+extra_rules = true
