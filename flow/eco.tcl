@@ -35,17 +35,11 @@ foreach inst [$block getInsts] {
 unset_case_analysis [get_ports scan_en]
 global_route -start_incremental
 
-# Estimate wires for the repair
-# Without an estimate the repair sizes its new buffers for nets without wire (EST-0027). One buf_1 that it put on a
-# 205 fF net of eight loads cost 0.85 ns, so the repair sees placement estimates instead of the SPEF.
-set_wire_rc -signal -layers $signal_rc_layers
-set_wire_rc -clock -layers $clock_rc_layers
-estimate_parasitics -placement
-
 # Split fanout with strong buffers only
-# The nets that reach this repair are mostly long nets that antenna diodes pushed past the fanout limit, and the
-# repair splits them with its smallest buffer. With placement estimates a buf_1 still drove 93 fF and cost 0.3 ns,
-# and with buf_1 and buf_2 barred it took a delay cell, so those are barred as well.
+# The repair works on the route stage's SPEF, so its new buffers see nets without wire (EST-0027), and it splits
+# fanout with its smallest buffer. A buf_1 so placed drove 205 fF and cost 0.85 ns, and a delay cell took its place
+# once buf_1 and buf_2 were barred. Placement estimates avoided that but missed slew at macro inputs, which only the
+# extraction shows, so the SPEF stays and the weak buffers and delay cells are barred.
 set small_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set_dont_use $small_buffers
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
