@@ -19,7 +19,7 @@ set_dont_use $repair_dont_use
 # repaired again on extracted parasitics. Extraction in this session would drop the router's patches from the
 # database, so the route stage's SPEF is read instead.
 foreach corner $repair_corners {
-    read_spef -corner $corner $build_dir/routed.spef
+    read_spef -corner $corner $build_dir/routed_$corner.spef
 }
 print_corner_timing "ECO, before"
 
@@ -42,7 +42,25 @@ global_route -start_incremental
 # extraction shows, so the SPEF stays and the weak buffers and delay cells are barred.
 set small_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set_dont_use $small_buffers
+
+# Take the antenna diodes off their nets while repairing
+# Sign-off counts a diode as load capacitance and not as fanout, and the repair split six nets that diodes alone had
+# pushed past the fanout limit of 8, one of them on the worst input path. Each diode loads its net by about 1 fF.
+set diodes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $antenna_diode} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm getSigType] ne "SIGNAL" || $net eq "NULL"} continue
+        lappend diodes $iterm $net
+        $iterm disconnect
+    }
+}
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+foreach {iterm net} $diodes {
+    $iterm connect $net
+}
+puts "ECO: [expr {[llength $diodes] / 2}] antenna diodes held off their nets during repair"
 unset_dont_use $small_buffers
 
 # Legalize only the new and resized cells
@@ -101,10 +119,6 @@ finish_stage eco
 
 # Time the repaired block on extracted parasitics
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $extraction_rules
-write_spef $build_dir/eco.spef
-foreach corner $repair_corners {
-    read_spef -corner $corner $build_dir/eco.spef
-}
+extract_corners eco
 print_corner_timing "ECO, extracted"
 report_check_types -max_slew -max_capacitance -max_fanout -violators

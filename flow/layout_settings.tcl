@@ -7,6 +7,26 @@ set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set platform_rc $platform_dir/setRC.tcl
 set extraction_rules $platform_dir/rcx_patterns.rules
 
+# Extraction corners
+# The rules hold one nominal model. Sign-off times the slow corner with 12% more wire capacitance and the fast corner
+# with 12% less, resistance unchanged, so the flow's own extraction is scaled the same way.
+set capacitance_scales [dict create slow 1.12 fast 0.88]
+
+proc extract_corners {name} {
+    global build_dir extraction_rules capacitance_scales repair_corners
+    extract_parasitics -ext_model_file $extraction_rules
+    write_spef $build_dir/$name.spef
+    foreach corner $repair_corners {
+        set scale [dict get $capacitance_scales $corner]
+        extract_parasitics -ext_model_file $extraction_rules
+        adjust_rc -gndc_factor $scale -cc_factor $scale
+        write_spef $build_dir/${name}_$corner.spef
+    }
+    foreach corner $repair_corners {
+        read_spef -corner $corner $build_dir/${name}_$corner.spef
+    }
+}
+
 # Wire RC of the placement stages
 # "platform" estimates wires with the platform's per-layer values from global placement on, as every later stage does.
 # "lef" keeps the technology LEF's values before the clock tree, the flow's earlier choice, which runs/correlation.rst
@@ -60,7 +80,7 @@ set slew_margin 20
 set cap_margin 40
 set setup_margin 0.1
 set hold_margin 0.1
-set route_hold_margin 0.05
+set route_hold_margin 0.08
 
 # Global routing
 set routing_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}

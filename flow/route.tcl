@@ -61,9 +61,5 @@ set ::clock_tree_built 1
 read_sdc [dict get $sdc_files func]
 set_propagated_clock [all_clocks]
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $extraction_rules
-write_spef $build_dir/routed.spef
-foreach corner $repair_corners {
-    read_spef -corner $corner $build_dir/routed.spef
-}
+extract_corners routed
 print_corner_timing "Route, extracted"
