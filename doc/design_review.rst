@@ -34,9 +34,16 @@ Findings of the plan review
      - high
      - A beat that breaks the order or the spacing aborts the symbol and
        squashes every subband in flight. The SRAM wrappers assert that port A
-       and port B never address one word in one cycle.
-     - ``test=restart``, restarts at every spacing from 1 to 11 cycles with
-       the wrapper assertion active.
+       and port B never address one word in one cycle. The assertion is
+       qualified by the pipeline reset ``rst_n``. It is checked only while
+       ``rst_n`` is released and after a clock edge has seen it asserted, so
+       a simulation that starts with every flop at 1 does not raise it before
+       the reset acts.
+     - ``test=restart``, restarts at every spacing from 1 to 12 cycles with
+       the wrapper assertion active. ``scripts/start_state.sh`` (``make
+       start-state``) runs ``test=restart`` from an all-ones start, where the
+       assertion must stay silent, and again with the squash removed from a
+       copy of the RTL, where it must fire.
    * - DR-3
      - The decision store was read one address ahead of the launch, so
        address 0 was never read and 511 wrapped onto a rewritten word, and

@@ -59,6 +59,9 @@ module condor_ce_coef_store
     // Coefficient macro
     condor_ce_coef_ram u_ram (
       .clk           (clk),
+`ifndef SYNTHESIS
+      .rst_n         (rst_n),
+`endif
       .read_enable   (stage_valid[0]),
       .read_address  (index_s0),
       .read_data     (read_data),

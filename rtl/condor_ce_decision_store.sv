@@ -41,6 +41,9 @@ module condor_ce_decision_store
   // Decision macro
   condor_ce_decision_ram u_ram (
     .clk           (clk),
+`ifndef SYNTHESIS
+    .rst_n         (rst_n),
+`endif
     .read_enable   (history_read),
     .read_address  (history_address),
     .read_data     (read_data),

@@ -44,4 +44,69 @@ package condor_ce_pkg;
     return 3;
   endfunction
 
+  // radix-4 Booth multiplier by a decision
+  // Rows are formed at the widest product width. A narrower product takes
+  // the low bits of each row and of the offset, which are the same as when
+  // formed at its own width, because no step carries from a higher bit into
+  // a lower one.
+  localparam int BOOTH_DIGITS = 3;
+  localparam int BOOTH_BITS = PREDICTION_BITS > PRODUCT_BITS ? PREDICTION_BITS : PRODUCT_BITS;
+
+  typedef logic [BOOTH_BITS-1:0] booth_row_t;
+
+  typedef struct packed {
+    logic [BOOTH_DIGITS-1:0] one;
+    logic [BOOTH_DIGITS-1:0] two;
+    logic [BOOTH_DIGITS-1:0] negative;
+  } booth_t;
+
+  // Booth digits of a decision
+  function automatic booth_t booth_encode(input logic [DECISION_BITS-1:0] decision);
+    booth_t code;
+    logic [2*BOOTH_DIGITS:0] padded;
+    logic [2:0] triplet;
+    padded = {decision[DECISION_BITS-1], decision, 1'b0};
+    for (int digit = 0; digit < BOOTH_DIGITS; digit++) begin
+      triplet = padded[2*digit +: 3];
+      code.one[digit] = triplet[1] ^ triplet[0];
+      code.two[digit] = triplet == 3'b100 || triplet == 3'b011;
+      code.negative[digit] = triplet[2] & ~(triplet[1] & triplet[0]);
+    end
+    return code;
+  endfunction
+
+  // Booth partial products of a multiplicand of width bits
+  // Each row keeps width + 1 bits with the sign bit inverted instead of a
+  // sign extension, which adds 2^width to the row and is taken back by a
+  // constant. The +1 of each negated digit (weights 1, 4 and 16) goes into
+  // the empty low columns of rows 1 and 2, with 16 spread as 2 + 2 + 4 + 8.
+  // This holds because digits 1 and 2 are never negative together, and it
+  // keeps every product at three rows.
+  function automatic logic [BOOTH_DIGITS-1:0][BOOTH_BITS-1:0] booth_rows(input booth_row_t multiplicand,
+                                                                         input int width,
+                                                                         input booth_t code);
+    logic [BOOTH_DIGITS-1:0][BOOTH_BITS-1:0] rows;
+    booth_row_t times_one;
+    booth_row_t times_two;
+    booth_row_t selected;
+    for (int digit = 0; digit < BOOTH_DIGITS; digit++) begin
+      times_one = {BOOTH_BITS{code.one[digit]}} & multiplicand;
+      times_two = {BOOTH_BITS{code.two[digit]}} & (multiplicand << 1);
+      selected = (times_one | times_two) ^ {BOOTH_BITS{code.negative[digit]}};
+      selected[width] = ~selected[width];
+      rows[digit] = (selected & ((booth_row_t'(1) << (width + 1)) - 1)) << (2 * digit);
+    end
+    rows[1][0] = code.negative[0];
+    rows[1][1] = code.negative[2];
+    rows[2][1] = code.negative[2];
+    rows[2][2] = code.negative[1] | code.negative[2];
+    rows[2][3] = code.negative[2];
+    return rows;
+  endfunction
+
+  // constant of the inverted sign bits, 2^width for each of the three digits
+  function automatic booth_row_t booth_offset(input int width);
+    return booth_row_t'(-(longint'(1 + 4 + 16) << width));
+  endfunction
+
 endpackage

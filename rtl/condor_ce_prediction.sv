@@ -16,17 +16,10 @@ module condor_ce_prediction
 );
 
   localparam int TERMS = LEAK_TERMS + 1;
-  localparam int DIGITS = 3;
-  localparam int ROWS = DIGITS * TERMS + 1;
+  localparam int ROWS = BOOTH_DIGITS * TERMS + 1;
   localparam int WIDE_BITS = PREDICTION_BITS + 1;
 
   typedef logic [PREDICTION_BITS-1:0] row_t;
-
-  typedef struct packed {
-    logic [DIGITS-1:0] one;
-    logic [DIGITS-1:0] two;
-    logic [DIGITS-1:0] negative;
-  } booth_t;
 
   // rows left after a number of 3:2 levels
   function automatic int rows_after(input int rows, input int levels);
@@ -55,61 +48,12 @@ module condor_ce_prediction
   localparam int ROWS_S4 = rows_after(ROWS, LEVELS_S4);
   localparam int LEVELS = levels_to(ROWS, 2);
 
-  // radix-4 Booth digits of a decision
-  function automatic booth_t booth_encode(input logic [DECISION_BITS-1:0] decision);
-    booth_t code;
-    logic [2*DIGITS:0] padded;
-    logic [2:0] triplet;
-    padded = {decision[DECISION_BITS-1], decision, 1'b0};
-    for (int digit = 0; digit < DIGITS; digit++) begin
-      triplet = padded[2*digit +: 3];
-      code.one[digit] = triplet[1] ^ triplet[0];
-      code.two[digit] = triplet == 3'b100 || triplet == 3'b011;
-      code.negative[digit] = triplet[2] & ~(triplet[1] & triplet[0]);
-    end
-    return code;
-  endfunction
-
-  // Booth partial products of one coefficient
-  // Each row keeps width + 1 bits with the sign bit inverted instead of a
-  // sign extension, which adds 2^width to the row and is taken back by a
-  // constant. The +1 of each negated digit (weights 1, 4 and 16) goes into
-  // the empty low columns of rows 1 and 2, with 16 spread as 2 + 2 + 4 + 8.
-  // This holds because digits 1 and 2 are never negative together, and it
-  // keeps every product at three rows.
-  function automatic logic [DIGITS-1:0][PREDICTION_BITS-1:0] booth_rows(input row_t multiplicand,
-                                                                        input int width,
-                                                                        input booth_t code);
-    logic [DIGITS-1:0][PREDICTION_BITS-1:0] rows;
-    row_t times_one;
-    row_t times_two;
-    row_t selected;
-    for (int digit = 0; digit < DIGITS; digit++) begin
-      times_one = {PREDICTION_BITS{code.one[digit]}} & multiplicand;
-      times_two = {PREDICTION_BITS{code.two[digit]}} & (multiplicand << 1);
-      selected = (times_one | times_two) ^ {PREDICTION_BITS{code.negative[digit]}};
-      selected[width] = ~selected[width];
-      rows[digit] = (selected & ((row_t'(1) << (width + 1)) - 1)) << (2 * digit);
-    end
-    rows[1][0] = code.negative[0];
-    rows[1][1] = code.negative[2];
-    rows[2][1] = code.negative[2];
-    rows[2][2] = code.negative[1] | code.negative[2];
-    rows[2][3] = code.negative[2];
-    return rows;
-  endfunction
-
-  // constant of the inverted sign bits, 2^width for each of the three digits
-  function automatic row_t booth_offset(input int width);
-    return row_t'(-(longint'(1 + 4 + 16) << width));
-  endfunction
-
   // sum the constants of all products
   function automatic row_t total_offset();
     row_t total;
-    total = booth_offset(GAIN_BITS);
+    total = row_t'(booth_offset(GAIN_BITS));
     for (int term = 1; term < TERMS; term++) begin
-      total = total + booth_offset(LEAK_BITS);
+      total = total + row_t'(booth_offset(LEAK_BITS));
     end
     return total;
   endfunction
@@ -169,13 +113,13 @@ module condor_ce_prediction
       localparam int LSB = WORD_LSB + BITS * part;
 
       logic signed [BITS-1:0] coefficient;
-      logic [DIGITS-1:0][PREDICTION_BITS-1:0] rows;
+      logic [BOOTH_DIGITS-1:0][BOOTH_BITS-1:0] rows;
 
       assign coefficient = coef_s3[LSB +: BITS];
-      assign rows = booth_rows(row_t'(coefficient), BITS, code[term]);
+      assign rows = booth_rows(booth_row_t'(coefficient), BITS, code[term]);
 
-      for (genvar digit = 0; digit < DIGITS; digit++) begin : g_digit
-        assign partial[DIGITS * term + digit] = rows[digit];
+      for (genvar digit = 0; digit < BOOTH_DIGITS; digit++) begin : g_digit
+        assign partial[BOOTH_DIGITS * term + digit] = rows[digit][PREDICTION_BITS-1:0];
       end
     end
 

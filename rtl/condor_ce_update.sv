@@ -17,64 +17,21 @@ module condor_ce_update
 );
 
   localparam int TERMS = LEAK_TERMS + 1;
-  localparam int DIGITS = 3;
   localparam int ROUND_BITS = (1 << STEP_BITS) - 1;
 
   typedef logic [PRODUCT_BITS-1:0] row_t;
 
-  typedef struct packed {
-    logic [DIGITS-1:0] one;
-    logic [DIGITS-1:0] two;
-    logic [DIGITS-1:0] negative;
-  } booth_t;
-
-  // radix-4 Booth digits of a decision
-  function automatic booth_t booth_encode(input logic [DECISION_BITS-1:0] decision);
-    booth_t code;
-    logic [2*DIGITS:0] padded;
-    logic [2:0] triplet;
-    padded = {decision[DECISION_BITS-1], decision, 1'b0};
-    for (int digit = 0; digit < DIGITS; digit++) begin
-      triplet = padded[2*digit +: 3];
-      code.one[digit] = triplet[1] ^ triplet[0];
-      code.two[digit] = triplet == 3'b100 || triplet == 3'b011;
-      code.negative[digit] = triplet[2] & ~(triplet[1] & triplet[0]);
+  // Booth rows of an error, cut to the product width
+  // The cut is made inside a function rather than through a named wire,
+  // because an extra wire name changes the order in which synthesis maps the
+  // logic, and with it the netlist.
+  function automatic logic [BOOTH_DIGITS-1:0][PRODUCT_BITS-1:0] product_rows(input logic signed [ERROR_BITS-1:0] error,
+                                                                            input booth_t code);
+    logic [BOOTH_DIGITS-1:0][BOOTH_BITS-1:0] rows;
+    rows = booth_rows(booth_row_t'(error), ERROR_BITS, code);
+    for (int digit = 0; digit < BOOTH_DIGITS; digit++) begin
+      product_rows[digit] = rows[digit][PRODUCT_BITS-1:0];
     end
-    return code;
-  endfunction
-
-  // Booth partial products of one error
-  // Each row keeps width + 1 bits with the sign bit inverted instead of a
-  // sign extension, which adds 2^width to the row and is taken back by a
-  // constant. The +1 of each negated digit (weights 1, 4 and 16) goes into
-  // the empty low columns of rows 1 and 2, with 16 spread as 2 + 2 + 4 + 8.
-  // This holds because digits 1 and 2 are never negative together, and it
-  // keeps every product at three rows.
-  function automatic logic [DIGITS-1:0][PRODUCT_BITS-1:0] booth_rows(input row_t multiplicand,
-                                                                     input int width,
-                                                                     input booth_t code);
-    logic [DIGITS-1:0][PRODUCT_BITS-1:0] rows;
-    row_t times_one;
-    row_t times_two;
-    row_t selected;
-    for (int digit = 0; digit < DIGITS; digit++) begin
-      times_one = {PRODUCT_BITS{code.one[digit]}} & multiplicand;
-      times_two = {PRODUCT_BITS{code.two[digit]}} & (multiplicand << 1);
-      selected = (times_one | times_two) ^ {PRODUCT_BITS{code.negative[digit]}};
-      selected[width] = ~selected[width];
-      rows[digit] = (selected & ((row_t'(1) << (width + 1)) - 1)) << (2 * digit);
-    end
-    rows[1][0] = code.negative[0];
-    rows[1][1] = code.negative[2];
-    rows[2][1] = code.negative[2];
-    rows[2][2] = code.negative[1] | code.negative[2];
-    rows[2][3] = code.negative[2];
-    return rows;
-  endfunction
-
-  // constant of the inverted sign bits, 2^width for each of the three digits
-  function automatic row_t booth_offset(input int width);
-    return row_t'(-(longint'(1 + 4 + 16) << width));
   endfunction
 
   // decode rounding offsets per step class
@@ -98,7 +55,7 @@ module condor_ce_update
 
   // The Booth constant lies above bit ERROR_BITS - 1 and the rounding
   // offset below, so both share one row of the multiplier.
-  localparam row_t OFFSET = booth_offset(ERROR_BITS);
+  localparam row_t OFFSET = row_t'(booth_offset(ERROR_BITS));
 
   logic signed [ERROR_BITS-1:0] error_s6 [2];
 
@@ -167,7 +124,7 @@ module condor_ce_update
       end
 
       // multiply and add the rounding offset
-      logic [DIGITS-1:0][PRODUCT_BITS-1:0] rows;
+      logic [BOOTH_DIGITS-1:0][PRODUCT_BITS-1:0] rows;
       logic negative_product;
       logic round_carry;
       row_t round_offset;
@@ -177,7 +134,7 @@ module condor_ce_update
       row_t second_carry;
       logic signed [PRODUCT_BITS-1:0] rounded;
 
-      assign rows = booth_rows(row_t'(error_s6[part]), ERROR_BITS, code_s6);
+      assign rows = product_rows(error_s6[part], code_s6);
       assign negative_product = error_s6[part][ERROR_BITS-1] ^ decision_negative_s6;
       assign round_carry = round_enable[STEP_CLASS] & ~negative_product;
       assign round_offset = OFFSET | row_t'(round_below[STEP_CLASS]);

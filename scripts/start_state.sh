@@ -1,0 +1,136 @@
+#!/usr/bin/env bash
+# Condor-CE SRAM port check from an all-ones start
+set -u -o pipefail
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+cd "$root"
+start=$(date +%s)
+
+fail() {
+  echo "start_state: FAIL $*"
+  exit 1
+}
+
+step_done() {
+  echo "start_state: $1 done, $(($(date +%s) - start)) s so far"
+}
+
+# Check tools and inputs
+# START_STATE_RTL names another RTL folder to check, such as an older revision's.
+build=${BUILD:-build/condor_ce}
+work=${START_STATE_WORK:-$build/start_state}
+rtl=${START_STATE_RTL:-rtl}
+threads=${THREADS:-1}
+run_plusargs="+test=restart +seed=3 +period_ns=8.0"
+for tool in verilator make sed grep cmp; do
+  command -v "$tool" >/dev/null 2>&1 || fail "missing tool $tool"
+done
+[ -n "${PDK_ROOT:-}" ] || fail "PDK_ROOT is not set"
+sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+bench_files=(
+  "$sram/RM_IHPSG13_2P_512x32_c2_bm_bist.v"
+  "$sram/RM_IHPSG13_2P_512x16_c2_bm_bist.v"
+  "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
+  tb/models/sg13g2_slgcp_1.sv
+  model/condor_ce_model_pkg.sv
+  tb/condor_ce_tb.sv
+)
+for file in "$rtl/condor_ce_pkg.sv" "${bench_files[@]}"; do
+  [ -s "$file" ] || fail "missing input $file"
+done
+rm -rf "$work"
+mkdir -p "$work"
+verilator --version | sed 's/^/start_state: /'
+
+# Write the probe above the testbench
+# It prints flops of each kind before the first clock edge: the pipeline reset
+# synchronizer, valid bits with an asynchronous reset, and a write address
+# without one.
+probe=$work/start_state_probe.sv
+cat > "$probe" <<'EOF'
+module start_state_probe;
+  condor_ce_tb tb ();
+
+  initial begin
+    #0.1;
+    $display("start_state: probe pipe_rst_n=%b stage_valid=%b coef_write_enable=%b coef_write_address=%b decision_write_enable=%b",
+             tb.dut.u_resets.pipe_hold_n, tb.dut.u_aligner.stage_valid,
+             tb.dut.u_coef_store.g_bank[0].write_enable_s9, tb.dut.u_coef_store.g_bank[0].write_address_s9,
+             tb.dut.u_decision_store.write_enable_s9);
+  end
+endmodule
+EOF
+
+# Build the testbench from one RTL folder, with the flags of tb/run.sh
+# Assertions are enabled explicitly, because older Verilator releases (5.032) leave them off.
+build_bench() {
+  local name=$1 folder=$2
+  local sources=("$folder/condor_ce_pkg.sv")
+  local file
+  for file in "$folder"/*.sv; do
+    [ "$file" = "$folder/condor_ce_pkg.sv" ] || sources+=("$file")
+  done
+  sources+=("${bench_files[@]}" "$probe")
+  echo "start_state: building the $name testbench from $folder, ${#sources[@]} files"
+  if ! verilator --binary --timing --assert -j "$threads" --build-jobs "$threads" \
+      -Wno-fatal -Wno-lint -Wno-style \
+      --x-initial unique --x-assign unique +define+FUNCTIONAL --timescale 1ns/1ps \
+      --top-module start_state_probe -Mdir "$work/$name" -o bench \
+      "${sources[@]}" > "$work/$name.build.log" 2>&1; then
+    tail -20 "$work/$name.build.log"
+    fail "build of the $name testbench, see $work/$name.build.log"
+  fi
+  step_done "build of the $name testbench"
+}
+
+# Run the restart test with every flop and variable at 1
+# A value of 1 for rand-reset sets every bit of state that has no initializer.
+run_all_ones() {
+  local name=$1
+  local log=$work/$name.log
+  echo "start_state: running $name, $run_plusargs from an all-ones start"
+  # shellcheck disable=SC2086
+  "$work/$name/bench" $run_plusargs +verilator+rand+reset+1 +verilator+error+limit+1000 > "$log" 2>&1
+  echo "start_state:   $name exited with $?"
+  local probe_line
+  probe_line=$(grep -m1 '^start_state: probe' "$log") || fail "$name: no probe line in $log"
+  echo "start_state:   ${probe_line#start_state: }"
+  [[ "$probe_line" =~ ^start_state:\ probe(\ [a-z_]+=1+)+$ ]] || fail "$name: the flops did not start at 1"
+}
+
+# Check the real design
+build_bench design "$rtl"
+run_all_ones design
+if grep -qE 'Assertion failed|%Error' "$work/design.log"; then
+  grep -m4 -E 'Assertion failed|%Error' "$work/design.log" | sed 's/^/start_state:   /'
+  fail "the port assertion fired on the all-ones start of the real design"
+fi
+grep -q '^BENCH PASS' "$work/design.log" || fail "design: no BENCH PASS, see $work/design.log"
+echo "start_state:   design: no assertion, BENCH PASS"
+
+# Disable the squash in a copy of the RTL
+# Aborted subbands then reach the write stage, and a restart soon after beat 0
+# reads words in the cycles that the aborted symbol writes them, first at the
+# restart eight cycles after beat 0.
+broken=$work/no_squash_rtl
+mkdir -p "$broken"
+cp "$rtl"/*.sv "$broken"/
+sed -i 's/stage_valid\[8:1\] <= stage_valid\[7:0\] & {8{~squash}};/stage_valid[8:1] <= stage_valid[7:0];/' \
+  "$broken/condor_ce_aligner.sv"
+sed -i 's/init_busy | (stage_valid\[8\] & ~squash);/init_busy | stage_valid[8];/' \
+  "$broken/condor_ce_coef_store.sv" "$broken/condor_ce_decision_store.sv"
+for file in condor_ce_aligner.sv condor_ce_coef_store.sv condor_ce_decision_store.sv; do
+  ! cmp -s "$rtl/$file" "$broken/$file" || fail "the squash patch did not apply to $file"
+done
+echo "start_state: squash removed from the aligner and both stores in $broken"
+
+# Check that both wrappers fire in the broken copy
+build_bench no_squash "$broken"
+run_all_ones no_squash
+for store in u_coef_store u_decision_store; do
+  grep -m1 "Assertion failed in .*\.$store\..*port A and port B address word" "$work/no_squash.log" | \
+    sed 's/^/start_state:   /' | grep . || \
+    fail "the port assertion of $store did not fire with the squash removed, see $work/no_squash.log"
+done
+echo "start_state:   no_squash: $(grep -c 'Assertion failed' "$work/no_squash.log") assertion messages"
+echo "start_state: PASS silent from an all-ones start, fires on a restart without the squash"
