@@ -56,6 +56,14 @@ $(BUILD)/synth.v: $(BUILD)/synth.stamp
 	@grep -q '^Synthesis:' $(LOGS)/synth.log && test -s $@ || { tail -30 $(LOGS)/synth.log; exit 1; }
 	@cat $(BUILD)/reports/synth_cells.rpt
 
+# Netlist of the working tree against a revision's
+.PHONY: compare-netlists
+REV ?= HEAD
+
+compare-netlists:
+	@mkdir -p $(LOGS)
+	scripts/compare_netlists.sh $(REV) 2>&1 | tee $(LOGS)/compare_netlists.log
+
 $(BUILD)/floorplan.stamp: $(BUILD)/synth.v flow/floorplan.tcl $(FLOW_SETTINGS) FORCE
 	$(stamp)
 
@@ -125,8 +133,8 @@ check-floorplan-selftest: $(BUILD)/placed.odb
 clean-flow:
 	rm -rf $(BUILD)
 
-# Scan shift and four-state simulations
-.PHONY: scan-shift scan-shift-selftest four-state four-state-selftest own-checks
+# Scan shift, four-state and start-state simulations
+.PHONY: scan-shift scan-shift-selftest four-state four-state-selftest start-state own-checks
 
 SCAN_DATABASE ?= $(BUILD)/placed.odb
 
@@ -188,7 +196,11 @@ four-state-selftest: $(BUILD)/synth.v
 	@grep -m1 '^four_state: FAIL missing netlist' $(LOGS)/four_state_missing.log || \
 	    { tail -20 $(LOGS)/four_state_missing.log; echo "four-state-selftest: no failure to read"; exit 1; }
 
-own-checks: scan-shift-selftest scan-shift four-state-selftest four-state
+start-state:
+	@mkdir -p $(LOGS)
+	scripts/start_state.sh 2>&1 | tee $(LOGS)/start_state.log
+
+own-checks: scan-shift-selftest scan-shift four-state-selftest four-state start-state
 
 # Clock tree, routing and finishing
 
@@ -266,7 +278,25 @@ ci:
 signoff: $(BUILD)/final.gds power-sources views
 	$(MAKE) own-checks SCAN_DATABASE=$(BUILD)/final.odb
 	$(MAKE) insertion
-	signoff run signoff/condor_ce.toml --out build/signoff/condor_ce
+	signoff run signoff/condor_ce.toml --out $(SIGNOFF_DIR)
+	$(MAKE) views-readback
+	$(MAKE) records
+
+# Records of a whole run: worst paths, pin table, clock arrivals and the integration tables
+SIGNOFF_DIR = build/signoff/$(DESIGN)
+RUN ?= make signoff, $(shell git rev-parse --short HEAD)
+.PHONY: records
+
+records:
+	scripts/closure_paths.sh $(SIGNOFF_DIR) 2>&1 | tee $(LOGS)/closure_paths.log
+	python3 scripts/pin_table.py --lef $(VIEWS)/$(DESIGN).lef --run "$(RUN)" --out doc/pin_table.rst
+	CORNER=slow ODB=$(SIGNOFF_DIR)/layout/final.odb SPEF=$(SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef \
+	    REPORT=$(BUILD)/reports/arrival_slow.rpt $(OPENROAD) -exit -no_init -threads $(THREADS) scripts/report_arrival.tcl
+	CORNER=fast ODB=$(SIGNOFF_DIR)/layout/final.odb SPEF=$(SIGNOFF_DIR)/parasitics/fast_1p32V_m40C.spef \
+	    REPORT=$(BUILD)/reports/arrival_fast.rpt $(OPENROAD) -exit -no_init -threads $(THREADS) scripts/report_arrival.tcl
+	python3 scripts/integration_tables.py --run "$(RUN)" \
+	    --arrival $(BUILD)/reports/arrival_slow.rpt $(BUILD)/reports/arrival_fast.rpt \
+	    --scan-chains $(BUILD)/reports/scan_chains.rpt --signoff-report $(SIGNOFF_DIR)/report.json
 
 # Hand-off views of the final database
 .PHONY: views
@@ -282,8 +312,14 @@ $(VIEWS)/$(DESIGN).lef: $(BUILD)/views.stamp
 	@rm -rf $(VIEWS)
 	@mkdir -p $(VIEWS)
 	cp $(BUILD)/final.gds $(VIEWS)/$(DESIGN).gds
-	@for view in abstract slow fast func shift; do \
+	@for view in abstract slow slow_shift fast fast_shift func shift; do \
 	    echo "views: writing the $$view view"; \
 	    VIEW=$$view $(OPENROAD) -exit -no_init -threads $(THREADS) flow/handoff.tcl 2>&1 | tee $(LOGS)/handoff_$$view.log | grep -E '^(Hand-off|spef_strip|worst|Error)' || exit 1; \
 	done
 	@ls -l $(VIEWS)
+
+# Read-back of the hand-off views as chip integration reads them
+.PHONY: views-readback
+
+views-readback: views
+	scripts/views_readback.sh $(VIEWS) 2>&1 | tee $(LOGS)/views_readback.log

@@ -21,7 +21,7 @@ foreach lib [[ord::get_db] getLibs] {
     }
 }
 
-# The kit's rules hold a single extraction model, so both corners get the same nominal RC.
+# The kit's rules hold a single extraction model, so both corners are extracted with it.
 set extraction_models [dict create slow 0 fast 0]
 
 # Check that the rules hold each corner's model
@@ -55,25 +55,37 @@ switch $view {
         puts "Hand-off: wrote $views_dir/$design.v without [llength $physical_only] physical-only masters"
     }
 
-    slow - fast {
-        set corner $view
+    slow - fast - slow_shift - fast_shift {
+        lassign [split $view _] corner mode
+        set spef $build_dir/handoff_$corner.spef
 
-        # Extract the routed block
-        set model [dict get $extraction_models $corner]
-        check_extraction_model $model
-        define_process_corner -ext_model_index $model $corner
-        extract_parasitics -ext_model_file $extraction_rules
-        write_spef $build_dir/handoff_$corner.spef
-        puts "Hand-off: wrote $build_dir/handoff_$corner.spef with extraction model $model"
+        # Extract the routed block in the session of the func model
+        # The shift model reads the same extraction back, so VIEW=slow must run before VIEW=slow_shift, and likewise
+        # for fast.
+        if {$mode eq ""} {
+            set mode func
+            set model [dict get $extraction_models $corner]
+            check_extraction_model $model
+            define_process_corner -ext_model_index $model $corner
+            extract_parasitics -ext_model_file $extraction_rules
+            set scale [dict get $capacitance_scales $corner]
+            adjust_rc -gndc_factor $scale -cc_factor $scale
+            write_spef $spef
+            puts "Hand-off: wrote $spef with extraction model $model, capacitance times $scale"
 
-        # Write the parasitics without the antenna diodes
-        # The hand-off netlist leaves the diodes out, so their pins become plain nodes of their nets. Only their
-        # own pin capacitance, about 1 fF each, is lost. The timing model is written with the diodes in place.
-        exec $::env(PYTHON_EXE) flow/spef_strip.py --spef $build_dir/handoff_$corner.spef --masters {*}$physical_only \
-            --out $views_dir/${design}_$corner.spef >@ stdout 2>@ stderr
+            # Write the parasitics without the antenna diodes
+            # The hand-off netlist leaves the diodes out, so their pins become plain nodes of their nets. Only their
+            # own pin capacitance, about 1 fF each, is lost. The timing model is written with the diodes in place.
+            exec $::env(PYTHON_EXE) flow/spef_strip.py --spef $spef --masters {*}$physical_only \
+                --out $views_dir/${design}_$corner.spef >@ stdout 2>@ stderr
+        } elseif {![file exists $spef] || [file mtime $spef] < [file mtime $build_dir/final.odb]} {
+            error "Hand-off: $spef is missing or older than final.odb, run VIEW=$corner first"
+        } else {
+            puts "Hand-off: read $spef for the $mode model"
+        }
         read_corner $corner
 
-        # Read the functional constraints with no driving cell on the clock ports
+        # Read the mode's constraints with no driving cell on the clock ports
         # write_timing_model would add that cell's delay to every arc, and the top drives the clock itself.
         rename ::set_driving_cell ::kept_set_driving_cell
         proc ::set_driving_cell {args} {
@@ -84,7 +96,7 @@ switch $view {
             }
         }
         set ::clock_tree_built 1
-        read_sdc [dict get $sdc_files func]
+        read_sdc [dict get $sdc_files $mode]
         rename ::set_driving_cell ""
         rename ::kept_set_driving_cell ::set_driving_cell
         set_propagated_clock [all_clocks]
@@ -102,8 +114,8 @@ switch $view {
         }
 
         # Write the timing model
-        write_timing_model -scene $corner -library_name ${design}_$corner -cell_name $design $views_dir/${design}_$corner.lib
-        puts "Hand-off: wrote $views_dir/${design}_$corner.lib"
+        write_timing_model -scene $corner -library_name ${design}_$view -cell_name $design $views_dir/${design}_$view.lib
+        puts "Hand-off: wrote $views_dir/${design}_$view.lib for the $mode mode"
     }
 
     func - shift {
@@ -122,6 +134,6 @@ switch $view {
     }
 
     default {
-        error "Hand-off: VIEW must be abstract, slow, fast, func or shift, not $view"
+        error "Hand-off: VIEW must be abstract, slow, fast, slow_shift, fast_shift, func or shift, not $view"
     }
 }
