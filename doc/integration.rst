@@ -1,9 +1,82 @@
 Integration notes
 =================
 
-Condor-CE is delivered as a hard block with its GDS, LEF, netlist, Liberty
-models at the slow and fast corners, SPEF and SDC. ``make views`` writes them
-under ``build/condor_ce/views/`` from the final database.
+Condor-CE is delivered as a hard block of 2,390.40 x 1,602.72 um with its
+GDS, abstract LEF, netlist, parasitics, Liberty timing models of each mode at
+the slow and fast corners, and the SDC of its two modes. The block has its
+own clock trees, reset synchronizers and scan chains, and it takes its
+supplies from TopMetal2 straps that you run across it. Every figure on this
+page names the run that made it. The tables that come from the layout are
+generated from a build, as described at the end of this page.
+
+Views
+-----
+
+``make views`` writes every view under ``build/condor_ce/views/`` from the
+final database, and runs ``make final`` first if the layout is out of date.
+Each view except the GDS is written by ``flow/handoff.tcl`` with the ``VIEW``
+given in the table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Written by
+     - Contents
+   * - layout
+     - ``condor_ce.gds``
+     - ``make views``, a copy of ``final.gds``
+     - every layer up to TopMetal1, the kit's SRAM layouts included
+   * - abstract
+     - ``condor_ce.lef``
+     - ``make views``, ``VIEW=abstract``
+     - outline, signal pins, TopMetal1 supply pins, and Metal1 to TopMetal1
+       blocked over the whole block
+   * - netlist
+     - ``condor_ce.v``
+     - ``make views``, ``VIEW=abstract``
+     - every logic cell and macro, without fill, tap, decap and antenna cells
+   * - parasitics
+     - ``condor_ce_slow.spef``, ``condor_ce_fast.spef``
+     - ``make views``, ``VIEW=slow`` and ``VIEW=fast``
+     - the flow's extraction of the routed block, with the antenna diode pins
+       made plain nodes to match the netlist
+   * - timing models, ``func``
+     - ``condor_ce_slow.lib``, ``condor_ce_fast.lib``
+     - ``make views``, ``VIEW=slow`` and ``VIEW=fast``
+     - setup, hold and clock-to-output arcs at the pins, with propagated
+       clocks and the functional constraints
+   * - timing models, ``shift``
+     - ``condor_ce_slow_shift.lib``, ``condor_ce_fast_shift.lib``
+     - ``make views``, ``VIEW=slow_shift`` and ``VIEW=fast_shift``
+     - setup, hold and clock-to-output arcs of the scan ports, with
+       propagated clocks and the ``shift`` constraints
+   * - constraints
+     - ``condor_ce_func.sdc``, ``condor_ce_shift.sdc``
+     - ``make views``, ``VIEW=func`` and ``VIEW=shift``
+     - both modes as timed after the clock tree, with each port budget
+       naming its reference register
+
+Read the LEF after the kit's technology LEF, which defines its layers. For
+timing in the chip, read one Liberty model per session, the slow model for
+setup and the fast model for hold, because all four files define the same
+cell ``condor_ce``. Time the functional mode with the ``func`` models and the
+scan shift with the ``shift`` models. The ``func`` models have no hold arc
+at ``scan_in``, because ``scan_en`` is held low in that mode. The arcs of the
+models are measured from the clock pins and already hold the block's own
+clock insertion. Don't add a latency for the block in your constraints.
+
+The SDC files, the SPEF files and the netlist serve a flat analysis with the
+kit's cell and SRAM Liberty. Their budgets name internal register pins and
+read without the sign-off tool's SDC procedures.
+
+The SPEF of each corner holds the flow's extraction with the wire
+capacitance scaled as sign-off scales it (1.12 at the slow corner, 0.88 at the
+fast corner, resistance unchanged), and the timing models are written with
+the same cell Liberty that sign-off reads. ``make views-readback`` reads the
+views as described here and compares the models with the flat timing of the
+views and of the sign-off run; the release record gives its figures.
 
 Placement in the chip
 ---------------------
@@ -14,42 +87,198 @@ Scan and test pins are at the west end of the south edge. Signals of the
 block use Metal1 to Metal5 and its power grid uses Metal5 and TopMetal1, so
 route chip wiring over the block only on TopMetal2.
 
-Power
------
+Keep the block in R0. A mirror keeps its TopMetal1 straps upright and is
+possible if you mirror the feed pattern of the power section with it, but a
+quarter turn lays the straps parallel to your TopMetal2 straps, and then no
+strap of yours crosses them.
 
-The supply pins are the block's TopMetal1 straps, VDD and VSS alternating,
-2.8 um wide at a 60 um pitch. Connect them from TopMetal2 straps that run
-east to west across the block, one VDD and one VSS strap every 100 um, with
-vias at every crossing of straps of one net. The static drop of the block is
-judged with feed points at exactly those crossings
-(``scripts/power_sources.tcl`` writes them), so a coarser chip grid raises the
-drop above the figure in the README. The limit of 3% per rail applies to
-the block alone, and the chip's own drop down to the TopMetal2 straps comes
-on top of it.
+Pins
+----
+
+Signal pins sit on the block edge, Metal3 on the west and east edges and
+Metal2 on the north and south edges. Positions are given in um from the
+block's south-west corner, which is the LEF origin. They run along y on the
+west and east edges and along x on the north and south edges. A row of the
+table is one contiguous span of a port or bus. ``out_coef`` has two rows,
+one on each side of the gain macro.
+
+.. include:: pin_table.rst
+
+The data pins of ``core_clk`` and ``cfg_clk`` are sampled and driven at the
+rising edge. ``test_mode`` and ``scan_en`` are held static in each mode, and
+the scan pins carry data only in the ``shift`` mode.
 
 Clocks
 ------
 
-``core_clk`` must arrive at the west pin with the insertion delay of the
-chip's tree balanced so that the block's internal insertion, at most 2.7 ns
-at every flop and macro clock pin, matches the demapper and equalizer trees.
-``cfg_clk`` is
-asynchronous to ``core_clk`` and needs no balancing.
+``core_clk`` enters on the west edge and reaches every flop through a trunk
+and a balanced tree. The 16 macro clock pins hang on a branch of their own
+and are clocked about 1 ns ahead of the flops by design (see
+:doc:`floorplan`). ``cfg_clk`` enters on the north edge and clocks the 92
+flops of the register bridge.
+
+The table gives the clock arrival at each kind of sink, in ns after the clock
+edge at the block's pin. The mean and range are taken over the arrival
+midway between the early and the late path, as the constraints measure it.
+The latest arrival carries the 5% late derate of the on-chip variation, and
+the specification's limit of 2.7 ns at the slow corner applies to it. The
+last column is sign-off's own mean for comparison.
+
+.. include:: arrival_table.rst
+
+Balance your tree so that the ``core_clk`` edge reaches the block's pin
+earlier than the registers of the demapper and equalizer by the mean arrival
+at the block's flops, at the slow and at the fast corner. The block's tree
+is built from the kit's clock buffers, and a chip tree of the same buffers
+tracks it across corners. What remains is part of your skew budget.
+``cfg_clk`` is asynchronous to ``core_clk`` and needs no balancing against
+it, but the register port budgets are referred to its arrival in the same
+way.
 
 Timing at the ports
 -------------------
 
-The budgets of the specification hold at the ports, counted from the mean
-clock arrival at the block's registers: inputs on the west edge may arrive
-3.6 ns after ``core_clk``, outputs on the east edge leave at least 4.4 ns
-before the next edge, and the register port has 8 ns on ``cfg_clk`` each
-way. Scan ports are timed in the ``shift`` mode at 40 ns.
+The budgets of the specification hold at the pins and are referred to the
+clock as the block's registers see it. The constraints set them with
+``at_mean_arrival`` from the sign-off tool's SDC procedures. Before the clock
+tree the clocks are ideal and the budgets refer to the clock port. Once the
+flow sets ``clock_tree_built`` for a layout with a tree, every clock is
+propagated and each budget is set with ``-reference_pin`` to the register
+whose arrival is nearest the mean over all registers of its clock, macros and
+clock gates left out. The input budget of 3.6 ns therefore lets the west
+inputs settle 3.6 ns after the edge reaches that register, which is the
+reference arrival plus 3.6 ns after the edge at the ``core_clk`` pin. The
+output budget of 4.4 ns leaves the east outputs stable 4.4 ns before the next
+edge at the reference register. The minimum budgets are 0 in both
+directions.
 
-Resets and test
----------------
+The table turns the budgets into switching windows at the pins. An input may
+change only inside its window after the edge that launches it and must be
+stable from the end of the window until the start of the next one. An output
+changes only inside its window. The block was signed off against these
+windows with its own setup uncertainty of 0.25 ns, hold uncertainty of
+0.05 ns and on-chip variation of 5%. Your skew, uncertainty and wiring must
+fit outside them.
 
-Both resets are asynchronous and must be held low for at least 8 cycles of
-``cfg_clk`` with both clocks running (see :doc:`interface`). Hold
-``test_mode`` and ``scan_en`` low in functional operation. In scan shift,
-drive both clocks at 40 ns, ``test_mode`` and ``scan_en`` high and the resets
-high, and shift the eight chains through ``scan_in`` and ``scan_out``.
+.. include:: window_table.rst
+
+Resets
+------
+
+``core_rst_n`` and ``cfg_rst_n`` are asynchronous and active low, and either
+may be asserted alone or both together. Each must be held low for at least 8
+cycles of ``cfg_clk`` (160 ns) with both clocks running. Your reset drivers
+need no timing relation to either clock.
+
+The core reset asserts synchronously. It is sampled by two ``core_clk`` flops
+without an asynchronous clear, so ``core_clk`` must run during a core reset,
+or nothing of the core is reset. It reaches the ``cfg_clk`` half of the
+register bridge through two ``cfg_clk`` flops, so ``cfg_clk`` must run as
+well. The ``cfg_clk`` reset clears its own half of the bridge at once and
+reaches the core half through two ``core_clk`` flops.
+
+.. list-table:: Reset sequence, counted in clock edges after the reset pin changes
+   :header-rows: 1
+
+   * - Event
+     - Effect
+   * - ``core_rst_n`` falls
+     - ``out_valid`` is cleared at the second ``core_clk`` edge and the
+       pipeline, the register file and the core half of the bridge are
+       reset at the third. The ``cfg_clk`` half is held from the third
+       ``cfg_clk`` edge, so a transfer can still be acknowledged in the first
+       60 ns.
+   * - ``core_rst_n`` rises
+     - the pipeline is released at the third ``core_clk`` edge and the
+       initialization sweep writes all 512 addresses, one per cycle, with
+       ``STATUS`` bit 1 high. Beats are dropped until the sweep ends.
+   * - ``cfg_rst_n`` falls
+     - the ``cfg_clk`` half of the bridge is held at once and the core half
+       from the third ``core_clk`` edge. The control set, the stores and the
+       pipeline keep running.
+   * - ``cfg_rst_n`` rises
+     - the ``cfg_clk`` half is released at the third ``cfg_clk`` edge and
+       takes its first request at the fourth.
+
+At power-up, start both clocks, hold both resets low for at least 160 ns and
+release them. Poll ``STATUS`` until bit 1 reads 0 before you send beat 0 of
+the first symbol. The register port works during the sweep, and you can write
+and commit the control set while it runs.
+
+In ``test_mode`` the synchronizers are bypassed. ``core_rst_n`` then holds
+the pipeline and both halves of the bridge while it is low, ``cfg_rst_n``
+holds both halves of the bridge, and each release takes effect at once.
+
+Power
+-----
+
+The supply pins are the block's TopMetal1 straps, VDD and VSS alternating,
+2.8 um wide at a 60 um pitch for each net (the supply pins of the pin table).
+Connect them from TopMetal2 straps that run east to west across the block,
+one VDD and one VSS strap every 100 um, with the VSS straps half a pitch
+above the VDD straps and vias at every crossing of straps of one net.
+``scripts/power_sources.tcl`` places the feed points at exactly those
+crossings, from the final database, and writes them to
+``signoff/condor_ce.sources.toml``, which the static drop analysis of
+sign-off reads.
+
+The analysis takes every feed point as an ideal source. It models no
+resistance in your TopMetal2 straps or above and assumes no strap width.
+Size the width of your straps in your own analysis from the current in the
+table, which assumes the current shares evenly between the straps. A coarser
+grid than this feed pattern raises the block's drop above the figure in the
+table. The specification's limit of 3% per rail applies to the block alone,
+and your own drop down to the TopMetal2 straps comes on top of it.
+
+.. include:: feed_table.rst
+
+The power on the workload is measured at the typical corner from the
+switching activity of the workload bench run. The macro figure is an
+estimate, because it rests on the kit's SRAM Liberty, a typical table and not
+a view extracted from the macro layout. The activity comes from a run
+without cell delays, so glitch power is left out.
+
+.. include:: power_table.rst
+
+Scan and test
+-------------
+
+In functional operation, hold ``test_mode`` and ``scan_en`` low. Every flop
+is a scan flop on one of eight chains, seven on ``core_clk`` and one on
+``cfg_clk``, and no chain crosses a clock domain. Chain k runs from
+``scan_in[k]`` to ``scan_out[k]``. The SRAM macros are not on any chain.
+``test_mode`` bypasses the reset synchronizers, and ``scan_en`` selects the
+scan input of every flop and enables every integrated clock gate.
+
+.. include:: scan_table.rst
+
+To shift the chains:
+
+#. Hold ``core_rst_n`` and ``cfg_rst_n`` high, ``test_mode`` and ``scan_en``
+   high, and the functional inputs low.
+#. Run ``core_clk`` and ``cfg_clk`` at 40 ns. Each rising edge shifts every
+   chain of that clock by one bit. The chains of a stopped clock hold their
+   contents, and you can shift both domains together or one at a time.
+#. Drive each ``scan_in`` and strobe each ``scan_out`` within the ``shift``
+   windows of the port timing table.
+#. Shift each chain by its length to load or unload it completely. The first
+   bit shifted in reaches ``scan_out`` after exactly that many shifts.
+
+``scripts/scan_shift.sh`` runs this protocol on the netlist of a layout
+database, in simulation without cell delays, and checks that every chain
+shifts by exactly its length, alone and with the other domain.
+
+The constraints time the ``func`` and ``shift`` modes only. A capture cycle,
+with ``scan_en`` low and ``test_mode`` high, is not a mode of the block's SDC
+and was not signed off. You must time it in your test flow.
+
+Generated tables
+----------------
+
+The pin table and the tables of clock arrival, port timing, power feed,
+power and scan chains are generated from a build and its sign-off folder.
+``make signoff`` refreshes them at its end through ``make records``, which
+you can also run alone on a finished build. ``RUN`` names the run in the
+tables and defaults to "make signoff" with the commit. The feed table reads
+``signoff/condor_ce.sources.toml``, which ``make power-sources`` writes from
+the same build.
