@@ -63,6 +63,20 @@ foreach {iterm net} $diodes {
 puts "ECO: [expr {[llength $diodes] / 2}] antenna diodes held off their nets during repair"
 unset_dont_use $small_buffers
 
+# Recover setup by sizing alone
+# New nets would be timed without wire, so this repair only resizes cells and swaps pins. Its margin is the slack of
+# the last passing sign-off, which the scaled extraction reads within 0.02 ns of sign-off.
+set eco_setup_margin 0.5
+repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering -skip_gate_cloning -skip_buffer_removal
+print_corner_timing "ECO, sized"
+
+# Repair hold on the extraction
+# The clock nets' routes move fast-corner hold by up to 0.045 ns after global route, which the route stage's margin
+# does not cover, so hold is repaired once more here.
+set eco_hold_margin 0.07
+repair_timing -hold -hold_margin $eco_hold_margin
+print_corner_timing "ECO, hold repaired"
+
 # Legalize only the new and resized cells
 # Legalizing everything moved neighbours up to 44 um and rerouted 194 nets, one of which lost 0.8 ns, so every
 # unchanged cell is locked while the new ones find sites.
