@@ -33,14 +33,15 @@ Findings of the plan review
        wrote them on port A, and the kit model returns the old word.
      - high
      - A beat that breaks the order or the spacing aborts the symbol and
-       squashes every subband in flight. The SRAM wrappers assert that port A
-       and port B never address one word in one cycle. The assertion is
+       squashes every subband in flight. The coefficient and decision stores
+       assert that port A and port B of their macros never address one word
+       in one cycle. The assertion is
        qualified by the pipeline reset ``rst_n``. It is checked only while
        ``rst_n`` is released and after a clock edge has seen it asserted, so
        a simulation that starts with every flop at 1 does not raise it before
        the reset acts.
      - ``test=restart``, restarts at every spacing from 1 to 12 cycles with
-       the wrapper assertion active. ``scripts/start_state.sh`` (``make
+       the store assertions active. ``scripts/start_state.sh`` (``make
        start-state``) runs ``test=restart`` from an all-ones start, where the
        assertion must stay silent, and again with the squash removed from a
        copy of the RTL, where it must fire.

@@ -59,9 +59,6 @@ module condor_ce_coef_store
     // Coefficient macro
     condor_ce_coef_ram u_ram (
       .clk           (clk),
-`ifndef SYNTHESIS
-      .rst_n         (rst_n),
-`endif
       .read_enable   (stage_valid[0]),
       .read_address  (index_s0),
       .read_data     (read_data),
@@ -69,6 +66,20 @@ module condor_ce_coef_store
       .write_address (write_address_s9),
       .write_data    (write_data_s9)
     );
+
+    // Flag a read and a write of one word in one cycle
+    // The macro has no conflict handling, and its model returns the old word without a warning. The check starts
+    // after the first reset, because the pipeline reset comes from a flop and the ports hold no state before it.
+`ifndef SYNTHESIS
+    bit reset_seen = 1'b0;
+
+    always @(posedge clk) begin
+      if (!rst_n) reset_seen <= 1'b1;
+      if (rst_n && reset_seen)
+        assert (!(stage_valid[0] && write_enable_s9 && index_s0 == write_address_s9))
+          else $error("port A and port B address word %0d in one cycle", write_address_s9);
+    end
+`endif
 
     // Capture read data at the macro pins
     condor_ce_clock_gate u_gate_s2 (

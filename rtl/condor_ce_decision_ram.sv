@@ -1,9 +1,6 @@
 // Decision macro wrapper
 module condor_ce_decision_ram (
   input  logic clk,
-`ifndef SYNTHESIS
-  input  logic rst_n,
-`endif
   input  logic read_enable,
   input  logic [8:0] read_address,
   output logic [15:0] read_data,
@@ -49,21 +46,5 @@ module condor_ce_decision_ram (
     .B_BIST_DIN  ({16{1'b0}}),
     .B_BIST_BM   ({16{1'b0}})
   );
-
-  // Flag a read and a write of one word in one cycle
-  // The macro has no conflict handling, and its model returns the old word without a warning.
-  // The check starts with the first reset, because rst_n comes from a flop and
-  // the port drivers hold no design state before it. The rst_n port exists
-  // only in simulation, so that the synthesized netlist does not depend on it.
-`ifndef SYNTHESIS
-  bit reset_seen = 1'b0;
-
-  always @(posedge clk) begin
-    if (!rst_n) reset_seen <= 1'b1;
-    if (rst_n && reset_seen)
-      assert (!(read_enable && write_enable && read_address == write_address))
-        else $error("port A and port B address word %0d in one cycle", write_address);
-  end
-`endif
 
 endmodule

@@ -41,9 +41,6 @@ module condor_ce_decision_store
   // Decision macro
   condor_ce_decision_ram u_ram (
     .clk           (clk),
-`ifndef SYNTHESIS
-    .rst_n         (rst_n),
-`endif
     .read_enable   (history_read),
     .read_address  (history_address),
     .read_data     (read_data),
@@ -51,6 +48,20 @@ module condor_ce_decision_store
     .write_address (write_address_s9),
     .write_data    ({{(HISTORY_BITS-PAIR_BITS){1'b0}}, write_pair_s9})
   );
+
+  // Flag a read and a write of one word in one cycle
+  // The macro has no conflict handling, and its model returns the old word without a warning. The check starts
+  // after the first reset, because the pipeline reset comes from a flop and the ports hold no state before it.
+`ifndef SYNTHESIS
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) reset_seen <= 1'b1;
+    if (rst_n && reset_seen)
+      assert (!(history_read && write_enable_s9 && history_address == write_address_s9))
+        else $error("port A and port B address word %0d in one cycle", write_address_s9);
+  end
+`endif
 
   // Capture the history of subband k at launch
   // The pin still holds the word read with the previous beat, or address 0 read while waiting.

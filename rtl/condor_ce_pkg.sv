@@ -62,17 +62,19 @@ package condor_ce_pkg;
 
   // Booth digits of a decision
   function automatic booth_t booth_encode(input logic [DECISION_BITS-1:0] decision);
-    booth_t code;
+    logic [BOOTH_DIGITS-1:0] one;
+    logic [BOOTH_DIGITS-1:0] two;
+    logic [BOOTH_DIGITS-1:0] negative;
     logic [2*BOOTH_DIGITS:0] padded;
     logic [2:0] triplet;
     padded = {decision[DECISION_BITS-1], decision, 1'b0};
     for (int digit = 0; digit < BOOTH_DIGITS; digit++) begin
       triplet = padded[2*digit +: 3];
-      code.one[digit] = triplet[1] ^ triplet[0];
-      code.two[digit] = triplet == 3'b100 || triplet == 3'b011;
-      code.negative[digit] = triplet[2] & ~(triplet[1] & triplet[0]);
+      one[digit] = triplet[1] ^ triplet[0];
+      two[digit] = triplet == 3'b100 || triplet == 3'b011;
+      negative[digit] = triplet[2] & ~(triplet[1] & triplet[0]);
     end
-    return code;
+    return {one, two, negative};
   endfunction
 
   // Booth partial products of a multiplicand of width bits
@@ -89,10 +91,14 @@ package condor_ce_pkg;
     booth_row_t times_one;
     booth_row_t times_two;
     booth_row_t selected;
+    logic [BOOTH_DIGITS-1:0] one;
+    logic [BOOTH_DIGITS-1:0] two;
+    logic [BOOTH_DIGITS-1:0] negative;
+    {one, two, negative} = code;
     for (int digit = 0; digit < BOOTH_DIGITS; digit++) begin
-      times_one = {BOOTH_BITS{code.one[digit]}} & multiplicand;
-      times_two = {BOOTH_BITS{code.two[digit]}} & (multiplicand << 1);
-      selected = (times_one | times_two) ^ {BOOTH_BITS{code.negative[digit]}};
+      times_one = {BOOTH_BITS{one[digit]}} & multiplicand;
+      times_two = {BOOTH_BITS{two[digit]}} & (multiplicand << 1);
+      selected = (times_one | times_two) ^ {BOOTH_BITS{negative[digit]}};
       selected[width] = ~selected[width];
       rows[digit] = (selected & ((booth_row_t'(1) << (width + 1)) - 1)) << (2 * digit);
     end

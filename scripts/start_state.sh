@@ -124,11 +124,11 @@ for file in condor_ce_aligner.sv condor_ce_coef_store.sv condor_ce_decision_stor
 done
 echo "start_state: squash removed from the aligner and both stores in $broken"
 
-# Check that both wrappers fire in the broken copy
+# Check that both stores fire in the broken copy
 build_bench no_squash "$broken"
 run_all_ones no_squash
 for store in u_coef_store u_decision_store; do
-  grep -m1 "Assertion failed in .*\.$store\..*port A and port B address word" "$work/no_squash.log" | \
+  grep -m1 "Assertion failed in .*\.$store[.:].*port A and port B address word" "$work/no_squash.log" | \
     sed 's/^/start_state:   /' | grep . || \
     fail "the port assertion of $store did not fire with the squash removed, see $work/no_squash.log"
 done
