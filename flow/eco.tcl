@@ -43,24 +43,7 @@ global_route -start_incremental
 set small_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set_dont_use $small_buffers
 
-# Take the antenna diodes off their nets while repairing
-# Sign-off counts a diode as load capacitance and not as fanout, and the repair split six nets that diodes alone had
-# pushed past the fanout limit of 8, one of them on the worst input path. Each diode loads its net by about 1 fF.
-set diodes {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $antenna_diode} continue
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {[$iterm getSigType] ne "SIGNAL" || $net eq "NULL"} continue
-        lappend diodes $iterm $net
-        $iterm disconnect
-    }
-}
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-foreach {iterm net} $diodes {
-    $iterm connect $net
-}
-puts "ECO: [expr {[llength $diodes] / 2}] antenna diodes held off their nets during repair"
 unset_dont_use $small_buffers
 
 # Recover setup by sizing alone
@@ -76,6 +59,18 @@ print_corner_timing "ECO, sized"
 set eco_hold_margin 0.07
 repair_timing -hold -hold_margin $eco_hold_margin
 print_corner_timing "ECO, hold repaired"
+
+# Repair hold at the scan inputs under the shift constraints
+# The func constraints bound scan_in by a maximum delay alone, so that hold false path is taken off and the shift
+# constraints are read on top. A scan input missed hold by 0.009 ns against sign-off's last figure otherwise.
+unset_path_exceptions -hold -from [get_ports {scan_in[*]}]
+read_sdc [dict get $sdc_files shift]
+set_propagated_clock [all_clocks]
+repair_timing -hold -hold_margin $eco_hold_margin
+print_corner_timing "ECO, shift hold repaired"
+read_sdc [dict get $sdc_files func]
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports scan_en]
 
 # Legalize only the new and resized cells
 # Legalizing everything moved neighbours up to 44 um and rerouted 194 nets, one of which lost 0.8 ns, so every
@@ -122,13 +117,17 @@ if {![design_is_routed -verbose]} {
     error "ECO: some nets are not routed"
 }
 set antenna_nets [check_antennas -report_file $build_dir/reports/eco_antennas.rpt]
-if {$antenna_nets > 0} {
+for {set round 1} {$antenna_nets > 0 && $round <= $antenna_rounds} {incr round} {
+    puts "ECO: $antenna_nets nets break antenna rules, repair round $round"
     repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_margin
     global_connect
     detailed_route -output_drc $drc_report -droute_end_iter $route_end_iteration -verbose 1
     set antenna_nets [check_antennas -report_file $build_dir/reports/eco_antennas.rpt]
 }
-puts "ECO: $antenna_nets nets break antenna rules"
+if {$antenna_nets > 0} {
+    error "ECO: $antenna_nets nets still break antenna rules, see $build_dir/reports/eco_antennas.rpt"
+}
+puts "ECO: 0 nets break antenna rules"
 finish_stage eco
 
 # Time the repaired block on extracted parasitics
