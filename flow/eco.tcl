@@ -60,14 +60,15 @@ set eco_hold_margin 0.07
 repair_timing -hold -hold_margin $eco_hold_margin
 print_corner_timing "ECO, hold repaired"
 
-# Repair hold at the scan inputs under the shift constraints
-# The func constraints bound scan_in by a maximum delay alone, so that hold false path is taken off and the shift
-# constraints are read on top. A scan input missed hold by 0.009 ns against sign-off's last figure otherwise.
+# Repair hold at the scan inputs with the shift budget
+# The func constraints bound scan_in by a maximum delay alone, so its hold false path is taken off and the shift
+# mode's minimum input delay is set for this repair. Reading the shift constraints on top of the func ones mixed the
+# two clock definitions. A scan input otherwise read +0.050 ns in sign-off's shift mode.
 unset_path_exceptions -hold -from [get_ports {scan_in[*]}]
-read_sdc [dict get $sdc_files shift]
-set_propagated_clock [all_clocks]
+set_input_delay {*}[at_mean_arrival core_clk] -min 0.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_input_delay {*}[at_mean_arrival cfg_clk] -min 0.0 [get_ports {scan_in[7]}]
 repair_timing -hold -hold_margin $eco_hold_margin
-print_corner_timing "ECO, shift hold repaired"
+print_corner_timing "ECO, scan input hold repaired"
 read_sdc [dict get $sdc_files func]
 set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_en]
