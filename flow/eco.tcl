@@ -43,7 +43,34 @@ global_route -start_incremental
 set small_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set_dont_use $small_buffers
 
+# Take the antenna diodes off their nets while repairing
+# Sign-off counts a diode as load capacitance and not as fanout, and diodes alone pushed six nets past the fanout
+# limit of 8. Splitting them put a buf_4 with 211 fF on the worst input path, at a cost of 0.15 ns. The timer drops
+# the parasitics of a net whose pins change, so the SPEF is read again with the diodes off and again after.
+proc read_routed_parasitics {} {
+    foreach corner $::repair_corners {
+        read_spef -corner $corner $::build_dir/routed_$corner.spef
+    }
+}
+set diodes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $antenna_diode} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm getSigType] ne "SIGNAL" || $net eq "NULL"} continue
+        lappend diodes $iterm $net
+        $iterm disconnect
+    }
+}
+suppress_message STA 1651
+read_routed_parasitics
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+foreach {iterm net} $diodes {
+    $iterm connect $net
+}
+read_routed_parasitics
+unsuppress_message STA 1651
+puts "ECO: [expr {[llength $diodes] / 2}] antenna diodes held off their nets during repair"
 unset_dont_use $small_buffers
 
 # Recover setup by sizing alone
