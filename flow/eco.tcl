@@ -71,6 +71,28 @@ foreach {iterm net} $diodes {
 read_routed_parasitics
 unsuppress_message STA 1651
 puts "ECO: [expr {[llength $diodes] / 2}] antenna diodes held off their nets during repair"
+
+# Buffer macro inputs near their slew limit
+# Two A_DIN pins of bank 0 kept 0.61 ns of slew against the macro's 0.60 after the repair, however it was run, and
+# sign-off reads that limit as 0.595. Each macro input above 90% of the limit gets a strong buffer at the pin.
+set dbu [$block getDbUnitsPerMicron]
+set buffered 0
+foreach macro [get_cells -filter "ref_name =~ RM_IHPSG13_*" *] {
+    foreach pin [get_pins -of_objects $macro -filter "direction == input"] {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {[$iterm getNet] eq "NULL" || [[$iterm getMTerm] getName] in $macro_clock_pins} continue
+        set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+        if {$slew < 0.54} continue
+        lassign [$iterm getAvgXY] found x y
+        set name [get_full_name $pin]
+        insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pin \
+            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+            -buffer_name eco_slew_$buffered -net_name eco_slew_net_$buffered
+        puts [format "ECO: buffered %s, slew %.3f ns" $name $slew]
+        incr buffered
+    }
+}
+puts "ECO: $buffered macro inputs buffered for slew"
 unset_dont_use $small_buffers
 
 # Recover setup by sizing alone
