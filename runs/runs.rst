@@ -69,3 +69,53 @@ standard-cell area.
      - 0
      - 690,376
      - :doc:`signoff_second`
+   * - run A, platform RC in placement
+     - 4320766
+     - final, signoff --only slack
+     - +0.448
+     - 0
+     - +0.073 (fast)
+     - 0
+     - 0
+     - 690,337
+     - :doc:`correlation`
+   * - run B, sign-off Liberty in the layout stages
+     - b686b77
+     - final, whole signoff FAIL (A_DIN slew)
+     - +0.421
+     - 0
+     - +0.033 (fast)
+     - 0
+     - 0
+     - 686,772
+     - :doc:`correlation`
+   * - post-route repair on the route SPEF
+     - dc7e165
+     - ECO, signoff --only
+     - +0.415
+     - 0
+     - +0.032 (fast)
+     - 0
+     - 0
+     - 686,867
+     - :doc:`correlation`
+   * - scaled extraction, sizing and hold after routing
+     - 2cbb43e
+     - ECO, signoff --only FAIL (electrical, antenna)
+     - +0.503
+     - 0
+     - +0.050 (shift, fast)
+     - 0
+     - 0
+     - 688,505
+     - :doc:`correlation`
+   * - closure layout
+     - c65d7cb
+     - ECO, signoff --only --record
+     - +0.503
+     - 0
+     - +0.068 (fast)
+     - 0
+     - 0
+     - 688,592
+     - :doc:`correlation`
