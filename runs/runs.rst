@@ -119,3 +119,23 @@ standard-cell area.
      - 0
      - 688,592
      - :doc:`correlation`
+   * - closure layout, whole sign-off
+     - c65d7cb
+     - final, SIGNOFF PASS, full DRC deck
+     - +0.503
+     - 0
+     - +0.068 (fast)
+     - 0
+     - 0
+     - 688,592
+     - :doc:`closure`
+   * - release 1.0, make signoff and --release from a clean checkout
+     - c7485b9
+     - views, own checks, read-back, SIGNOFF PASS twice
+     - +0.503
+     - 0
+     - +0.068 (fast)
+     - 0
+     - 0
+     - 688,592
+     - :doc:`release`

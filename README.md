@@ -12,39 +12,59 @@ with seven 512x32 coefficient macros and one 512x16 decision macro.
 
 ## Status
 
-The full-size design is signed off. `make signoff` on a clean checkout of
-commit 43671ea rebuilt every stage to GDS in 46 minutes at 8 threads, passed
-the own checks (scan shift through all eight chains, four-state reset
-simulation, insertion delay) and gave SIGNOFF PASS in both modes (`func`,
-`shift`) at the slow, typical and fast corners, with the same figures as the
-second sign-off run (`runs/signoff_second.rst`).
-The RTL is frozen at commit 7e3e8c5. The kit's extra DRC rules were run on
-the first routed database and passed; the passing run leaves them to release
-runs. The outline is frozen at core 2,370.24 x 1,580.04 um and die
-2,390.40 x 1,602.72 um, which the frozen RTL fills to 46.1% at the floorplan
-stage (`doc/floorplan.rst` gives the derivation).
+Release 1.0 is signed off. From a clean checkout of commit c7485b9, with
+`build/` empty, `make signoff` rebuilt every stage to GDS, wrote the views,
+passed the own checks and gave SIGNOFF PASS, and
+`signoff run signoff/condor_ce.toml --release` gave SIGNOFF PASS with nothing
+open (`runs/release.rst`). The kit's full DRC deck, extra rules included, runs
+in every whole run. The RTL is frozen at commit 7e3e8c5; the two changes
+after it (the Booth helpers moved into the package, the port assertion
+qualified by reset) leave the synthesized netlist identical line for line
+(`make compare-netlists`). The outline is frozen at core 2,370.24 x
+1,580.04 um and die 2,390.40 x 1,602.72 um (3,831,142 um2 against the goal of
+at most 3,831,500 um2), which the frozen RTL fills to 46.1% at the floorplan
+stage (`doc/floorplan.rst`).
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Clock period, `core_clk` | 8.0 ns | setup slack +0.497 ns at the slow corner | make signoff, 43671ea |
-| Clock period, `cfg_clk` | 20 ns | met in the same run | make signoff, 43671ea |
-| Hold, 50 ps uncertainty, fast corner | slack >= 0 | +0.059 ns | make signoff, 43671ea |
-| Setup uncertainty 0.25 ns, 5% OCV | applied | in the SDC, checked by `sdc` | make signoff, 43671ea |
-| West input delay | 3.6 ns | met, port skew 0.119 ns | make signoff, 43671ea |
-| East output delay | 4.4 ns | met | make signoff, 43671ea |
-| Register port on `cfg_clk` | 8 ns | met | make signoff, 43671ea |
-| Clock insertion at every flop and macro pin | <= 2.7 ns | 2.27 ns worst flop, macros 0.95 to 0.99 ns (estimate on the flow's extraction) | `make insertion`, 43671ea |
+| Clock period, `core_clk` | 8.0 ns | setup slack +0.503 ns at the slow corner, TNS 0 | release, c7485b9 |
+| Clock period, `cfg_clk` | 20 ns | met in the same run | release, c7485b9 |
+| Hold, 50 ps uncertainty, fast corner | slack >= 0 | +0.068 ns in `func` and `shift` | release, c7485b9 |
+| Setup uncertainty 0.25 ns, 5% OCV | applied | in the SDC, checked by `sdc` | release, c7485b9 |
+| West input delay | 3.6 ns | met, worst +0.503 ns, port skew 0.129 ns | release, c7485b9 |
+| East output delay | 4.4 ns | met, worst +1.352 ns | release, c7485b9 |
+| Register port on `cfg_clk` | 8 ns | met | release, c7485b9 |
+| Clock insertion at every flop and macro pin | <= 2.7 ns | 2.26 ns worst flop, macros 0.93 to 0.98 ns (estimate on the flow's nominal extraction) | `make insertion`, release, c7485b9 |
 | Decision in to coefficients out | <= 13 cycles, fixed | 10 cycles for every subband | bench, `bench_latency_cycles` |
 | Symbol of back-to-back beats | 512 cycles | 512 | bench, `bench_symbol_cycles` |
-| Static IR drop per rail | <= 3% | 0.31% (3.75 mV) at 90.0 mW, of which 40.7 mW in the macros (estimate) | make signoff, 43671ea |
-| Cells | about 31,000 | 29,858 logic cells, 41,873 placed with ties and buffers | make signoff, 43671ea |
-| Coverage | 90% lines and branches | 100% and 100% | make signoff, 43671ea |
-| Mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | make signoff, 43671ea |
-| DRC, LVS | clean | 0 markers (main rules), LVS clean | make signoff, 43671ea |
+| Static IR drop per rail | <= 3% | 0.21% (2.55 mV) at 89.7 mW, of which 40.7 mW in the macros (estimate) | release, c7485b9 |
+| Cells | about 31,000 | 29,858 logic cells, 42,264 placed with ties and buffers | release, c7485b9 |
+| Die area (frozen outline) | <= 3,831,500 um2 | 3,831,142 um2, utilization 48.9% | release, c7485b9 |
+| Coverage | 90% lines and branches | 97.6% and 96.1% | release, c7485b9 |
+| Mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | release, c7485b9 |
+| DRC, LVS | clean | 0 markers with the full deck, LVS clean | release, c7485b9 |
 
-Figures marked "estimate" rest on the flow's own extraction or on the kit's
-SRAM Liberty, whose macro power is a typical table and not an extracted
-view. No check is open, so there is no `signoff/pending`.
+The layout picture above is of the released database. Figures marked
+"estimate" rest on the flow's own extraction or on the kit's SRAM Liberty,
+whose macro power is a typical table and not an extracted view. No check is
+open, so there is no `signoff/pending`.
+
+## Release 1.0
+
+Release 1.0 is the layout that commit c7485b9 builds. It is signed off in both
+modes (`func`, `shift`) at the slow, typical and fast corners, with extracted
+parasitics, 5% OCV and the specification's port budgets, and judged on
+equivalence, crossings, electrical limits, antennas, the power grid, static
+drop, the full DRC deck and LVS. The hand-off views are those of `make views`
+(`doc/integration.rst` lists them and how to read them), and `make
+views-readback` read them back as integration will (`runs/release.rst`).
+
+These figures are estimates: the macro share of power (40.7 mW), which rests
+on the kit's SRAM Liberty, a typical table; the clock insertion of `make
+insertion`, which uses the flow's extraction; and the power and drop figures
+as a whole, whose activity comes from a simulation without cell delays. LVS
+checks the SRAM macros as black boxes, the kit's own layouts. Nothing is
+open.
 
 ## Using the repository
 
@@ -59,9 +79,16 @@ folder outside the checkout if you want results to survive a clean clone.
 | `tb/run.sh [NAME]` | builds the testbench with Verilator and runs every bench run, or those matching NAME |
 | `make place` | synthesis, floorplan, scan replacement, power grid, placement and scan stitching |
 | `make final` | clock tree, routing, fill, final database, netlist, DEF and GDS |
-| `make views` | hand-off views: GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF, SDC |
-| `make own-checks` | scan shift through every chain, four-state reset simulation, insertion delay |
-| `make signoff` | everything from a clean checkout, then `signoff run signoff/condor_ce.toml` and the own checks |
+| `make views` | hand-off views: GDS, abstract LEF, netlist, SPEF and Liberty models of both modes at the slow and fast corners, SDC of both modes |
+| `make views-readback` | reads the views as chip integration does and compares the Liberty models with flat timing |
+| `make own-checks` | scan shift through every chain, four-state reset simulation, start-state check of the port assertion |
+| `make insertion` | clock insertion at every flop and macro pin, against the 2.7 ns limit |
+| `make compare-netlists REV=...` | synthesizes the working tree and a revision and requires identical netlists |
+| `make signoff` | everything from a clean checkout, the own checks, `signoff run signoff/condor_ce.toml`, the view read-back and `make records` |
+| `make records` | regenerates `runs/closure_paths.rst` and the generated tables of `doc/integration.rst` from a whole run |
+
+`PLACEMENT_RC=lef` keeps the technology LEF's wire RC in the placement stages,
+the flow's earlier choice, for comparison (`runs/correlation.rst`).
 
 Each flow stage saves a checkpoint under `build/condor_ce/` and is redone
 only when the content of its inputs changes.
