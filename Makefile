@@ -93,7 +93,7 @@ $(BUILD)/global_place.stamp: $(BUILD)/pdn.odb $(BUILD)/placement_rc.setting flow
 $(BUILD)/global_place.odb: $(BUILD)/global_place.stamp
 	$(call run_openroad,global_place)
 
-$(BUILD)/placed.stamp: $(BUILD)/global_place.odb flow/place.tcl flow/stitch.tcl $(LAYOUT_SETTINGS) $(FLOW_SETTINGS) $(FUNC_SDC) FORCE
+$(BUILD)/placed.stamp: $(BUILD)/global_place.odb flow/place.tcl flow/stitch.tcl flow/share_ties.tcl $(LAYOUT_SETTINGS) $(FLOW_SETTINGS) $(FUNC_SDC) FORCE
 	$(stamp)
 
 $(BUILD)/placed.odb: $(BUILD)/placed.stamp

@@ -14,9 +14,8 @@ set block [ord::get_db_block]
 # Stitch the chains by placement
 source flow/stitch.tcl
 
-# Split constant drivers so that each tie cell sits by its load
-repair_tie_fanout [lindex $tie_low 0]/[lindex $tie_low 1]
-repair_tie_fanout [lindex $tie_high 0]/[lindex $tie_high 1]
+# Share the constant drivers among nearby loads
+source flow/share_ties.tcl
 
 # Buffer every port
 # buffer_ports skips the inputs held by case analysis, so the test controls get theirs by name.
