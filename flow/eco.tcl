@@ -96,9 +96,10 @@ puts "ECO: $buffered macro inputs buffered for slew"
 unset_dont_use $small_buffers
 
 # Recover setup by sizing alone
-# New nets would be timed without wire, so this repair only resizes cells and swaps pins. Its margin is the slack of
-# the last passing sign-off, which the scaled extraction reads within 0.02 ns of sign-off.
-set eco_setup_margin 0.5
+# New nets would be timed without wire, so this repair only resizes cells and swaps pins. The resized cells' pins and
+# reroutes then cost about 0.03 ns at the next extraction (0.536 to 0.505 ns and 0.500 to 0.471 ns in the last two
+# layouts), so the margin is the last sign-off's slack plus that loss.
+set eco_setup_margin 0.55
 repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering -skip_gate_cloning -skip_buffer_removal
 print_corner_timing "ECO, sized"
 
