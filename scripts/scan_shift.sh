@@ -92,18 +92,20 @@ missing=$(comm -23 \
 [ -z "$missing" ] || fail "no model for cells: $(echo $missing)"
 step_done "cell models"
 
-# Build the simulation unless its sources are unchanged
+# Build the simulation unless its sources, flags and Verilator are unchanged
+# Assertions are enabled explicitly, because Verilator 5.032 and older leave them off by default.
 sources=("$cell_models" "$clock_gate_model" "${macro_models[@]}" "$netlist" "$testbench")
+flags=(--binary --timing --assert -Wno-fatal -Wno-lint -Wno-style --x-initial unique --timescale 1ns/1ps)
 binary=$work/obj/condor_ce_scan_tb
 sha256sum "${sources[@]}" > "$work/build.stamp.new"
+echo "${flags[*]}" >> "$work/build.stamp.new"
 verilator --version >> "$work/build.stamp.new"
 if [ -x "$binary" ] && cmp -s "$work/build.stamp.new" "$work/build.stamp"; then
   echo "scan_shift: simulation build is up to date"
 else
   rm -f "$work/build.stamp"
   echo "scan_shift: building with verilator on $threads threads"
-  if ! timeout 1200 verilator --binary --timing -j "$threads" --build-jobs "$threads" \
-      -Wno-fatal -Wno-lint -Wno-style --x-initial unique --timescale 1ns/1ps \
+  if ! timeout 1200 verilator "${flags[@]}" -j "$threads" --build-jobs "$threads" \
       --top-module condor_ce_scan_tb -Mdir "$work/obj" -o condor_ce_scan_tb \
       "${sources[@]}" > "$work/build.log" 2>&1; then
     tail -30 "$work/build.log"

@@ -20,27 +20,16 @@ step_done() {
 build=${BUILD:-build/condor_ce}
 work=${START_STATE_WORK:-$build/start_state}
 rtl=${START_STATE_RTL:-rtl}
-threads=${THREADS:-1}
-run_plusargs="+test=restart +seed=3 +period_ns=8.0"
-for tool in verilator make sed grep cmp; do
+verilator=${VERILATOR:-verilator}
+for tool in "$verilator" make sed grep cmp bc; do
   command -v "$tool" >/dev/null 2>&1 || fail "missing tool $tool"
 done
 [ -n "${PDK_ROOT:-}" ] || fail "PDK_ROOT is not set"
-sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-bench_files=(
-  "$sram/RM_IHPSG13_2P_512x32_c2_bm_bist.v"
-  "$sram/RM_IHPSG13_2P_512x16_c2_bm_bist.v"
-  "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
-  tb/models/sg13g2_slgcp_1.sv
-  model/condor_ce_model_pkg.sv
-  tb/condor_ce_tb.sv
-)
-for file in "$rtl/condor_ce_pkg.sv" "${bench_files[@]}"; do
+for file in "$rtl/condor_ce_pkg.sv" tb/run.sh; do
   [ -s "$file" ] || fail "missing input $file"
 done
 rm -rf "$work"
 mkdir -p "$work"
-verilator --version | sed 's/^/start_state: /'
 
 # Write the probe above the testbench
 # It prints flops of each kind before the first clock edge: the pipeline reset
@@ -61,51 +50,35 @@ module start_state_probe;
 endmodule
 EOF
 
-# Build the testbench from one RTL folder, with the flags of tb/run.sh
-# Assertions are enabled explicitly, because older Verilator releases (5.032) leave them off.
-build_bench() {
-  local name=$1 folder=$2
-  local sources=("$folder/condor_ce_pkg.sv")
-  local file
-  for file in "$folder"/*.sv; do
-    [ "$file" = "$folder/condor_ce_pkg.sv" ] || sources+=("$file")
-  done
-  sources+=("${bench_files[@]}" "$probe")
-  echo "start_state: building the $name testbench from $folder, ${#sources[@]} files"
-  if ! verilator --binary --timing --assert -j "$threads" --build-jobs "$threads" \
-      -Wno-fatal -Wno-lint -Wno-style \
-      --x-initial unique --x-assign unique +define+FUNCTIONAL --timescale 1ns/1ps \
-      --top-module start_state_probe -Mdir "$work/$name" -o bench \
-      "${sources[@]}" > "$work/$name.build.log" 2>&1; then
-    tail -20 "$work/$name.build.log"
-    fail "build of the $name testbench, see $work/$name.build.log"
-  fi
-  step_done "build of the $name testbench"
-}
-
-# Run the restart test with every flop and variable at 1
-# A value of 1 for rand-reset sets every bit of state that has no initializer.
+# Build and run the restart test with every flop and variable at 1
+# tb/run.sh builds the bench from one RTL folder with the probe as the top module. A value of 1 for rand-reset
+# sets every bit of state that has no initializer.
 run_all_ones() {
-  local name=$1
-  local log=$work/$name.log
-  echo "start_state: running $name, $run_plusargs from an all-ones start"
-  # shellcheck disable=SC2086
-  "$work/$name/bench" $run_plusargs +verilator+rand+reset+1 +verilator+error+limit+1000 > "$log" 2>&1
-  echo "start_state:   $name exited with $?"
+  local name=$1 folder=$2
+  echo "start_state: building the $name testbench from $folder with tb/run.sh, running test=restart from all ones"
+  TB_OUT=$work/$name TB_RTL=$folder VERILATOR=$verilator \
+    TB_VERILATOR_ARGS="$probe --top-module start_state_probe" \
+    TB_PLUSARGS="+verilator+rand+reset+1 +verilator+error+limit+1000" \
+    tb/run.sh restart > "$work/$name.run.log" 2>&1
+  run_status=$?
+  sed 's/^/start_state:   /' "$work/$name.run.log"
+  log=$work/$name/logs/test_restart_seed_3.log
+  [ -s "$log" ] || fail "$name: no run log $log"
   local probe_line
   probe_line=$(grep -m1 '^start_state: probe' "$log") || fail "$name: no probe line in $log"
   echo "start_state:   ${probe_line#start_state: }"
   [[ "$probe_line" =~ ^start_state:\ probe(\ [a-z_]+=1+)+$ ]] || fail "$name: the flops did not start at 1"
+  step_done "$name"
 }
 
 # Check the real design
-build_bench design "$rtl"
-run_all_ones design
-if grep -qE 'Assertion failed|%Error' "$work/design.log"; then
-  grep -m4 -E 'Assertion failed|%Error' "$work/design.log" | sed 's/^/start_state:   /'
+run_all_ones design "$rtl"
+if grep -qE 'Assertion failed|%Error' "$log"; then
+  grep -m4 -E 'Assertion failed|%Error' "$log" | sed 's/^/start_state:   /'
   fail "the port assertion fired on the all-ones start of the real design"
 fi
-grep -q '^BENCH PASS' "$work/design.log" || fail "design: no BENCH PASS, see $work/design.log"
+[ "$run_status" -eq 0 ] || fail "design: tb/run.sh exited with $run_status, see $work/design.run.log"
+grep -q '^BENCH PASS' "$log" || fail "design: no BENCH PASS, see $log"
 echo "start_state:   design: no assertion, BENCH PASS"
 
 # Disable the squash in a copy of the RTL
@@ -125,12 +98,13 @@ done
 echo "start_state: squash removed from the aligner and both stores in $broken"
 
 # Check that both stores fire in the broken copy
-build_bench no_squash "$broken"
-run_all_ones no_squash
+run_all_ones no_squash "$broken"
+[ "$run_status" -ne 0 ] || fail "no_squash: tb/run.sh passed the restart test without the squash"
 for store in u_coef_store u_decision_store; do
-  grep -m1 "Assertion failed in .*\.$store[.:].*port A and port B address word" "$work/no_squash.log" | \
+  grep -m1 "Assertion failed in .*\.$store[.:].*port A and port B address word" "$log" | \
     sed 's/^/start_state:   /' | grep . || \
-    fail "the port assertion of $store did not fire with the squash removed, see $work/no_squash.log"
+    fail "the port assertion of $store did not fire with the squash removed, see $log"
+  echo "start_state:   no_squash: $(grep -c "Assertion failed in .*\.$store[.:]" "$log") messages from $store"
 done
-echo "start_state:   no_squash: $(grep -c 'Assertion failed' "$work/no_squash.log") assertion messages"
+echo "start_state:   no_squash: $(grep -c 'Assertion failed' "$log") assertion messages"
 echo "start_state: PASS silent from an all-ones start, fires on a restart without the squash"
