@@ -46,8 +46,13 @@ proc read_corner {corner} {
 switch $view {
     abstract {
         # Write the abstract with the TopMetal1 supply pins
-        # Every layer the block uses is blocked whole, so the top routes over it on TopMetal2 only.
-        write_abstract_lef -bloat_occupied_layers $views_dir/$design.lef
+        # Every layer the block uses is blocked whole, so the top routes over it on TopMetal2 only. The obstructions
+        # are then cut back from each pin by the layer spacing, because an obstruction over a pin blocks the chip's
+        # vias onto the supply straps and its wires onto the signal pins.
+        set whole_abstract $build_dir/handoff_abstract_whole.lef
+        write_abstract_lef -bloat_occupied_layers $whole_abstract
+        exec $::env(PYTHON_EXE) flow/lef_pin_cutouts.py --lef $whole_abstract --tech $tech_lef \
+            --out $views_dir/$design.lef >@ stdout 2>@ stderr
         puts "Hand-off: wrote $views_dir/$design.lef"
 
         # Write the netlist without the physical-only cells

@@ -12,8 +12,14 @@ fail() {
 }
 
 # Check tools and views
-# The first argument names the views folder. SIGNOFF_RUN=none leaves the sign-off figures out.
+# The first argument names the views folder, after --access-selftest for the self-test of the access check alone.
+# SIGNOFF_RUN=none leaves the sign-off figures out.
 design=condor_ce
+mode=readback
+if [ "${1:-}" = --access-selftest ]; then
+  mode=selftest
+  shift
+fi
 views=${1:-build/$design/views}
 work=${READBACK_WORK:-build/views_readback}
 signoff_run=${SIGNOFF_RUN:-build/signoff/$design}
@@ -33,7 +39,9 @@ work=$(cd "$work" && pwd)
 echo "views_readback: views $views, work folder $work"
 
 # Check that the sign-off run was made from these views
-if [ "$signoff_run" = none ]; then
+if [ "$mode" = selftest ]; then
+  echo "views_readback: sign-off run not read by the access self-test"
+elif [ "$signoff_run" = none ]; then
   echo "views_readback: sign-off run not read (SIGNOFF_RUN=none)"
 else
   [ -s "$signoff_run/report.json" ] || fail "missing sign-off run $signoff_run/report.json (SIGNOFF_RUN=none leaves it out)"
@@ -74,6 +82,56 @@ awk -v design=$design '
     print "endmodule"
   }' "$views/$design.v" > "$work/${design}_top.v" || fail "no ports in the module header of $views/$design.v"
 echo "views_readback: top with $(grep -c '^    \.' "$work/${design}_top.v") port buses in $work/${design}_top.v"
+
+# Run the access check with one fault and show its key lines
+access() {
+  local fault=$1
+  local name=access${fault:+_$fault}
+  local label="access${fault:+ $fault}"
+  local log=$work/$name.log
+  echo "views_readback: $name, $(($(date +%s) - start)) s so far"
+  VIEWS="$views" READBACK_WORK="$work" FAULT=${fault:-none} \
+    openroad -no_init -threads "${THREADS:-4}" -exit scripts/views_readback_access.tcl > "$log" 2>&1 ||
+    fail "$name session exited with $?, see $log, $(grep -m1 '^Error' "$log")"
+  grep -q '^Read-back: .* done$' "$log" || fail "$name session did not finish, see $log"
+  local warnings
+  warnings=$(grep -cE '^(Warning|\[WARNING)' "$log")
+  [ "$warnings" = 0 ] || fail "$name session printed $warnings warnings, first: $(grep -m1 -E '^(Warning|\[WARNING)' "$log")"
+  local no_access
+  no_access=$(awk '$1 == "#macroNoAp" && $2 == "=" { print $3 }' "$log")
+  [ -n "$no_access" ] || fail "$name session printed no pin access count, see $log"
+  grep -E '^Read-back: access' "$log" | grep -vE ' (done|PASS|FAIL)( |$)' | sed 's/^Read-back: /  /'
+  echo "  $label pins $no_access block pins without an access point in the router's pin access"
+  grep -E '^Read-back: access.* FAIL ' "$log" | sed 's/^Read-back: /  /'
+  [ "$no_access" = 0 ] && grep -q '^Read-back: access.* PASS with 0 failures$' "$log"
+}
+
+# Check that each fault of the self-test is found, by the check meant for it
+if [ "$mode" = selftest ]; then
+  access "" || fail "access check of the clean abstract, see $work/access.log"
+  misses=0
+  for case in "shifted:feed points without a via" "sparse:feed points without a via" \
+      "buried:block pins under an obstruction" "covered:feed vias over a TopMetal1 obstruction" \
+      "walled:routing violations" "unrouted:block pins not routed"; do
+    fault=${case%%:*}
+    expected=${case#*:}
+    if access "$fault"; then
+      echo "views_readback: MISS fault $fault passed the access check"
+      misses=$((misses + 1))
+    elif ! grep -q "^Read-back: access $fault FAIL .*$expected" "$work/access_$fault.log"; then
+      echo "views_readback: MISS fault $fault failed, but not with '$expected'"
+      misses=$((misses + 1))
+    else
+      echo "views_readback: fault $fault found"
+    fi
+  done
+  [ "$misses" = 0 ] || fail "access self-test, $misses of 6 faults missed, $(($(date +%s) - start)) s"
+  echo "views_readback: access self-test PASS, 6 of 6 faults found, $(($(date +%s) - start)) s"
+  exit 0
+fi
+
+# Check the supply feed and the pin access of the abstract
+access "" || fail "access check, see $work/access.log"
 
 # Run one session and show its key lines
 session() {
