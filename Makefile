@@ -279,8 +279,72 @@ signoff: $(BUILD)/final.gds power-sources views
 	$(MAKE) own-checks SCAN_DATABASE=$(BUILD)/final.odb
 	$(MAKE) insertion
 	signoff run signoff/condor_ce.toml --out $(SIGNOFF_DIR)
-	$(MAKE) views-readback
+	$(MAKE) insertion-signoff-selftest insertion-signoff
+	$(MAKE) views-access-selftest views-readback
+	$(MAKE) cell-classes-selftest
 	$(MAKE) records
+
+# Placed cells by class
+.PHONY: cell-classes cell-classes-selftest
+
+cell-classes: $(BUILD)/final.gds
+	ODB=$(BUILD)/final.odb REPORT=$(BUILD)/reports/cell_classes.rpt \
+	    $(OPENROAD) -exit -no_init -threads $(THREADS) scripts/cell_classes.tcl 2>&1 | tee $(LOGS)/cell_classes.log
+
+cell-classes-selftest: $(BUILD)/final.gds
+	@echo "cell-classes-selftest: a gate and a buffer with unknown names must fail"
+	@if UNKNOWN_TEST=unknown_cell ODB=$(BUILD)/final.odb REPORT=$(BUILD)/reports/cell_classes_unknown.rpt \
+	    $(OPENROAD) -exit -no_init -threads $(THREADS) scripts/cell_classes.tcl > $(LOGS)/cell_classes_unknown.log 2>&1; then \
+	    cat $(LOGS)/cell_classes_unknown.log; echo "cell-classes-selftest: the unknown names passed"; exit 1; \
+	fi
+	@for name in unknown_cell_gate unknown_cell_buffer; do \
+	    grep -m1 "^Cell classes: FAIL no class for $$name " $(LOGS)/cell_classes_unknown.log || \
+	    { tail -20 $(LOGS)/cell_classes_unknown.log; echo "cell-classes-selftest: no failure of $$name"; exit 1; }; \
+	done
+	@echo "cell-classes-selftest: a missing database must fail"
+	@if ODB=$(BUILD)/missing.odb REPORT=$(BUILD)/reports/cell_classes_missing.rpt \
+	    $(OPENROAD) -exit -no_init -threads $(THREADS) scripts/cell_classes.tcl > $(LOGS)/cell_classes_missing.log 2>&1; then \
+	    cat $(LOGS)/cell_classes_missing.log; echo "cell-classes-selftest: the missing database passed"; exit 1; \
+	fi
+	@grep -m1 '^Cell classes: FAIL cannot read' $(LOGS)/cell_classes_missing.log || \
+	    { tail -20 $(LOGS)/cell_classes_missing.log; echo "cell-classes-selftest: no failure to read"; exit 1; }
+	@echo "cell-classes-selftest: the final database must pass"
+	ODB=$(BUILD)/final.odb REPORT=$(BUILD)/reports/cell_classes.rpt \
+	    $(OPENROAD) -exit -no_init -threads $(THREADS) scripts/cell_classes.tcl 2>&1 | tee $(LOGS)/cell_classes.log
+
+# Clock insertion on sign-off's layout and parasitics
+.PHONY: insertion-signoff insertion-signoff-selftest
+
+insertion-signoff:
+	@mkdir -p $(LOGS)
+	CORNER=slow ODB=$(SIGNOFF_DIR)/layout/final.odb SPEF=$(SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef \
+	    REPORT=$(BUILD)/reports/insertion_signoff_slow.rpt $(OPENROAD) -exit -no_init -threads $(THREADS) \
+	    scripts/report_insertion.tcl 2>&1 | tee $(LOGS)/insertion_signoff_slow.log
+	CORNER=fast ODB=$(SIGNOFF_DIR)/layout/final.odb SPEF=$(SIGNOFF_DIR)/parasitics/fast_1p32V_m40C.spef \
+	    REPORT=$(BUILD)/reports/insertion_signoff_fast.rpt $(OPENROAD) -exit -no_init -threads $(THREADS) \
+	    scripts/report_insertion.tcl 2>&1 | tee $(LOGS)/insertion_signoff_fast.log
+
+insertion-signoff-selftest:
+	@mkdir -p $(LOGS) $(BUILD)/insertion_signoff_bare
+	@echo "insertion-signoff-selftest: a missing SPEF must fail"
+	@if CORNER=slow ODB=$(SIGNOFF_DIR)/layout/final.odb SPEF=$(BUILD)/missing.spef \
+	    REPORT=$(BUILD)/insertion_signoff_bare/missing.rpt $(OPENROAD) -exit -no_init -threads $(THREADS) \
+	    scripts/report_insertion.tcl > $(LOGS)/insertion_signoff_missing.log 2>&1; then \
+	    cat $(LOGS)/insertion_signoff_missing.log; echo "insertion-signoff-selftest: the missing SPEF passed"; exit 1; \
+	fi
+	@grep -m1 '^Insertion: FAIL cannot read SPEF' $(LOGS)/insertion_signoff_missing.log || \
+	    { tail -20 $(LOGS)/insertion_signoff_missing.log; echo "insertion-signoff-selftest: no failure to read"; exit 1; }
+	@echo "insertion-signoff-selftest: a SPEF without the core_clk_tap net must fail"
+	@awk '/^\*NAME_MAP/ { map = 1 } map && $$2 == "core_clk_tap" { id = $$1 } \
+	    /^\*D_NET / { skip = ($$2 == id || $$2 == "core_clk_tap") } !skip { print } /^\*END/ { skip = 0 }' \
+	    $(SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef > $(BUILD)/insertion_signoff_bare/slow.spef
+	@if CORNER=slow ODB=$(SIGNOFF_DIR)/layout/final.odb SPEF=$(BUILD)/insertion_signoff_bare/slow.spef \
+	    REPORT=$(BUILD)/insertion_signoff_bare/slow.rpt $(OPENROAD) -exit -no_init -threads $(THREADS) \
+	    scripts/report_insertion.tcl > $(LOGS)/insertion_signoff_bare.log 2>&1; then \
+	    cat $(LOGS)/insertion_signoff_bare.log; echo "insertion-signoff-selftest: the SPEF without core_clk_tap passed"; exit 1; \
+	fi
+	@grep -m1 '^Insertion: FAIL clock net core_clk_tap lacks parasitics' $(LOGS)/insertion_signoff_bare.log || \
+	    { tail -20 $(LOGS)/insertion_signoff_bare.log; echo "insertion-signoff-selftest: no failure of core_clk_tap"; exit 1; }
 
 # Records of a whole run: worst paths, pin table, clock arrivals and the integration tables
 SIGNOFF_DIR = build/signoff/$(DESIGN)
@@ -305,7 +369,7 @@ VIEWS = $(BUILD)/views
 
 views: $(VIEWS)/$(DESIGN).lef
 
-$(BUILD)/views.stamp: $(BUILD)/final.gds $(BUILD)/final.odb flow/handoff.tcl flow/spef_strip.py $(LAYOUT_SETTINGS) $(FLOW_SETTINGS) $(SDC_FILES) FORCE
+$(BUILD)/views.stamp: $(BUILD)/final.gds $(BUILD)/final.odb flow/handoff.tcl flow/spef_strip.py flow/lef_pin_cutouts.py $(LAYOUT_SETTINGS) $(FLOW_SETTINGS) $(SDC_FILES) FORCE
 	$(stamp)
 
 $(VIEWS)/$(DESIGN).lef: $(BUILD)/views.stamp
@@ -323,3 +387,9 @@ $(VIEWS)/$(DESIGN).lef: $(BUILD)/views.stamp
 
 views-readback: views
 	scripts/views_readback.sh $(VIEWS) 2>&1 | tee $(LOGS)/views_readback.log
+
+# Self-test of the supply feed and pin access check
+.PHONY: views-access-selftest
+
+views-access-selftest: views
+	scripts/views_readback.sh --access-selftest $(VIEWS) 2>&1 | tee $(LOGS)/views_access_selftest.log
