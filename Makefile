@@ -358,6 +358,8 @@ records:
 	    REPORT=$(BUILD)/reports/arrival_slow.rpt $(OPENROAD) -exit -no_init -threads $(THREADS) scripts/report_arrival.tcl
 	CORNER=fast ODB=$(SIGNOFF_DIR)/layout/final.odb SPEF=$(SIGNOFF_DIR)/parasitics/fast_1p32V_m40C.spef \
 	    REPORT=$(BUILD)/reports/arrival_fast.rpt $(OPENROAD) -exit -no_init -threads $(THREADS) scripts/report_arrival.tcl
+	python3 scripts/cell_class_table.py --run "$(RUN)" --labels "release 1.0, c7485b9" "this run" \
+	    --out doc/cell_class_table.rst runs/cell_classes_1.0.rpt $(BUILD)/reports/cell_classes.rpt
 	python3 scripts/integration_tables.py --run "$(RUN)" \
 	    --arrival $(BUILD)/reports/arrival_slow.rpt $(BUILD)/reports/arrival_fast.rpt \
 	    --scan-chains $(BUILD)/reports/scan_chains.rpt --signoff-report $(SIGNOFF_DIR)/report.json
