@@ -110,7 +110,7 @@ proc build_ties {master port prefix groups} {
     foreach group $groups {
         set name [format "%s_%04d" $prefix $count]
         set inst [odb::dbInst_create $block $library_master $name]
-        set net [odb::dbNet_create $block $name]
+        set net [odb::dbNet_create $block ${name}_net]
         [$inst findITerm $port] connect $net
         set xs {}
         set ys {}
