@@ -204,3 +204,74 @@ Cases found in design
      - The decision store is not read while the initializer runs.
      - Every run passes the initialization sweep with the wrapper assertion
        active.
+
+Findings of the release review of 1.0
+-------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RR-1
+     - The abstract blocked every layer over the whole block, over the
+       TopMetal1 supply straps and the signal pins too. Nothing showed that a
+       chip tool could drop its feed vias onto the straps or reach the pins,
+       and a tool that honours the obstruction reaches none.
+     - high
+     - The obstructions are cut back from each pin shape by the spacing of its
+       layer. The read-back builds the chip's side of the connections around
+       the abstract.
+     - ``make views-readback``: pdngen's TopMetal2 straps at the feed
+       positions must give a via clear of the block's obstructions on every
+       feed point of each net, and a routed net must reach every signal pin
+       with no pin under an obstruction. ``make views-access-selftest`` shows
+       six faulty inputs failing (straps shifted and sparse, a buried pin,
+       TopMetal1 blocked whole, a walled pin, an unrouted pin).
+   * - RR-2
+     - Clock insertion was measured only on the flow's nominal extraction,
+       so a tree that passes on nominal wire and misses with the sign-off
+       run's scaled capacitance would be reported as met.
+     - medium
+     - Insertion is measured on the sign-off folder's final database with
+       the sign-off run's slow and fast SPEF, and fails on a missing SPEF or
+       an unannotated clock net. The flow's figure stays as the stage
+       estimate.
+     - ``make insertion-signoff`` and ``make insertion-signoff-selftest``,
+       both in ``make signoff``.
+   * - RR-3
+     - Placement gave every constant load its own tie cell, 5,522 cells and
+       40,076 um2 in release 1.0.
+     - medium
+     - A placement step shares each tie cell among up to eight loads (the
+       Liberty fanout limit) within 40 um, and macro pins in runs along their
+       edge.
+     - The ``Ties:`` lines of the placement log, the cell-class table of
+       ``make signoff`` and the sign-off run's fanout check.
+   * - RR-4
+     - The testbench build left assertions to the Verilator default, which
+       5.032 turns off, so the port assertion could be silently absent.
+     - medium
+     - Every Verilator build of the project passes ``--assert``.
+     - ``make start-state`` builds the case without the squash through
+       ``tb/run.sh`` and needs the assertion to fire (99 messages with 5.046
+       and with 5.032), and the design to stay silent.
+   * - RR-5
+     - Known weaknesses stood in no project document.
+     - low
+     - They are listed with reason and remedy in ``doc/weaknesses.rst``,
+       which the README links.
+     - ``doc/weaknesses.rst``.
+   * - RR-6
+     - Bank 0's read registers sat 385 um from its pins behind 54 repeaters,
+       and three of its write inputs broke the slew limit, because the global
+       placer places the pins of a quarter-turned macro 232 um off.
+     - medium
+     - Flops that share a two-pin net with a quarter-turned macro are held
+       beside their pins during global placement.
+     - The ``Global placement:`` line of the placement log, and the ECO's
+       count of macro inputs buffered for slew (0).

@@ -32,7 +32,8 @@ given in the table.
      - ``condor_ce.lef``
      - ``make views``, ``VIEW=abstract``
      - outline, signal pins, TopMetal1 supply pins, and Metal1 to TopMetal1
-       blocked over the whole block
+       blocked over the whole block except a gap of one layer spacing around
+       each pin
    * - netlist
      - ``condor_ce.v``
      - ``make views``, ``VIEW=abstract``
@@ -58,8 +59,20 @@ given in the table.
      - both modes as timed after the clock tree, with each port budget
        naming its reference register
 
-Read the LEF after the kit's technology LEF, which defines its layers. For
-timing in the chip, read one Liberty model per session, the slow model for
+Read the LEF after the kit's technology LEF, which defines its layers. The
+abstract blocks every layer that the block uses, with the obstructions cut
+back from each pin by the spacing of its layer, so your vias can land on the
+TopMetal1 straps and your wires can reach the signal pins. ``make
+views-readback`` checks this in a small top built around the abstract. It
+draws 2.8 um TopMetal2 straps at the feed positions of
+``signoff/condor_ce.sources.toml`` with pdngen and counts the TopVia2 vias
+that land on the feed points clear of the block's obstructions. It then routes
+a net from a port on the die edge to every signal pin and counts the pins that
+are reached, the routing violations and any pin under an obstruction of its
+own layer. A shortfall in any count fails the read-back, and ``make
+views-access-selftest`` shows each count failing on a faulty input.
+
+For timing in the chip, read one Liberty model per session, the slow model for
 setup and the fast model for hold, because all four files define the same
 cell ``condor_ce``. Time the functional mode with the ``func`` models and the
 scan shift with the ``shift`` models. The ``func`` models have no hold arc

@@ -1,0 +1,169 @@
+Known weaknesses
+================
+
+These are the known weaknesses of the block, its checks and its flow, as of
+the release that the README names. None of them breaks a target of the
+specification or a sign-off check. Each entry gives the reason it stands and
+what would close it. An entry is removed only by the change that closes it.
+
+Test and scan
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Weakness
+     - Reason
+     - What would close it
+   * - The scan capture cycle is no SDC mode and is not timed.
+     - The specification names two modes, ``func`` and ``shift``. In capture
+       the registers run on ``core_clk`` with ``test_mode`` high and
+       ``scan_en`` low, which neither mode describes.
+     - A third SDC (``test_mode`` 1, ``scan_en`` 0) timed at both corners by
+       the sign-off run.
+   * - No ATPG and no fault coverage.
+     - Scan is checked by a shift simulation through every chain
+       (``make scan-shift``), which shows the chains and nothing about the
+       faults they reach.
+     - A stuck-at fault simulation of the netlist with generated patterns.
+   * - The scan testbench changes ``scan_in`` at the falling edge of
+       ``core_clk``, after the slow-corner input window of the shift SDC.
+     - The shift simulation runs on the netlist without cell delays, where any
+       edge away from the rising edge is safe.
+     - Drive ``scan_in`` inside the SDC's input window and run the shift
+       simulation with back-annotated delays.
+   * - The four-state run uses the synthesized netlist, not the RTL.
+     - Icarus 13 cannot compile the RTL (a packed-struct member with a
+       loop-variable bit select, whole unpacked array assignments).
+     - A simulator release that reads these constructs, or the constructs
+       rewritten.
+   * - The port assertion of the two stores (review case DR-2) never arms in
+       a simulation that never asserts the pipeline reset.
+     - It is qualified by a clock edge that has seen ``rst_n`` low, so that
+       the unreset start of a simulation cannot fire it. Every bench run
+       asserts reset first.
+     - Nothing is planned. A run without a reset is no use of the block.
+   * - Line and branch coverage read 97.6% and 96.1%, not 100%.
+     - Functions of the package that are evaluated only at elaboration
+       (``coef_banks``, ``leak_class``, ``booth_offset``) are counted as
+       unreached lines since runtime helpers share the package.
+     - Moving the elaboration-only functions into a package of their own.
+   * - The two SRAM wrappers repeat each other's structure.
+     - They wrap macros with different words and masks, and were kept apart
+       for readability.
+     - One parameterized wrapper.
+
+Timing and extraction
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Weakness
+     - Reason
+     - What would close it
+   * - The kit's extraction rules hold one model.
+     - The slow and fast corners are the nominal extraction with wire
+       capacitance scaled by 1.12 and 0.88, as the sign-off run does.
+     - Corner extraction rules from the kit.
+   * - Synthesis maps with the kit's ``libs.ref`` Liberty (0.1.4), while
+       layout, views and sign-off time with the platform's copy (0.1.3).
+     - Moving synthesis would change the frozen netlist.
+     - One Liberty release throughout, at the next change of the RTL.
+   * - The global-route estimate reads setup 0.4 to 0.76 ns worse than
+       extraction.
+     - The router's estimate of the detoured wires is pessimistic on long
+       nets. The stage margins (``runs/correlation.rst``) allow for it.
+     - Repair on extracted parasitics only.
+   * - The views' SDC keeps the slow corner's reference register for both
+       corners, up to 0.017 ns off at the fast corner.
+     - The views are written from one SDC per mode.
+     - An SDC per corner in the hand-off.
+   * - The post-route ECO's sizing reads setup 0.03 to 0.07 ns better than
+       the extraction after it.
+     - Resized cells change pin capacitance and their nets are rerouted after
+       the repair. The ECO sizes to a margin of 0.55 ns for it.
+     - A second sizing round on the new extraction.
+   * - The fast-corner insertion figure pairs the SRAM Liberty at -55 C with
+       the sign-off run's -40 C parasitics.
+     - The kit's SRAM views have no -40 C corner.
+     - None needed for a record figure.
+   * - The flow's own report lists fanout above 8 on nets where antenna
+       diodes were added.
+     - The sign-off run counts a diode as capacitance only. The post-route
+       repair holds the diodes off their nets while it repairs fanout.
+     - None needed.
+   * - Macro power (40.7 of 89.7 mW) and the macros' clock arrival rest on the
+       kit's SRAM Liberty, a typical table without an extracted view.
+     - The kit provides nothing more.
+     - A characterized SRAM view.
+
+Layout and power
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Weakness
+     - Reason
+     - What would close it
+   * - The core grid has Metal5 straps only over the six row macros.
+     - Metal5 runs parallel to the Metal1 rails, so the core grid joins the
+       rails to the TopMetal1 straps by stacked vias. The drop is 0.21%.
+     - None needed while the drop stays this low.
+   * - The core reset asserts synchronously, so ``core_clk`` must run while
+       ``core_rst_n`` is low.
+     - The fix of review case R2-5 clears the outputs one cycle before the
+       pipeline.
+     - Stated in the integration notes. Nothing is planned.
+   * - The global placer places the pins of a quarter-turned macro (bank 0
+       and the decision store) 232 um and 92 um off.
+     - It takes the macro's centre as if it were not turned. Flops on
+       two-pin nets with such a macro are held at their pins while it runs,
+       but the multi-pin nets of those macros (the shared read address) still
+       see the offset.
+     - A placer release that models turned macros.
+   * - ``repair_tie_fanout`` gives every load a tie cell of its own, with or
+       without ``-max_fanout``.
+     - The flow shares the ties in a step of its own
+       (``flow/share_ties.tcl``), which the cell-class table and the sign-off
+       fanout check cover.
+     - None needed.
+
+Hand-off views
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Weakness
+     - Reason
+     - What would close it
+   * - OpenROAD's grid builder and router both ignore an obstruction of the
+       block over its own pins.
+     - Their via and pin counts passed on the fully blocked 1.0 abstract
+       too. Only the read-back's geometric checks (a via over an obstruction,
+       a pin under one) catch it.
+     - An access check in a chip tool that honours the obstruction.
+   * - The read-back's TopMetal2 straps are 2.8 um wide.
+     - The feed table gives positions and pitch but no width, so the block's
+       own TopMetal1 strap width is used.
+     - A strap width from the chip's grid.
+   * - The read-back counts a pin as routed when a wire or via of its net
+       lies on the pin and on the top port, without tracing connectivity.
+     - The router reports no per-pin result.
+     - A connectivity trace of the routed top.
+   * - The abstract's cut-outs use each layer's minimum spacing, not the
+       wide-wire spacing (0.24 um and 0.60 um).
+     - The pins are narrow, and the block has no shape of another net inside
+       any cut-out.
+     - Cut-outs by the spacing table.
+   * - The sign-off run builds its own testbench with the Verilator on the
+       path, whose default decides whether assertions are on.
+     - Its configuration has no key for Verilator flags. The Verilator on
+       the path (5.046) enables them.
+     - A flags key in the sign-off configuration.
