@@ -139,3 +139,33 @@ standard-cell area.
      - 0
      - 688,592
      - :doc:`release`
+   * - shared ties, registers held at turned macros, ECO sizing to 0.5
+     - a0904d4
+     - final, flow extraction
+     - +0.471
+     - 0
+     - +0.072 (fast)
+     - 0
+     - 0
+     - 651,742
+     - :doc:`release_1.1`
+   * - the same with ECO sizing to 0.55
+     - e012e4e
+     - final, flow extraction
+     - +0.515
+     - 0
+     - +0.072 (fast)
+     - 0
+     - 0
+     - not measured
+     - :doc:`release_1.1`
+   * - sink buffer sg13g2_buf_4 in the clock tree (not adopted)
+     - e012e4e, cts.tcl changed
+     - global route
+     - +0.000
+     - 0
+     - +0.044 (fast)
+     - 0
+     -
+     -
+     - :doc:`release_1.1`
