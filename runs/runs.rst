@@ -169,3 +169,13 @@ standard-cell area.
      -
      -
      - :doc:`release_1.1`
+   * - release 1.1, make signoff and --release from a clean checkout
+     - c98013d
+     - views, own checks, read-back, SIGNOFF PASS twice
+     - +0.515
+     - 0
+     - +0.071 (fast)
+     - 0
+     - 0
+     - 651,751
+     - :doc:`release_1.1`

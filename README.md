@@ -12,12 +12,12 @@ with seven 512x32 coefficient macros and one 512x16 decision macro.
 
 ## Status
 
-Release 1.0 is signed off. From a clean checkout of commit c7485b9, with
+Release 1.1 is signed off. From a clean checkout of commit c98013d, with
 `build/` empty, `make signoff` rebuilt every stage to GDS, wrote the views,
 passed the own checks and gave SIGNOFF PASS, and
 `signoff run signoff/condor_ce.toml --release` gave SIGNOFF PASS with nothing
-open (`runs/release.rst`). The kit's full DRC deck, extra rules included, runs
-in every whole run. The RTL is frozen at commit 7e3e8c5; the two changes
+open (`runs/release_1.1.rst`). The kit's full DRC deck, extra rules included,
+runs in every whole run. The RTL is frozen at commit 7e3e8c5; the two changes
 after it (the Booth helpers moved into the package, the port assertion
 qualified by reset) leave the synthesized netlist identical line for line
 (`make compare-netlists`). The outline is frozen at core 2,370.24 x
@@ -27,44 +27,96 @@ stage (`doc/floorplan.rst`).
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Clock period, `core_clk` | 8.0 ns | setup slack +0.503 ns at the slow corner, TNS 0 | release, c7485b9 |
-| Clock period, `cfg_clk` | 20 ns | met in the same run | release, c7485b9 |
-| Hold, 50 ps uncertainty, fast corner | slack >= 0 | +0.068 ns in `func` and `shift` | release, c7485b9 |
-| Setup uncertainty 0.25 ns, 5% OCV | applied | in the SDC, checked by `sdc` | release, c7485b9 |
-| West input delay | 3.6 ns | met, worst +0.503 ns, port skew 0.129 ns | release, c7485b9 |
-| East output delay | 4.4 ns | met, worst +1.352 ns | release, c7485b9 |
-| Register port on `cfg_clk` | 8 ns | met | release, c7485b9 |
-| Clock insertion at every flop and macro pin | <= 2.7 ns | 2.26 ns worst flop, macros 0.93 to 0.98 ns (estimate on the flow's nominal extraction) | `make insertion`, release, c7485b9 |
+| Clock period, `core_clk` | 8.0 ns | setup slack +0.515 ns at the slow corner, TNS 0 | release 1.1, c98013d |
+| Clock period, `cfg_clk` | 20 ns | met in the same run | release 1.1, c98013d |
+| Hold, 50 ps uncertainty, fast corner | slack >= 0 | +0.071 ns in `func` and `shift` | release 1.1, c98013d |
+| Setup uncertainty 0.25 ns, 5% OCV | applied | in the SDC, checked by `sdc` | release 1.1, c98013d |
+| West input delay | 3.6 ns | met, worst +0.515 ns, port skew 0.070 ns | release 1.1, c98013d |
+| East output delay | 4.4 ns | met, worst +1.352 ns | release 1.1, c98013d |
+| Register port on `cfg_clk` | 8 ns | met | release 1.1, c98013d |
+| Clock insertion at every flop and macro pin | <= 2.7 ns | 2.158 ns worst flop, macros 0.944 to 0.987 ns, on the sign-off run's slow-corner parasitics (fast corner 0.979 ns); the flow's estimate reads 2.100 ns | `make insertion-signoff`, release 1.1, c98013d |
 | Decision in to coefficients out | <= 13 cycles, fixed | 10 cycles for every subband | bench, `bench_latency_cycles` |
 | Symbol of back-to-back beats | 512 cycles | 512 | bench, `bench_symbol_cycles` |
-| Static IR drop per rail | <= 3% | 0.21% (2.55 mV) at 89.7 mW, of which 40.7 mW in the macros (estimate) | release, c7485b9 |
-| Cells | about 31,000 | 29,858 logic cells, 42,264 placed with ties and buffers | release, c7485b9 |
-| Die area (frozen outline) | <= 3,831,500 um2 | 3,831,142 um2, utilization 48.9% | release, c7485b9 |
-| Coverage | 90% lines and branches | 97.6% and 96.1% | release, c7485b9 |
-| Mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | release, c7485b9 |
-| DRC, LVS | clean | 0 markers with the full deck, LVS clean | release, c7485b9 |
+| Static IR drop per rail | <= 3% | 0.07% (0.79 mV) at 89.1 mW, of which 40.7 mW in the macros (estimate) | release 1.1, c98013d |
+| Cells | about 31,000 | 29,858 logic cells, 37,466 placed with ties and buffers | release 1.1, c98013d |
+| Die area (frozen outline) | <= 3,831,500 um2 | 3,831,142 um2, utilization 47.9% | release 1.1, c98013d |
+| Coverage | 90% lines and branches | 97.6% and 96.1% | release 1.1, c98013d |
+| Mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | release 1.1, c98013d |
+| DRC, LVS | clean | 0 markers with the full deck, LVS clean | release 1.1, c98013d |
 
-The layout picture above is of the released database. Figures marked
-"estimate" rest on the flow's own extraction or on the kit's SRAM Liberty,
-whose macro power is a typical table and not an extracted view. No check is
-open, so there is no `signoff/pending`.
+The layout picture above is of the release 1.1 database. Figures marked
+"estimate" rest on the kit's SRAM Liberty, whose macro power is a typical
+table and not an extracted view, or on the flow's own extraction. No check is
+open, so there is no `signoff/pending`. The known weaknesses of the block,
+its checks and its flow are listed, each with its reason and what would close
+it, in `doc/weaknesses.rst`.
+
+## Release 1.1
+
+Release 1.1 is the layout that commit c98013d builds, from the RTL and the
+netlist of release 1.0. It answers the review of release 1.0 (findings RR-1
+to RR-6 in `doc/design_review.rst`), and `runs/release_1.1.rst` gives the
+causes, the figures before and after and what was not run.
+
+- Tie cells are shared. `flow/share_ties.tcl` drives up to eight loads (the
+  Liberty fanout limit) within 40 um from one tie cell, and macro pins in
+  runs along their edge: 966 ties in place of 5,522, 7,011 um2 in place of
+  40,076.
+- Bank 0's registers sit at its pins. The global placer takes the centre of
+  a quarter-turned macro as if it were not turned and saw bank 0's pins
+  232 um off, so its read registers sat 385 um away behind 54 repeaters and
+  three write inputs broke the slew limit. Flops on two-pin nets with such a
+  macro are now held at their pins during global placement.
+- The post-route ECO sizes to a setup margin of 0.55 ns, because its sizing
+  reads 0.03 to 0.07 ns better than the extraction after it.
+- The abstract's obstructions are cut back from every pin, and `make
+  views-readback` builds the chip's TopMetal2 feed with pdngen and routes to
+  every signal pin around the abstract (`doc/integration.rst`).
+- Clock insertion is measured on the sign-off run's database and parasitics
+  at both corners (`make insertion-signoff`). The flow's figure stays as the
+  stage estimate, 0.058 ns under the sign-off one.
+- Every Verilator build passes `--assert`, and the port assertion is shown
+  firing in a `tb/run.sh` build (`make start-state`).
+- `make cell-classes` tabulates the placed cells by class, and `make records`
+  writes `doc/cell_class_table.rst` against release 1.0.
+
+Cell area fell by 36,841 um2 (5.4%) to 651,751 um2, setup slack rose from
++0.503 to +0.515 ns and hold from +0.068 to +0.071 ns.
 
 ## Release 1.0
 
-Release 1.0 is the layout that commit c7485b9 builds. It is signed off in both
-modes (`func`, `shift`) at the slow, typical and fast corners, with extracted
-parasitics, 5% OCV and the specification's port budgets, and judged on
-equivalence, crossings, electrical limits, antennas, the power grid, static
-drop, the full DRC deck and LVS. The hand-off views are those of `make views`
-(`doc/integration.rst` lists them and how to read them), and `make
-views-readback` read them back as integration will (`runs/release.rst`).
+Release 1.0 is the layout that commit c7485b9 builds, and it still rebuilds
+from that commit. It is signed off in both modes (`func`, `shift`) at the
+slow, typical and fast corners, with extracted parasitics, 5% OCV and the
+specification's port budgets, and judged on equivalence, crossings,
+electrical limits, antennas, the power grid, static drop, the full DRC deck
+and LVS (`runs/release.rst`). Its figures:
 
-These figures are estimates: the macro share of power (40.7 mW), which rests
-on the kit's SRAM Liberty, a typical table; the clock insertion of `make
-insertion`, which uses the flow's extraction; and the power and drop figures
-as a whole, whose activity comes from a simulation without cell delays. LVS
-checks the SRAM macros as black boxes, the kit's own layouts. Nothing is
-open.
+| Target (specification) | Limit | Measured | Run |
+|---|---|---|---|
+| Clock period, `core_clk` | 8.0 ns | setup slack +0.503 ns at the slow corner, TNS 0 | release 1.0, c7485b9 |
+| Clock period, `cfg_clk` | 20 ns | met in the same run | release 1.0, c7485b9 |
+| Hold, 50 ps uncertainty, fast corner | slack >= 0 | +0.068 ns in `func` and `shift` | release 1.0, c7485b9 |
+| Setup uncertainty 0.25 ns, 5% OCV | applied | in the SDC, checked by `sdc` | release 1.0, c7485b9 |
+| West input delay | 3.6 ns | met, worst +0.503 ns, port skew 0.129 ns | release 1.0, c7485b9 |
+| East output delay | 4.4 ns | met, worst +1.352 ns | release 1.0, c7485b9 |
+| Register port on `cfg_clk` | 8 ns | met | release 1.0, c7485b9 |
+| Clock insertion at every flop and macro pin | <= 2.7 ns | 2.26 ns worst flop, macros 0.93 to 0.98 ns (estimate on the flow's nominal extraction) | `make insertion`, release 1.0, c7485b9 |
+| Decision in to coefficients out | <= 13 cycles, fixed | 10 cycles for every subband | bench, `bench_latency_cycles` |
+| Symbol of back-to-back beats | 512 cycles | 512 | bench, `bench_symbol_cycles` |
+| Static IR drop per rail | <= 3% | 0.21% (2.55 mV) at 89.7 mW, of which 40.7 mW in the macros (estimate) | release 1.0, c7485b9 |
+| Cells | about 31,000 | 29,858 logic cells, 42,264 placed with ties and buffers | release 1.0, c7485b9 |
+| Die area (frozen outline) | <= 3,831,500 um2 | 3,831,142 um2, utilization 48.9% | release 1.0, c7485b9 |
+| Coverage | 90% lines and branches | 97.6% and 96.1% | release 1.0, c7485b9 |
+| Mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | release 1.0, c7485b9 |
+| DRC, LVS | clean | 0 markers with the full deck, LVS clean | release 1.0, c7485b9 |
+
+Its clock insertion, measured later on its sign-off run's slow-corner
+parasitics, is 2.306 ns at the worst flop and 0.959 to 1.014 ns at the
+macros. The macro share of power (40.7 mW) rests on the kit's SRAM Liberty,
+a typical table, and is an estimate, as are the power and drop figures as a
+whole, whose activity comes from a simulation without cell delays. LVS
+checks the SRAM macros as black boxes, the kit's own layouts.
 
 ## Using the repository
 
@@ -76,16 +128,19 @@ folder outside the checkout if you want results to survive a clean clone.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: bench, mutants and coverage under `signoff`, the flow through global placement with its checks, `signoff --early` on the placed database, the floorplan and scan target check with its self-test |
-| `tb/run.sh [NAME]` | builds the testbench with Verilator and runs every bench run, or those matching NAME |
+| `tb/run.sh [NAME]` | builds the testbench with Verilator, assertions on, and runs every bench run, or those matching NAME (`TB_OUT`, `TB_RTL`, `VERILATOR`, `TB_VERILATOR_ARGS` and `TB_PLUSARGS` change the folder, RTL, tool, build and runs) |
 | `make place` | synthesis, floorplan, scan replacement, power grid, placement and scan stitching |
 | `make final` | clock tree, routing, fill, final database, netlist, DEF and GDS |
 | `make views` | hand-off views: GDS, abstract LEF, netlist, SPEF and Liberty models of both modes at the slow and fast corners, SDC of both modes |
-| `make views-readback` | reads the views as chip integration does and compares the Liberty models with flat timing |
+| `make views-readback` | builds the chip's TopMetal2 feed and routes to every pin around the abstract, reads the views as chip integration does and compares the Liberty models with flat timing |
+| `make views-access-selftest` | shows the feed and pin access check failing on six faulty inputs |
 | `make own-checks` | scan shift through every chain, four-state reset simulation, start-state check of the port assertion |
-| `make insertion` | clock insertion at every flop and macro pin, against the 2.7 ns limit |
+| `make insertion` | the flow's estimate of clock insertion at every flop and macro pin, against the 2.7 ns limit |
+| `make insertion-signoff` | clock insertion on the sign-off run's database and slow and fast parasitics |
+| `make cell-classes` | placed cells and area by class, failing on a cell that fits no class |
 | `make compare-netlists REV=...` | synthesizes the working tree and a revision and requires identical netlists |
-| `make signoff` | everything from a clean checkout, the own checks, `signoff run signoff/condor_ce.toml`, the view read-back and `make records` |
-| `make records` | regenerates `runs/closure_paths.rst` and the generated tables of `doc/integration.rst` from a whole run |
+| `make signoff` | everything from a clean checkout, the own checks, `signoff run signoff/condor_ce.toml`, insertion on its parasitics, the view read-back, the cell classes and `make records` |
+| `make records` | regenerates `runs/closure_paths.rst`, `doc/cell_class_table.rst` and the generated tables of `doc/integration.rst` from a whole run |
 
 `PLACEMENT_RC=lef` keeps the technology LEF's wire RC in the placement stages,
 the flow's earlier choice, for comparison (`runs/correlation.rst`).
@@ -104,6 +159,6 @@ only when the content of its inputs changes.
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configuration, locked limits, pending list |
-| `doc/` | specification, interface, floorplan and clocking, integration notes, design review |
+| `doc/` | specification, interface, floorplan and clocking, integration notes, design review, known weaknesses |
 | `runs/` | table of runs and a record of each run that decided something |
 | `tests/` | inputs of the own checks, including the bad inputs that they must reject |
