@@ -81,10 +81,12 @@ figure = "bench_symbol_cycles"
 min = 512
 max = 512
 
-# Targets: decision in to coefficients out at most 13 cycles
+# Targets: decision in to coefficients out at most 13 cycles, fixed; the specification fixes
+# the 125 MHz grade at 10 cycles, which chip integration relies on
 [[goal]]
 figure = "bench_latency_cycles"
-max = 13
+min = 10
+max = 10
 
 # Clocks, modes, floorplan: the outline set at RTL freeze, a 3:2 rectangle from 46% utilization
 # (die 2,390.40 x 1,602.72 um)
