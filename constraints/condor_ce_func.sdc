@@ -1,7 +1,11 @@
 # Condor-CE functional mode
 
 # core_clk
-create_clock -name core_clk -period 8.0 [get_ports core_clk]
+# A speed grade's constraints set core_period before they read this file.
+if {![info exists core_period]} {
+    set core_period 8.0
+}
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 set_clock_uncertainty -setup 0.25 [get_clocks core_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
 
@@ -49,21 +53,21 @@ set_output_delay {*}$cfg_outside -min 0.0 $register_outputs
 
 # Scan ports
 # Bound the scan ports to one core_clk period. They carry no data while scan_en is held low, so they have no budget and no hold check in this mode.
-set_max_delay 8.0 -ignore_clock_latency -from [get_ports {scan_in[*]}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {scan_in[*]}]
 set_false_path -hold -from [get_ports {scan_in[*]}]
 # Bound the chain ends to the scan outputs in the same way.
-set_max_delay 8.0 -ignore_clock_latency -to [get_ports {scan_out[*]}]
+set_max_delay $core_period -ignore_clock_latency -to [get_ports {scan_out[*]}]
 set_false_path -hold -to [get_ports {scan_out[*]}]
 
 # Asynchronous resets
 # Bound each reset input to one core_clk period. It has no clock at the pin, so there is no hold check to keep.
-set_max_delay 8.0 -ignore_clock_latency -from [get_ports {core_rst_n cfg_rst_n}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {core_rst_n cfg_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n cfg_rst_n}]
 
 # Register port crossing
 # Bound the request and acknowledge crossings to one core_clk period. Both arrive at two-flop synchronizers, so hold is not checked across the clocks.
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks cfg_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks cfg_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks cfg_clk]
 # Bound the request data, held stable while the request level crosses, to one core_clk period. It is sampled only after the level is synchronized.
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks core_clk]

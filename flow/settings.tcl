@@ -95,3 +95,9 @@ set port_buffer sg13g2_buf_4
 set scan_chains {core_clk 7 cfg_clk 1}
 set scan_stripe_height 60.0
 set synchronizer_first_stage {\yfirst_stage\y}
+
+# Speed grade
+# GRADE=7p2 reads the 7.2 ns grade's settings over those above.
+if {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} {
+    source flow/grade_$::env(GRADE).tcl
+}

@@ -9,7 +9,15 @@ package condor_ce_model_pkg;
   localparam int NOTCH_WORDS = SUBBANDS / 32;
 
   // timing
-  localparam int LATENCY = 10;
+  // Each grade's fixed latency, from the specification's table
+  localparam int LATENCY_125_MHZ = 10;
+  localparam int LATENCY_7P2_NS = 11;
+`ifdef CONDOR_CE_GRADE_7P2
+  localparam int LATENCY = LATENCY_7P2_NS;
+`else
+  localparam int LATENCY = LATENCY_125_MHZ;
+`endif
+  // Subbands accepted this many cycles before an abort are squashed, in every grade
   localparam int SQUASH_CYCLES = 9;
   localparam int INIT_CYCLES = 512;
 
@@ -534,15 +542,15 @@ package condor_ce_model_pkg;
       for (int i = 0; i < EV_COUNT; i++) if (events[i]) event_count[i]++;
     endfunction
 
-    // Every subband accepted in the nine cycles before the abort cycle is
-    // squashed, whichever symbol it belongs to.
+    // Every subband accepted in the SQUASH_CYCLES cycles before the abort
+    // cycle is squashed, whichever symbol it belongs to.
     function void abort(longint cycle);
       flight_t kept[$];
       aborts++;
       sequence_error = 1;
       state = CORE_WAIT;
       foreach (flight[i]) begin
-        if (flight[i].accept_cycle > cycle - LATENCY) begin
+        if (flight[i].accept_cycle >= cycle - SQUASH_CYCLES) begin
           squashed++;
           squashed_due.push_back(flight[i].accept_cycle + LATENCY);
         end else begin

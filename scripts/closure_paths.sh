@@ -19,6 +19,7 @@ step_done() {
 # The first argument names the sign-off folder, which is only read.
 folder=${1:-build/signoff/condor_ce}
 record=${CLOSURE_RECORD:-runs/closure_paths.rst}
+config=${CONFIG_NAME:-condor_ce}
 work=${CLOSURE_WORK:-build/condor_ce/closure_paths}
 limit=${CLOSURE_TIMEOUT:-1800}
 for tool in openroad timeout md5sum; do
@@ -52,7 +53,7 @@ libraries() {
 for session in "${sessions[@]}"; do
   read -r mode corner check <<< "$session"
   spef=$folder/parasitics/$corner.spef
-  sdc=constraints/condor_ce_$mode.sdc
+  sdc=constraints/${config}_$mode.sdc
   script=$folder/timing/$mode/$corner/sta.tcl
   for file in "$spef" "$sdc" "$script" $(libraries "$corner"); do
     [ -s "$file" ] || fail "missing input $file"
@@ -72,7 +73,7 @@ for session in "${sessions[@]}"; do
   rm -f "$output.rst" "$output.tsv" "$output.sdc"
   echo "closure_paths: $mode at $corner for $check, log $log"
   CLOSURE_LAYOUT=$layout CLOSURE_SPEF=$folder/parasitics/$corner.spef \
-    CLOSURE_LIBRARIES="$(libraries "$corner")" CLOSURE_SDC=constraints/condor_ce_$mode.sdc \
+    CLOSURE_LIBRARIES="$(libraries "$corner")" CLOSURE_SDC=constraints/${config}_$mode.sdc \
     CLOSURE_MODE=$mode CLOSURE_CORNER=$corner CLOSURE_CHECK=$check CLOSURE_OUTPUT=$output \
     timeout "$limit" openroad -no_splash -no_init -threads 1 -exit scripts/closure_paths.tcl > "$log" 2>&1
   status=$?

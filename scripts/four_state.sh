@@ -41,7 +41,7 @@ kit_models=(
 )
 testbench=tests/four_state/condor_ce_four_state_tb.sv
 flop_wrappers=tests/four_state/condor_ce_flop_delay.v
-mapfile -t rtl_files < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
+mapfile -t rtl_files < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "${DESIGN_JSON:-design.json}")
 [ "${#rtl_files[@]}" -gt 0 ] || fail "no RTL files in design.json"
 for file in "${rtl_files[@]}" "${kit_models[@]}" "$testbench" "$flop_wrappers"; do
   [ -s "$file" ] || fail "missing input $file"

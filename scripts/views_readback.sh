@@ -22,7 +22,8 @@ if [ "${1:-}" = --access-selftest ]; then
 fi
 views=${1:-build/$design/views}
 work=${READBACK_WORK:-build/views_readback}
-signoff_run=${SIGNOFF_RUN:-build/signoff/$design}
+config=${CONFIG_NAME:-$design}
+signoff_run=${SIGNOFF_RUN:-build/signoff/$config}
 for tool in openroad sta python3 sha256sum; do
   command -v "$tool" >/dev/null 2>&1 || fail "missing tool $tool"
 done
@@ -46,10 +47,10 @@ elif [ "$signoff_run" = none ]; then
 else
   [ -s "$signoff_run/report.json" ] || fail "missing sign-off run $signoff_run/report.json (SIGNOFF_RUN=none leaves it out)"
   signoff_run=$(cd "$signoff_run" && pwd)
-  python3 - "$signoff_run/report.json" "$views/$design.gds" constraints/${design}_func.sdc constraints/${design}_shift.sdc <<'EOF' || fail "sign-off run $signoff_run does not match the views and constraints"
+  python3 - "$signoff_run/report.json" "$views/$design.gds" constraints/${config}_func.sdc constraints/${config}_shift.sdc "build/$config/final.gds" <<'EOF' || fail "sign-off run $signoff_run does not match the views and constraints"
 import hashlib, json, sys
 inputs = json.load(open(sys.argv[1]))["inputs"]
-checks = {"build/condor_ce/final.gds": sys.argv[2], sys.argv[3]: sys.argv[3], sys.argv[4]: sys.argv[4]}
+checks = {sys.argv[5]: sys.argv[2], sys.argv[3]: sys.argv[3], sys.argv[4]: sys.argv[4]}
 status = 0
 for key, path in checks.items():
     digest = hashlib.sha256(open(path, "rb").read()).hexdigest()

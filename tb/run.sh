@@ -10,29 +10,24 @@ cd "$root"
 out=${TB_OUT:-build/tb}
 mkdir -p "$out/logs"
 
-# Runs, one plusargs set each; the core_clk period is added last
-runs=(
-  "+test=workload +seed=1"
-  "+test=cadence +seed=2"
-  "+test=restart +seed=3"
-  "+test=pilots +seed=4"
-  "+test=resets +seed=5"
-  "+test=resets +seed=6 +cfg_period_ns=20.9 +cfg_phase_ns=11.3"
-  "+test=registers +seed=7 +cfg_period_ns=19.3 +cfg_phase_ns=5.1"
-  "+test=commit +seed=8 +cfg_period_ns=20.7 +cfg_phase_ns=1.9"
-  "+test=arith +seed=9"
-  "+test=random +seed=10"
-  "+test=random +seed=11 +cfg_period_ns=19.7 +cfg_phase_ns=7.7"
-)
-period_ns=8.0
+# Runs, sources and defines of the configuration's design file
+# DESIGN_JSON names the 7.2 ns grade's file (design_7p2.json) in place of the 125 MHz grade's.
+design_json=${DESIGN_JSON:-design.json}
+[ -s "$design_json" ] || { echo "build: FAILED, no $design_json"; exit 1; }
+mapfile -t runs < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' "$design_json")
+mapfile -t rtl_files < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design_json")
+mapfile -t defines < <(python3 -c 'import json, sys; print("\n".join("+define+" + name for name in json.load(open(sys.argv[1]))["bench"].get("defines", [])))' "$design_json")
+period_ns=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' "$design_json")
+[ "${#runs[@]}" -gt 0 ] && [ "${#rtl_files[@]}" -gt 0 ] && [ -n "$period_ns" ] || { echo "build: FAILED, cannot read $design_json"; exit 1; }
+echo "build: $design_json, ${#runs[@]} runs, core_clk ${period_ns} ns${defines:+, ${defines[*]}}"
 
-# Sources: the shared package first, then the rest of the RTL
+# Sources in the design file's order
 # TB_RTL names another RTL folder, such as a copy with a defect put in.
 rtl=${TB_RTL:-rtl}
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-sources=("$rtl/condor_ce_pkg.sv")
-for file in "$rtl"/*.sv; do
-  [ "$file" = "$rtl/condor_ce_pkg.sv" ] || sources+=("$file")
+sources=()
+for file in "${rtl_files[@]}"; do
+  sources+=("$rtl/${file#rtl/}")
 done
 sources+=(
   "$sram/RM_IHPSG13_2P_512x32_c2_bm_bist.v"
@@ -56,7 +51,7 @@ start=$(date +%s.%N)
 if ! "$verilator" --binary --timing --assert -j "$threads" --build-jobs "$threads" \
     -Wno-fatal -Wno-lint -Wno-style \
     --x-initial unique --x-assign unique +define+FUNCTIONAL --timescale 1ns/1ps \
-    --top-module condor_ce_tb -Mdir "$out/obj" -o condor_ce_tb \
+    "${defines[@]}" --top-module condor_ce_tb -Mdir "$out/obj" -o condor_ce_tb \
     "${sources[@]}" "${extra_args[@]}" > "$out/logs/build.log" 2>&1; then
   tail -40 "$out/logs/build.log"
   echo "build: FAILED, see $out/logs/build.log"
