@@ -5,21 +5,26 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 DESIGN ?= condor_ce
-DESIGN_JSON ?= design.json
-BUILD ?= build/$(DESIGN)
+# Speed grade: empty for the 125 MHz grade, 7p2 for the 7.2 ns grade
+GRADE ?=
+CONFIG_NAME = $(DESIGN)$(if $(GRADE),_$(GRADE))
+CONFIG = signoff/$(CONFIG_NAME).toml
+DESIGN_JSON ?= $(if $(GRADE),design_$(GRADE).json,design.json)
+BUILD ?= build/$(CONFIG_NAME)
 THREADS ?= 4
 YOSYS ?= yosys
 OPENROAD ?= openroad
-export BUILD THREADS
+export BUILD THREADS GRADE DESIGN_JSON CONFIG_NAME
 
 RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2>/dev/null)
-FLOW_SETTINGS = flow/settings.tcl flow/views.tcl
+FLOW_SETTINGS = flow/settings.tcl flow/views.tcl $(if $(GRADE),flow/grade_$(GRADE).tcl)
 LAYOUT_SETTINGS = flow/layout_settings.tcl flow/stage_reports.tcl
 # Wire RC of the placement stages, platform or lef (flow/layout_settings.tcl)
 PLACEMENT_RC ?= platform
 export PLACEMENT_RC
-FUNC_SDC = constraints/condor_ce_func.sdc
-SDC_FILES = $(FUNC_SDC) constraints/condor_ce_shift.sdc
+# A grade's constraints read the 125 MHz grade's, so both are inputs of its stages.
+FUNC_SDC = constraints/condor_ce_func.sdc $(if $(GRADE),constraints/$(CONFIG_NAME)_func.sdc)
+SDC_FILES = $(FUNC_SDC) constraints/condor_ce_shift.sdc $(if $(GRADE),constraints/$(CONFIG_NAME)_shift.sdc)
 LOGS = $(BUILD)/logs
 
 .PHONY: synth floorplan scan pdn global_place place timing check-flow ci-flow
@@ -266,7 +271,10 @@ insertion-selftest: $(BUILD)/routed.odb
 
 # Supply feed points for the static drop, from the final database
 power-sources: $(BUILD)/final.gds
-	DATABASE=$(BUILD)/final.odb $(OPENROAD) -exit -no_init scripts/power_sources.tcl 2>&1 | tee $(LOGS)/power_sources.log
+	DATABASE=$(BUILD)/final.odb $(if $(GRADE),OUTPUT=$(BUILD)/power_sources.toml) \
+	    $(OPENROAD) -exit -no_init scripts/power_sources.tcl 2>&1 | tee $(LOGS)/power_sources.log
+	$(if $(GRADE),@cmp $(BUILD)/power_sources.toml signoff/condor_ce.sources.toml || \
+	    { echo "power-sources: the grade's feed points differ from signoff/condor_ce.sources.toml"; exit 1; })
 	@git diff --quiet -- signoff/condor_ce.sources.toml || echo "power-sources: signoff/condor_ce.sources.toml changed, commit it"
 
 # Checks on every landing
@@ -274,14 +282,36 @@ power-sources: $(BUILD)/final.gds
 ci:
 	scripts/ci.sh
 
-# Whole sign-off from the sources
-signoff: $(BUILD)/final.gds power-sources views
+# Whole sign-off of both grades from the sources, side by side
+# The 7.2 ns grade runs at its own thread count, so that each grade's layout repeats exactly.
+GRADE_THREADS ?= 7
+.PHONY: signoff signoff-125mhz signoff-7p2 signoff-grade
+
+signoff:
+	$(MAKE) -j2 signoff-125mhz signoff-7p2
+	python3 scripts/grade_latency_table.py --run "$(RUN)" --out doc/grade_latency_table.rst \
+	    build/signoff/$(DESIGN)/report.json build/signoff/$(DESIGN)_7p2/report.json
+
+signoff-125mhz:
+	@mkdir -p build
+	$(MAKE) signoff-grade GRADE= BUILD=build/$(DESIGN) DESIGN_JSON=design.json 2>&1 | tee build/signoff_125mhz.log
+
+signoff-7p2:
+	@mkdir -p build
+	$(MAKE) signoff-grade GRADE=7p2 BUILD=build/$(DESIGN)_7p2 DESIGN_JSON=design_7p2.json THREADS=$(GRADE_THREADS) \
+	    2>&1 | tee build/signoff_7p2.log
+
+# Whole sign-off of one grade
+signoff-grade: $(BUILD)/final.gds power-sources views
+	$(if $(GRADE),,$(MAKE) compare-release-selftest)
 	$(MAKE) own-checks SCAN_DATABASE=$(BUILD)/final.odb
 	$(MAKE) insertion
-	signoff run signoff/condor_ce.toml --out $(SIGNOFF_DIR)
+	signoff run $(CONFIG) --out $(SIGNOFF_DIR)
+	$(MAKE) latency-table-selftest
 	$(MAKE) insertion-signoff-selftest insertion-signoff
 	$(MAKE) views-access-selftest views-readback
 	$(MAKE) cell-classes-selftest
+	$(if $(GRADE),$(MAKE) grade-mutants)
 	$(MAKE) records
 
 # Placed cells by class
@@ -347,12 +377,21 @@ insertion-signoff-selftest:
 	    { tail -20 $(LOGS)/insertion_signoff_bare.log; echo "insertion-signoff-selftest: no failure of core_clk_tap"; exit 1; }
 
 # Records of a whole run: worst paths, pin table, clock arrivals and the integration tables
-SIGNOFF_DIR = build/signoff/$(DESIGN)
+SIGNOFF_DIR = build/signoff/$(CONFIG_NAME)
 RUN ?= make signoff, $(shell git rev-parse --short HEAD)
 .PHONY: records
 
-records:
-	scripts/closure_paths.sh $(SIGNOFF_DIR) 2>&1 | tee $(LOGS)/closure_paths.log
+records: $(if $(GRADE),records-grade,records-125mhz)
+
+# The grade's records go to runs/, beside the 125 MHz grade's tables in doc/
+.PHONY: records-125mhz records-grade
+records-grade:
+	CLOSURE_RECORD=runs/closure_paths_$(GRADE).rst CLOSURE_WORK=$(BUILD)/closure_paths \
+	    scripts/closure_paths.sh $(SIGNOFF_DIR) 2>&1 | tee $(LOGS)/closure_paths.log
+	cp $(BUILD)/reports/cell_classes.rpt runs/cell_classes_$(GRADE).rpt
+
+records-125mhz:
+	CLOSURE_WORK=$(BUILD)/closure_paths scripts/closure_paths.sh $(SIGNOFF_DIR) 2>&1 | tee $(LOGS)/closure_paths.log
 	python3 scripts/pin_table.py --lef $(VIEWS)/$(DESIGN).lef --run "$(RUN)" --out doc/pin_table.rst
 	CORNER=slow ODB=$(SIGNOFF_DIR)/layout/final.odb SPEF=$(SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef \
 	    REPORT=$(BUILD)/reports/arrival_slow.rpt $(OPENROAD) -exit -no_init -threads $(THREADS) scripts/report_arrival.tcl
@@ -388,10 +427,64 @@ $(VIEWS)/$(DESIGN).lef: $(BUILD)/views.stamp
 .PHONY: views-readback
 
 views-readback: views
-	scripts/views_readback.sh $(VIEWS) 2>&1 | tee $(LOGS)/views_readback.log
+	READBACK_WORK=$(BUILD)/views_readback scripts/views_readback.sh $(VIEWS) 2>&1 | tee $(LOGS)/views_readback.log
 
 # Self-test of the supply feed and pin access check
 .PHONY: views-access-selftest
 
 views-access-selftest: views
-	scripts/views_readback.sh --access-selftest $(VIEWS) 2>&1 | tee $(LOGS)/views_access_selftest.log
+	READBACK_WORK=$(BUILD)/views_readback scripts/views_readback.sh --access-selftest $(VIEWS) 2>&1 | tee $(LOGS)/views_access_selftest.log
+
+# Latency of the grade against the specification's table
+.PHONY: latency-table latency-table-selftest
+SPEC ?= doc/specification.rst
+LATENCY_TABLE = python3 scripts/latency_table.py --config $(CONFIG_NAME) --report $(SIGNOFF_DIR)/report.json
+
+latency-table:
+	@mkdir -p $(LOGS)
+	$(LATENCY_TABLE) --spec $(SPEC) 2>&1 | tee $(LOGS)/latency_table.log
+
+latency-table-selftest:
+	@mkdir -p $(LOGS) $(BUILD)/latency_table_wrong
+	@echo "latency-table-selftest: a $(CONFIG_NAME) latency entry one cycle off must fail"
+	@awk -v name=$(CONFIG_NAME) '/^\.\. list-table:: Latency by grade$$/ { table = 1; print; next } \
+	    table && /^[^ ]/ { table = 0 } table && $$2 == "``" name "``" { row = 3 } \
+	    row && --row == 0 { $$0 = "     - " ($$2 + 1) } { print }' $(SPEC) > $(BUILD)/latency_table_wrong/specification.rst
+	@if cmp -s $(SPEC) $(BUILD)/latency_table_wrong/specification.rst; then \
+	    echo "latency-table-selftest: no $(CONFIG_NAME) entry to change in $(SPEC)"; exit 1; \
+	fi
+	@if $(LATENCY_TABLE) --spec $(BUILD)/latency_table_wrong/specification.rst > $(LOGS)/latency_table_wrong.log 2>&1; then \
+	    cat $(LOGS)/latency_table_wrong.log; echo "latency-table-selftest: the wrong entry passed"; exit 1; \
+	fi
+	@grep -m1 "^latency_table: FAIL table entry $(CONFIG_NAME) " $(LOGS)/latency_table_wrong.log || \
+	    { tail -20 $(LOGS)/latency_table_wrong.log; echo "latency-table-selftest: no failure of the $(CONFIG_NAME) entry"; exit 1; }
+	@echo "latency-table-selftest: the specification's table must pass"
+	$(LATENCY_TABLE) --spec $(SPEC) 2>&1 | tee $(LOGS)/latency_table.log
+
+# Netlist of the 125 MHz grade against release 1.1's
+.PHONY: compare-release compare-release-selftest
+REVISION ?= c98013d
+GRADE_GUARD = @test -z "$(GRADE)" || { echo "$@: only the 125 MHz grade has a release netlist, run without GRADE"; exit 1; }
+
+compare-release: $(BUILD)/synth.v
+	$(GRADE_GUARD)
+	@mkdir -p $(LOGS)
+	scripts/compare_release_netlist.sh $(REVISION) $(BUILD)/synth.v 2>&1 | tee $(LOGS)/compare_release.log
+
+compare-release-selftest: $(BUILD)/synth.v
+	$(GRADE_GUARD)
+	@mkdir -p $(LOGS) $(BUILD)/compare_release_altered
+	@echo "compare-release-selftest: a netlist with one cell changed must fail"
+	@sed '0,/^  sg13g2_nand2_1 /s//  sg13g2_nand2_2 /' $(BUILD)/synth.v > $(BUILD)/compare_release_altered/synth.v
+	@if cmp -s $(BUILD)/synth.v $(BUILD)/compare_release_altered/synth.v; then \
+	    echo "compare-release-selftest: no sg13g2_nand2_1 to change in $(BUILD)/synth.v"; exit 1; \
+	fi
+	@if COMPARE_WORK=$(BUILD)/compare_release_altered scripts/compare_release_netlist.sh $(REVISION) \
+	    $(BUILD)/compare_release_altered/synth.v > $(LOGS)/compare_release_altered.log 2>&1; then \
+	    cat $(LOGS)/compare_release_altered.log; echo "compare-release-selftest: the altered netlist passed"; exit 1; \
+	fi
+	@grep -m1 '^compare_release_netlist:   >   sg13g2_nand2_2 ' $(LOGS)/compare_release_altered.log && \
+	    grep -m1 '^compare_release_netlist: FAIL .* differs from the netlist of $(REVISION)' $(LOGS)/compare_release_altered.log || \
+	    { tail -20 $(LOGS)/compare_release_altered.log; echo "compare-release-selftest: no failure at the altered cell"; exit 1; }
+	@echo "compare-release-selftest: the netlist of the working tree must pass"
+	scripts/compare_release_netlist.sh $(REVISION) $(BUILD)/synth.v 2>&1 | tee $(LOGS)/compare_release.log

@@ -1,0 +1,83 @@
+#!/usr/bin/env bash
+# Condor-CE release netlist comparison
+set -u -o pipefail
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+cd "$root"
+start=$(date +%s)
+
+fail() {
+  echo "compare_release_netlist: FAIL $*"
+  exit 1
+}
+
+# Check tools and inputs
+[ $# -eq 2 ] || fail "usage: $0 REVISION NETLIST"
+revision=$1
+netlist=$2
+build=${BUILD:-build/condor_ce}
+work=${COMPARE_WORK:-$build/compare_release}
+yosys=${YOSYS:-yosys}
+limit=${COMPARE_TIMEOUT:-900}
+for tool in "$yosys" git python3 tar diff cmp timeout; do
+  command -v "$tool" >/dev/null 2>&1 || fail "missing tool $tool"
+done
+[ -n "${PDK_ROOT:-}" ] || fail "PDK_ROOT is not set"
+[ -n "${FLOW_HOME:-}" ] || fail "FLOW_HOME is not set"
+[ -s "$netlist" ] || fail "missing netlist $netlist"
+netlist=$(cd "$(dirname "$netlist")" && pwd)/$(basename "$netlist")
+commit=$(git rev-parse --verify --quiet "$revision^{commit}") || fail "unknown revision $revision"
+mkdir -p "$work" || fail "cannot create $work"
+work=$(cd "$work" && pwd)
+tree=$work/tree
+rm -rf "$tree"
+mkdir -p "$tree"
+echo "compare_release_netlist: $netlist against $revision (${commit:0:12}), work in $work"
+
+# Export the revision's design, RTL and flow
+git archive "$commit" design.json rtl flow | tar -x -C "$tree" || fail "cannot export $revision"
+for file in design.json flow/synth.tcl flow/settings.tcl flow/abc.script; do
+  [ -s "$tree/$file" ] || fail "$revision lacks $file"
+done
+files=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$tree/design.json") ||
+  fail "cannot read the file list of $revision's design.json"
+[ -n "$files" ] || fail "no RTL files listed in $revision's design.json"
+for file in $files; do
+  [ -s "$tree/$file" ] || fail "$revision lacks RTL file $file"
+done
+echo "compare_release_netlist: exported $revision, $(wc -w <<< "$files") RTL files"
+
+# Synthesize as the revision's make synth did
+# The run is made from inside the exported tree with the revision's default BUILD, so that its own
+# flow/settings.tcl and flow/abc.script are read. GRADE and DESIGN_JSON are dropped because that
+# revision's Makefile did not export them.
+out=build/condor_ce
+mkdir -p "$tree/$out/logs"
+log=$tree/$out/logs/synth.log
+echo "compare_release_netlist: synthesizing $revision with its own flow/synth.tcl"
+(cd "$tree" && env -u GRADE -u DESIGN_JSON BUILD=$out RTL_FILES="$files" \
+  timeout "$limit" "$yosys" -c flow/synth.tcl > "$log" 2>&1)
+status=$?
+[ $status -eq 124 ] && fail "synthesis of $revision timed out after $limit s, see $log"
+if [ $status -ne 0 ] || ! grep -q '^Synthesis:' "$log" || [ ! -s "$tree/$out/synth.v" ]; then
+  tail -20 "$log"
+  fail "synthesis of $revision, exit $status, see $log"
+fi
+grep -m1 '^Synthesis:' "$log" | sed 's/^/compare_release_netlist:   /'
+echo "compare_release_netlist: synthesis done in $(($(date +%s) - start)) s"
+
+# Compare every byte
+# The Yosys banner is compared too, so a netlist written by another Yosys build fails here.
+release=$tree/$out/synth.v
+echo "compare_release_netlist: $revision netlist $(wc -l < "$release") lines, $netlist $(wc -l < "$netlist") lines"
+if cmp -s "$release" "$netlist"; then
+  echo "compare_release_netlist: PASS $netlist is identical to $revision"
+  exit 0
+fi
+
+# Show where they part
+cmp "$release" "$netlist" 2>&1 | head -1 | sed 's/^/compare_release_netlist:   /'
+diff "$release" "$netlist" > "$work/netlist.diff"
+echo "compare_release_netlist: netlists differ in $(grep -c '^[<>]' "$work/netlist.diff") lines, first lines ($revision <, given >):"
+head -8 "$work/netlist.diff" | sed 's/^/compare_release_netlist:   /'
+fail "$netlist differs from the netlist of $revision, see $work/netlist.diff"
