@@ -488,3 +488,32 @@ compare-release-selftest: $(BUILD)/synth.v
 	    { tail -20 $(LOGS)/compare_release_altered.log; echo "compare-release-selftest: no failure at the altered cell"; exit 1; }
 	@echo "compare-release-selftest: the netlist of the working tree must pass"
 	scripts/compare_release_netlist.sh $(REVISION) $(BUILD)/synth.v 2>&1 | tee $(LOGS)/compare_release.log
+
+# Endpoint count of a 125 MHz sign-off layout timed with the 7.2 ns grade's constraints
+.PHONY: grade-trial
+TRIAL_FROM ?= build/signoff/$(DESIGN)
+TRIAL_OUT ?= build/grade_trial
+SLOW_LIBRARIES = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $(foreach macro,RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_512x16_c2_bm_bist,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+FAST_LIBRARIES = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    $(foreach macro,RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_512x16_c2_bm_bist,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(macro)_fast_1p32V_m55C.lib)
+
+grade-trial:
+	@mkdir -p $(TRIAL_OUT)
+	@for mode in func shift; do \
+	    TRIAL_LAYOUT=$(TRIAL_FROM)/layout/final.odb TRIAL_SPEF=$(TRIAL_FROM)/parasitics/slow_1p08V_125C.spef \
+	    TRIAL_LIBRARIES="$(SLOW_LIBRARIES)" TRIAL_SDC=constraints/condor_ce_7p2_$$mode.sdc TRIAL_CHECK=setup \
+	    TRIAL_OUTPUT=$(TRIAL_OUT)/$${mode}_slow_setup $(OPENROAD) -no_splash -no_init -threads 1 -exit scripts/grade_trial.tcl \
+	    | tee $(TRIAL_OUT)/$${mode}_slow_setup.log | grep '^grade_trial:' || exit 1; \
+	    TRIAL_LAYOUT=$(TRIAL_FROM)/layout/final.odb TRIAL_SPEF=$(TRIAL_FROM)/parasitics/fast_1p32V_m40C.spef \
+	    TRIAL_LIBRARIES="$(FAST_LIBRARIES)" TRIAL_SDC=constraints/condor_ce_7p2_$$mode.sdc TRIAL_CHECK=hold TRIAL_WINDOW=0.1 \
+	    TRIAL_OUTPUT=$(TRIAL_OUT)/$${mode}_fast_hold $(OPENROAD) -no_splash -no_init -threads 1 -exit scripts/grade_trial.tcl \
+	    | tee $(TRIAL_OUT)/$${mode}_fast_hold.log | grep '^grade_trial:' || exit 1; \
+	done
+
+# Mutants in the stages of the 7.2 ns grade
+.PHONY: grade-mutants
+
+grade-mutants:
+	@mkdir -p $(LOGS)
+	scripts/grade_mutants.sh 2>&1 | tee $(LOGS)/grade_mutants.log

@@ -275,3 +275,91 @@ Findings of the release review of 1.0
        beside their pins during global placement.
      - The ``Global placement:`` line of the placement log, and the ECO's
        count of macro inputs buffered for slew (0).
+
+Findings of the speed grade review
+----------------------------------
+
+The 7.2 ns grade's plan and, later, its RTL plan (``runs/speed_grade_7p2.rst``)
+were reviewed in the same way. SG-1 to SG-4 concern the plan, SG-5 to SG-7
+the RTL plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SG-1
+     - A filter bank that paced its beats in time would send one every 2.22
+       cycles at 7.2 ns, so every symbol would abort on a three-cycle gap.
+     - high
+     - The grade keeps the port protocol in cycles: beats of a symbol one or
+       two cycles apart, symbols spaced freely, about 1,138 cycles a symbol
+       at 7.2 ns of which at most 1,023 carry beats.
+     - The locked testbench, unchanged, on the grade (``test=cadence`` runs
+       both spacings, ``test=restart`` and ``test=random`` the aborts), and
+       the specification's speed grade section.
+   * - SG-2
+     - Every single-cycle path loses 0.8 ns at 7.2 ns, so a change list that
+       names one path per group misses endpoints, and macro enables and
+       write data had no entry.
+     - medium
+     - Release 1.1's routed database was timed with its sign-off parasitics
+       at 7.2 ns and every endpoint below +1.0 ns counted by group before
+       any RTL change. The stages were chosen from that count.
+     - The trial table of ``runs/speed_grade_7p2.rst``, made by
+       ``scripts/grade_trial.tcl``.
+   * - SG-3
+     - Grade sources shared with the 125 MHz grade could change its netlist,
+       and a miss in the grade could report the whole repository as not
+       signed off.
+     - medium
+     - The 125 MHz grade's files are untouched. The grade replaces the top
+       and the update with files of its own and adds the input stage, listed
+       only in ``design_7p2.json``. Each configuration has its own verdict.
+     - ``make compare-release-selftest`` in ``make signoff`` and in CI (the
+       125 MHz netlist against c98013d's, synthesized with c98013d's own
+       flow files, byte for byte), and the 125 MHz sign-off run's record
+       check.
+   * - SG-4
+     - With one latency constant shared by RTL, model and bench, an added
+       stage would pass while the documents still gave the old latency.
+     - medium
+     - Each grade's latency is stated once, in the specification's table.
+       The model takes it from its own constants, selected by the grade's
+       bench define. The 125 MHz grade's limit is exactly 10 cycles.
+     - The goal on ``bench_latency_cycles`` of each configuration, and
+       ``make latency-table-selftest`` (a table entry one cycle off must
+       fail) in ``make signoff`` and the latency check in CI.
+   * - SG-5
+     - Judged one cycle after the ports, a beat 0 in the last cycle of the
+       initialization sweep met ``init_busy`` low and was accepted, where
+       the 125 MHz grade drops it.
+     - medium
+     - The input stage drops a beat that arrives while ``init_busy`` is high,
+       in its own cycle.
+     - The grade's RTL (``beat_valid <= in_valid & ~init_busy``) and
+       ``make grade-mutants``. The locked testbench does not judge beats in
+       the 24 cycles after the sweep, so no run of it shows the case.
+   * - SG-6
+     - The specification and the interface described only the 10-cycle
+       grade, so a bench written from them would fail on every beat of the
+       grade.
+     - medium
+     - The specification gained a speed grade section with one latency table
+       for both grades, the grade's pipeline and its squash rule, and the
+       interface gives each grade's latency and cadence.
+     - ``make latency-table`` reads the table for each grade.
+   * - SG-7
+     - After an abort, a subband that completed in the abort cycle can be
+       read by the next symbol's beat 0 two cycles after its write, so the
+       argument "read at least 512 cycles after the write" does not hold.
+     - low
+     - The specification states the no-bypass argument through the abort
+       rule: the completing write lands before the next symbol's read.
+     - No run checks this spacing directly. The testbench is locked, and its
+       ``test=restart`` and ``test=random`` runs abort and restart at
+       spacings that were not counted.

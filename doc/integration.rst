@@ -7,13 +7,50 @@ the slow and fast corners, and the SDC of its two modes. The block has its
 own clock trees, reset synchronizers and scan chains, and it takes its
 supplies from TopMetal2 straps that you run across it. Every figure on this
 page names the run that made it. The tables that come from the layout are
-generated from a build, as described at the end of this page.
+generated from a build of the 125 MHz grade, as described at the end of this
+page.
+
+The block comes in two speed grades with the same outline, ports, macro
+places and port budgets. They differ in the period of ``core_clk`` and in the
+latency from a beat at the west ports to its coefficients at the east ports.
+``GRADE=7p2`` on the ``make`` command line selects the 7.2 ns grade's design
+file, constraints and build folder, and without it the flow builds the
+125 MHz grade.
+
+.. list-table:: Speed grades
+   :header-rows: 1
+
+   * - Grade
+     - ``core_clk``
+     - Design file
+     - Sign-off configuration
+     - Build folder
+   * - 125 MHz
+     - 8.0 ns
+     - ``design.json``
+     - ``signoff/condor_ce.toml``
+     - ``build/condor_ce``
+   * - 7.2 ns
+     - 7.2 ns (138.9 MHz)
+     - ``design_7p2.json``
+     - ``signoff/condor_ce_7p2.toml``
+     - ``build/condor_ce_7p2``
+
+Each grade's latency is given in the Latency by grade table of the
+specification. The table below is generated from the latency that the
+testbench measured in each grade's sign-off run, and ``make latency-table``
+fails where the two differ.
+
+.. include:: grade_latency_table.rst
 
 Views
 -----
 
 ``make views`` writes every view under ``build/condor_ce/views/`` from the
 final database, and runs ``make final`` first if the layout is out of date.
+``make views GRADE=7p2`` writes the 7.2 ns grade's views, with the same file
+names, under ``build/condor_ce_7p2/views/``. Read the views of one grade only,
+because both define the cell ``condor_ce``.
 Each view except the GDS is written by ``flow/handoff.tcl`` with the ``VIEW``
 given in the table.
 
@@ -146,7 +183,9 @@ is built from the kit's clock buffers, and a chip tree of the same buffers
 tracks it across corners. What remains is part of your skew budget.
 ``cfg_clk`` is asynchronous to ``core_clk`` and needs no balancing against
 it, but the register port budgets are referred to its arrival in the same
-way.
+way. The constraints bound every crossing between the two clocks to one
+``core_clk`` period, which is 8.0 ns in the 125 MHz grade and 7.2 ns in the
+7.2 ns grade.
 
 Timing at the ports
 -------------------
@@ -168,10 +207,12 @@ directions.
 The table turns the budgets into switching windows at the pins. An input may
 change only inside its window after the edge that launches it and must be
 stable from the end of the window until the start of the next one. An output
-changes only inside its window. The block was signed off against these
-windows with its own setup uncertainty of 0.25 ns, hold uncertainty of
-0.05 ns and on-chip variation of 5%. Your skew, uncertainty and wiring must
-fit outside them.
+changes only inside its window. The 125 MHz grade was signed off against
+these windows (release 1.1, ``make signoff`` on c98013d) with its own setup
+uncertainty of 0.25 ns, hold uncertainty of 0.05 ns and on-chip variation of
+5%. Your skew, uncertainty and wiring must fit outside them. The 7.2 ns grade
+has the same budgets, so its windows follow from its own period and clock
+arrival.
 
 .. include:: window_table.rst
 
@@ -295,3 +336,6 @@ you can also run alone on a finished build. ``RUN`` names the run in the
 tables and defaults to "make signoff" with the commit. The feed table reads
 ``signoff/condor_ce.sources.toml``, which ``make power-sources`` writes from
 the same build.
+
+``make records GRADE=7p2`` writes the 7.2 ns grade's worst paths and cell
+classes under ``runs/`` and leaves the tables on this page unchanged.

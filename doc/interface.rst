@@ -27,7 +27,7 @@ driven from a flop of its clock. Widths follow ``LEAK_TERMS``, so
      - 1
      -
      - west
-     - core clock, 8.0 ns
+     - core clock, 8.0 ns or 7.2 ns by grade
    * - ``core_rst_n``
      - in
      - 1
@@ -140,8 +140,9 @@ driven from a flop of its clock. Widths follow ``LEAK_TERMS``, so
 Output stream
 -------------
 
-``out_valid`` is high for one cycle for each subband that completes,
-exactly 10 cycles after the cycle in which its beat was at the ports.
+``out_valid`` is high for one cycle for each subband that completes, a
+fixed number of cycles after the cycle in which its beat was at the ports.
+That number is the latency of the grade (see `Speed grades`_).
 ``out_index`` carries k and ``out_coef`` the refined set in the layout of
 :doc:`specification`. When ``out_valid`` is low, ``out_index`` and
 ``out_coef`` carry no meaning. A core reset clears ``out_index`` to 0 with
@@ -154,8 +155,8 @@ beat every two cycles gives one output beat every two cycles.
 Beat rules
 ----------
 
-A beat is a cycle with ``in_valid`` high. There is no backpressure. Beats are
-judged at the ports, in the cycle in which they arrive.
+A beat is a cycle with ``in_valid`` high. There is no backpressure. The rules
+count cycles from the cycle in which a beat is at the ports.
 
 * While the core is in reset or initializing, every beat is dropped.
 * While the aligner waits for a symbol, a beat with index 0 is accepted and
@@ -185,6 +186,39 @@ These rules keep port A and port B of a macro off one word in one cycle,
 because a squashed subband never reaches the write stage and a new symbol
 reads address 0 of the decision store no earlier than the cycle after the
 abort.
+
+Speed grades
+------------
+
+The block is built in two speed grades, which run ``core_clk`` at 8.0 ns
+(125 MHz) and 7.2 ns. The latency of each grade is given in the Latency by
+grade table of :doc:`specification`. Beats are paced in cycles in both
+grades, one or two cycles apart within a symbol, so the beats of a symbol
+span the same number of cycles at either period, and only the idle time
+between symbols grows at 7.2 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - ``core_clk``
+     - Symbol period of 8.192 us
+     - Beat 0 to beat 511, at most
+     - Idle between symbols, at least
+   * - 125 MHz
+     - 8.0 ns
+     - 1,024 cycles
+     - 1,023 cycles
+     - 1 cycle
+   * - 7.2 ns
+     - 7.2 ns
+     - about 1,138 cycles
+     - 1,023 cycles
+     - about 115 cycles
+
+Nothing else differs at the ports and registers. The beat rules, the squash
+window, the register map, the resets and their lengths, ``cfg_clk`` and the
+shift clock are the same in both grades.
 
 Control set, shadow and commit
 ------------------------------

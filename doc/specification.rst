@@ -6,8 +6,11 @@ path. For each of the 512 real-PAM subbands of a symbol it predicts the
 received complex sample from nine coefficients and nine PAM decisions, takes
 the error against the received sample, refines the coefficients by one LMS
 step and sends the refined set east to the equalizer. It processes one
-subband per cycle of ``core_clk`` at 125 MHz. The block is hardened flat on
-IHP SG13G2 as level ``condor_ce``, top module ``condor_ce``.
+subband per cycle of ``core_clk``. The block is hardened flat on IHP SG13G2
+as level ``condor_ce``, top module ``condor_ce``, in two speed grades that
+run ``core_clk`` at 8.0 ns (125 MHz) and 7.2 ns (138.9 MHz). The grades
+share the outline, the ports and the macros, and apart from the period they
+differ in the latency only (see `Speed grades`_).
 
 The requirements are those of the Condor-CE block implementation
 specification. This document fixes what that specification leaves to the
@@ -19,7 +22,7 @@ beat rules, the register map and the resets among it, is given in
 Signal model
 ------------
 
-A symbol is 512 samples at 62.5 MS/s, which is 1,024 cycles of ``core_clk``.
+A symbol is 512 samples at 62.5 MS/s, which is 8.192 us.
 The received sample of subband k in symbol t is modelled as
 
 .. math::
@@ -211,9 +214,11 @@ steps from the seed.
 Pipeline and latency
 --------------------
 
-Cycle 0 is the cycle in which beat k is at the ports.
+Cycle 0 is the cycle in which beat k is at the ports. The table gives the
+pipeline of the 125 MHz grade. The 7.2 ns grade's is given in
+`Speed grades`_.
 
-.. list-table::
+.. list-table:: Pipeline of the 125 MHz grade
    :header-rows: 1
 
    * - Cycle
@@ -243,15 +248,109 @@ Cycle 0 is the cycle in which beat k is at the ports.
    * - 10
      - SRAM write on port A, ``out_*`` driven from the output bank
 
-``out_valid`` for subband k is high in cycle 10, ten cycles after beat k was
-at the ports, for every subband and either legal spacing. The bound is 13.
-A symbol of back-to-back beats gives 512 consecutive output beats.
+``out_valid`` for subband k is high in the last cycle of its grade's
+pipeline, so the latency from beat k at the ports to ``out_valid`` is the
+figure of the `Latency by grade`_ table. It is the same for every subband and
+either legal spacing. The bound is 13. A symbol of back-to-back beats gives
+512 consecutive output beats.
 
 While the aligner waits for a symbol, the decision store is read at address
 0, so that the history of subband 0 is ready when beat 0 arrives. With beat
 511 the read address wraps to 0, which is the same word for the next symbol.
 A subband's coefficients are next read at least 512 cycles after they were
-written, so the update never needs a bypass.
+written while a symbol runs. After an abort the next symbol can read a
+subband two cycles after its last write (the subband that completes in the
+abort cycle, read by a beat 0 one cycle later), and the write is on the pin
+before that read in both grades. The update therefore never needs a bypass.
+
+Speed grades
+------------
+
+Both grades place the same macros at the same places in the same outline.
+The 125 MHz grade is built from ``design.json`` and signed off with
+``signoff/condor_ce.toml``, and the 7.2 ns grade from ``design_7p2.json`` and
+``signoff/condor_ce_7p2.toml``.
+
+.. _Latency by grade:
+
+.. list-table:: Latency by grade
+   :header-rows: 1
+
+   * - Grade
+     - Configuration
+     - ``core_clk`` period
+     - Latency (cycles)
+   * - 125 MHz
+     - ``condor_ce``
+     - 8.0 ns
+     - 10
+   * - 7.2 ns
+     - ``condor_ce_7p2``
+     - 7.2 ns
+     - 11
+
+The cadence is the same number of cycles in both grades. The beats of a
+symbol are one or two cycles apart, and symbols are separated freely. The
+demapper and the filter bank run on ``core_clk`` as well and pace their beats
+in cycles, so the symbol period of 8.192 us takes 1,024 cycles at 8.0 ns and
+about 1,138 cycles at 7.2 ns. A symbol at one beat every two cycles spans
+1,023 cycles from its first beat to its last, and the rest of the symbol
+period is idle between symbols.
+
+The 7.2 ns grade registers the beat in an input stage at the west edge before
+the aligner judges it, which adds one cycle ahead of the 125 MHz grade's
+stages. The shift by the class exponent also moves from the rounding stage to
+the stage of the add, which adds no cycle.
+
+.. list-table:: Pipeline of the 7.2 ns grade
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+   * - 0
+     - beat registered in the input stage at the west edge
+   * - 1
+     - beat judged and captured in the aligner's input register
+   * - 2
+     - launch: address k to every coefficient macro, address k+1 (mod 512) to
+       the decision store, PN substitution
+   * - 3
+     - SRAM access, read data captured at each macro's pin edge
+   * - 4
+     - transport to the datapath, window of previous decisions complete
+   * - 5
+     - partial products and first half of the carry-save tree; d(t,k+1) joins
+       from beat k+1
+   * - 6
+     - end of the tree, carry-propagate add
+   * - 7
+     - error and its saturation
+   * - 8
+     - error times decision and rounding
+   * - 9
+     - shift by the class exponent, add and saturation
+   * - 10
+     - transport to the macros and to the output bank
+   * - 11
+     - SRAM write on port A, ``out_*`` driven from the output bank
+
+An abort squashes the same subbands in both grades. The abort cycle is the
+cycle in which the breaking beat is at the ports, or the second cycle without
+a beat (see :doc:`interface`). Exactly the subbands accepted in the nine
+cycles before the abort cycle are squashed, and they write neither store and
+give no ``out_valid``. The subband accepted ten cycles before the abort cycle
+completes and writes both stores. Its ``out_valid`` is high in the abort
+cycle itself in the 125 MHz grade and one cycle after the abort cycle in the
+7.2 ns grade.
+
+Nothing but the latency differs at the ports and registers. The register map,
+the resets and their lengths, the beat rules, ``cfg_clk`` (20 ns), the shift
+clock (40 ns), the west input delay (3.6 ns), the east output delay (4.4 ns)
+and the register port budget (8 ns on ``cfg_clk``) are those of the 125 MHz
+grade. The crossings between ``cfg_clk`` and ``core_clk`` are bounded by one
+``core_clk`` period, 8.0 ns or 7.2 ns. The input stage drops a beat that
+arrives while the initializer runs in the beat's own cycle, so a beat 0 in
+the last cycle of the sweep is dropped in both grades.
 
 Clocks and modes
 ----------------
@@ -264,7 +363,7 @@ Clocks and modes
      - ``cfg_clk``
      - Held
    * - ``func``
-     - 8.0 ns
+     - 8.0 ns (125 MHz grade), 7.2 ns (7.2 ns grade)
      - 20.0 ns, asynchronous
      - ``test_mode`` = 0, ``scan_en`` = 0
    * - ``shift``

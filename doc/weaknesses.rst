@@ -3,8 +3,10 @@ Known weaknesses
 
 These are the known weaknesses of the block, its checks and its flow, as of
 the release that the README names. None of them breaks a target of the
-specification or a sign-off check. Each entry gives the reason it stands and
-what would close it. An entry is removed only by the change that closes it.
+specification or a check of the release 1.1 sign-off run. Each entry gives
+the reason it stands and what would close it, and each figure names the run
+that made it or says that no run record gives it. An entry is removed only by the change that closes it. The
+7.2 ns grade's own entries are listed last.
 
 Test and scan
 -------------
@@ -44,7 +46,8 @@ Test and scan
        the unreset start of a simulation cannot fire it. Every bench run
        asserts reset first.
      - Nothing is planned. A run without a reset is no use of the block.
-   * - Line and branch coverage read 97.6% and 96.1%, not 100%.
+   * - Line and branch coverage read 97.6% and 96.1%, not 100% (release
+       1.1, ``make signoff`` on c98013d).
      - Functions of the package that are evaluated only at elaboration
        (``coef_banks``, ``leak_class``, ``booth_offset``) are counted as
        unreached lines since runtime helpers share the package.
@@ -66,28 +69,36 @@ Timing and extraction
      - What would close it
    * - The kit's extraction rules hold one model.
      - The slow and fast corners are the nominal extraction with wire
-       capacitance scaled by 1.12 and 0.88, as the sign-off run does.
+       capacitance scaled by 1.12 and 0.88, the factors that sign-off applies
+       (``runs/correlation.rst``).
      - Corner extraction rules from the kit.
-   * - Synthesis maps with the kit's ``libs.ref`` Liberty (0.1.4), while
-       layout, views and sign-off time with the platform's copy (0.1.3).
+   * - The 125 MHz grade's synthesis maps with the kit's ``libs.ref``
+       Liberty (0.1.4), while its layout, views and sign-off time with the
+       platform's copy (0.1.3).
      - Moving synthesis would change the frozen netlist.
      - One Liberty release throughout, at the next change of the RTL.
    * - The global-route estimate reads setup 0.4 to 0.76 ns worse than
-       extraction.
+       extraction (the correlation runs of 43671ea, 4320766, 5023b09 and
+       c65d7cb, ``runs/correlation.rst``; not re-measured on release 1.1).
      - The router's estimate of the detoured wires is pessimistic on long
        nets. The stage margins (``runs/correlation.rst``) allow for it.
      - Repair on extracted parasitics only.
    * - The views' SDC keeps the slow corner's reference register for both
-       corners, up to 0.017 ns off at the fast corner.
+       corners, up to 0.017 ns off at the fast corner (no run record gives
+       this figure, and it was not re-measured on release 1.1).
      - The views are written from one SDC per mode.
      - An SDC per corner in the hand-off.
-   * - The post-route ECO's sizing reads setup 0.03 to 0.07 ns better than
-       the extraction after it.
+   * - The post-route ECO's sizing reads setup better than the extraction
+       after it. Sized to 0.5 ns, the layout of a0904d4 read +0.471 ns on the
+       next extraction, and sized to 0.55 ns, that of e012e4e read +0.515 ns
+       (flow extraction, ``runs/release_1.1.rst``). A gap of 0.07 ns has no
+       run in the records and was not re-measured.
      - Resized cells change pin capacitance and their nets are rerouted after
        the repair. The ECO sizes to a margin of 0.55 ns for it.
      - A second sizing round on the new extraction.
-   * - The fast-corner insertion figure pairs the SRAM Liberty at -55 C with
-       the sign-off run's -40 C parasitics.
+   * - The fast-corner insertion figure (0.979 ns at the worst flop, release
+       1.1, ``make insertion-signoff`` on c98013d) pairs the SRAM Liberty at
+       -55 C with the sign-off run's -40 C parasitics.
      - The kit's SRAM views have no -40 C corner.
      - None needed for a record figure.
    * - The flow's own report lists fanout above 8 on nets where antenna
@@ -95,8 +106,9 @@ Timing and extraction
      - The sign-off run counts a diode as capacitance only. The post-route
        repair holds the diodes off their nets while it repairs fanout.
      - None needed.
-   * - Macro power (40.7 of 89.7 mW) and the macros' clock arrival rest on the
-       kit's SRAM Liberty, a typical table without an extracted view.
+   * - Macro power (40.7 of 89.1 mW, release 1.1, ``make signoff`` on
+       c98013d, estimate) and the macros' clock arrival rest on the kit's SRAM
+       Liberty, a typical table without an extracted view.
      - The kit provides nothing more.
      - A characterized SRAM view.
 
@@ -112,15 +124,19 @@ Layout and power
      - What would close it
    * - The core grid has Metal5 straps only over the six row macros.
      - Metal5 runs parallel to the Metal1 rails, so the core grid joins the
-       rails to the TopMetal1 straps by stacked vias. The drop is 0.21%.
+       rails to the TopMetal1 straps by stacked vias. The drop is 0.07%
+       (0.79 mV, release 1.1, ``make signoff`` on c98013d, estimate).
      - None needed while the drop stays this low.
    * - The core reset asserts synchronously, so ``core_clk`` must run while
        ``core_rst_n`` is low.
      - The fix of review case R2-5 clears the outputs one cycle before the
        pipeline.
      - Stated in the integration notes. Nothing is planned.
-   * - The global placer places the pins of a quarter-turned macro (bank 0
-       and the decision store) 232 um and 92 um off.
+   * - The global placer places the pins of a quarter-turned macro off by
+       half the difference of its sides. For bank 0 this is 232 um, as
+       measured at release 1.0's global placement (``runs/release_1.1.rst``).
+       For the decision store it is about 91 um by the kit's macro LEF
+       (402.61 x 219.77 um), not measured on a placement.
      - It takes the macro's centre as if it were not turned. Flops on
        two-pin nets with such a macro are held at their pins while it runs,
        but the multi-pin nets of those macros (the shared read address) still
@@ -167,3 +183,33 @@ Hand-off views
      - Its configuration has no key for Verilator flags. The Verilator on
        the path (5.046) enables them.
      - A flags key in the sign-off configuration.
+
+7.2 ns grade
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Weakness
+     - Reason
+     - What would close it
+   * - The grade's top (``rtl/condor_ce_7p2.sv``) and update
+       (``rtl/condor_ce_update_7p2.sv``) are copies of the 125 MHz grade's
+       files with the grade's change, so a fix to either module must be made
+       in both copies.
+     - Any edit to the 125 MHz files changes that grade's synthesized
+       netlist. An added pass-through module changed ABC's mapping.
+     - One source per module with the grade's change behind a parameter, at
+       the next change of the 125 MHz grade's netlist.
+   * - The grades are mapped with different Liberty releases. The 125 MHz
+       grade is synthesized with the ``libs.ref`` Liberty (0.1.4) and timed
+       with the platform's copy (0.1.3), while the 7.2 ns grade is
+       synthesized, laid out and signed off with 0.1.3.
+     - The 125 MHz grade's netlist is frozen, and the new grade was
+       synthesized with the Liberty of its layout from the start.
+     - The 125 MHz grade moved to 0.1.3 at the next change of its RTL.
+
+.. note::
+
+   Figures of the 7.2 ns grade's layout: see runs/speed_grade_7p2.rst

@@ -1,0 +1,125 @@
+#!/usr/bin/env bash
+# Condor-CE 7.2 ns grade mutants
+set -u -o pipefail
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+cd "$root"
+start=$(date +%s)
+
+fail() {
+  echo "grade_mutants: FAIL $*"
+  exit 1
+}
+
+# Check tools and inputs
+design_json=design_7p2.json
+work=${GRADE_MUTANTS_WORK:-build/condor_ce_7p2/grade_mutants}
+limit=${GRADE_MUTANTS_TIMEOUT:-1200}
+threads=${THREADS:-2}
+verilator=${VERILATOR:-verilator}
+for tool in "$verilator" python3 sed diff cmp timeout bc; do
+  command -v "$tool" >/dev/null 2>&1 || fail "missing tool $tool"
+done
+[ -n "${PDK_ROOT:-}" ] || fail "PDK_ROOT is not set"
+[ -s "$design_json" ] || fail "missing design file $design_json"
+mapfile -t rtl_files < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design_json")
+run_count=$(python3 -c 'import json, sys; print(len(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' "$design_json")
+[ "${#rtl_files[@]}" -gt 0 ] && [ "${run_count:-0}" -gt 0 ] || fail "cannot read $design_json"
+for file in "${rtl_files[@]}" tb/run.sh tb/condor_ce_tb.sv tb/models/sg13g2_slgcp_1.sv model/condor_ce_model_pkg.sv; do
+  [ -s "$file" ] || fail "missing design file $file"
+done
+echo "grade_mutants: $design_json, ${#rtl_files[@]} RTL files, $run_count runs, $threads threads, work folder $work"
+
+# Mutants of the input stage and of the stage-7 step and freeze
+names=()
+files=()
+edits=()
+
+mutant() {
+  names+=("$1")
+  files+=("$2")
+  edits+=("$3")
+}
+
+mutant input_valid_stuck   rtl/condor_ce_input_stage.sv "s/beat_valid <= in_valid.*;/beat_valid <= 1'b0;/"
+mutant input_index_bit     rtl/condor_ce_input_stage.sv "s/beat_index <= in_index;/beat_index <= in_index ^ 1'b1;/"
+mutant input_gate_inverted rtl/condor_ce_input_stage.sv "s/\.enable *(in_valid)/.enable    (~in_valid)/"
+mutant input_pilot_stuck   rtl/condor_ce_input_stage.sv "s/beat_pilot <= in_pilot;/beat_pilot <= 1'b0;/"
+mutant step_gate_stage5    rtl/condor_ce_update_7p2.sv "/u_gate_step (/,/);/s/stage_valid\[6\]/stage_valid[5]/"
+mutant freeze_s7_inverted  rtl/condor_ce_update_7p2.sv "s/freeze_s7 <= freeze_s6;/freeze_s7 <= ~freeze_s6;/"
+mutant shift_from_s6       rtl/condor_ce_update_7p2.sv "s/rounded_s7 >>> shift_s7\[STEP_CLASS\]/rounded_s7 >>> step[STEP_CLASS]/"
+
+# Copy the RTL and apply every edit
+# All copies are made before the first build, so an edit that no longer matches fails at once.
+rm -rf "$work"
+mkdir -p "$work"
+cp -r rtl "$work/unmutated" || fail "cannot copy rtl to $work/unmutated"
+for index in "${!names[@]}"; do
+  name=${names[$index]}
+  file=${files[$index]}
+  copy=$work/$name/rtl/${file#rtl/}
+  mkdir -p "$work/$name"
+  cp -r rtl "$work/$name/rtl" || fail "cannot copy rtl to $work/$name"
+  sed -i -e "${edits[$index]}" "$copy" || fail "mutant $name did not apply"
+  changed=$(diff "$file" "$copy" | grep -c '^>')
+  [ "$changed" -eq 1 ] || fail "mutant $name did not apply"
+  echo "grade_mutants: mutant $name, $file line $(diff "$file" "$copy" | head -1 | sed 's/c.*//'):$(diff "$file" "$copy" | grep '^>' | sed 's/^> */ /')"
+done
+
+# Build and run the bench on one RTL folder
+# Sets verdict to pass, fail or broken, and killed_by to the runs that failed.
+bench() {
+  local folder=$1 log=$2 status
+  DESIGN_JSON=$design_json TB_RTL=$folder TB_OUT=$(dirname "$log")/tb THREADS=$threads VERILATOR=$verilator \
+    timeout "$limit" tb/run.sh > "$log" 2>&1
+  status=$?
+  killed_by=$(awk '$1 == "run" && $5 == "FAIL" { printf "%s%s", separator, $2; separator = " " }' "$log")
+  local summary
+  summary=$(grep -E '^runs: [0-9]+ in .* s, [0-9]+ failed$' "$log" | tail -1)
+  local ran failed
+  ran=$(echo "$summary" | awk '{ print $2 }')
+  failed=$(echo "$summary" | awk '{ print $(NF - 1) }')
+  verdict=broken
+  if [ "$status" -eq 124 ]; then
+    reason="timed out after $limit s"
+  elif ! grep -q '^build: done' "$log"; then
+    reason="build failed, exit $status"
+  elif [ -z "$summary" ] || [ "$ran" != "$run_count" ]; then
+    reason="no summary of $run_count runs, exit $status"
+  elif [ "$status" -eq 0 ] && [ "$failed" -eq 0 ] && [ -z "$killed_by" ]; then
+    verdict=pass
+  elif [ "$status" -ne 0 ] && [ "$failed" -gt 0 ] && [ "$(echo "$killed_by" | wc -w)" -eq "$failed" ]; then
+    verdict=fail
+  else
+    reason="exit $status with $failed failed runs and FAIL lines '$killed_by'"
+  fi
+}
+
+# Require the unmutated copy to pass
+echo "grade_mutants: unmutated copy, building and running the bench"
+bench "$work/unmutated" "$work/unmutated/bench.log"
+[ "$verdict" = broken ] && fail "unmutated copy $reason, see $work/unmutated/bench.log"
+[ "$verdict" = pass ] || fail "unmutated copy fails runs $killed_by, see $work/unmutated/bench.log"
+echo "grade_mutants: unmutated copy passes $run_count of $run_count runs, $(($(date +%s) - start)) s so far"
+
+# Run every mutant and require the bench to fail
+killed=0
+survivors=()
+for index in "${!names[@]}"; do
+  name=${names[$index]}
+  echo "grade_mutants: mutant $name, building and running the bench"
+  bench "$work/$name/rtl" "$work/$name/bench.log"
+  [ "$verdict" = broken ] && fail "mutant $name $reason, see $work/$name/bench.log"
+  if [ "$verdict" = fail ]; then
+    killed=$((killed + 1))
+    echo "grade_mutants: mutant $name killed by $(echo "$killed_by" | wc -w) of $run_count runs: $killed_by"
+  else
+    survivors+=("$name")
+    echo "grade_mutants: mutant $name SURVIVED, all $run_count runs pass"
+  fi
+  echo "grade_mutants: $(($(date +%s) - start)) s so far"
+done
+
+total=${#names[@]}
+[ "${#survivors[@]}" -eq 0 ] || fail "$killed of $total killed, survived: ${survivors[*]}"
+echo "grade_mutants: PASS $killed of $total killed"
