@@ -179,3 +179,33 @@ standard-cell area.
      - 0
      - 651,751
      - :doc:`release_1.1`
+   * - 7.2 ns trial: release 1.1's sign-off layout and parasitics timed at 7.2 ns
+     - c98013d layout, 984c12c constraints
+     - sign-off parasitics, no change
+     - -0.285
+     - -7.767 (61 endpoints)
+     - +0.071 (fast)
+     - -
+     - -
+     - 651,751
+     - :doc:`speed_grade_7p2`
+   * - 7.2 ns grade, first layout (stopped at detailed routing for the SG-5 fix)
+     - grade RTL of 984c12c without the SG-5 fix, not committed
+     - global route
+     - +0.183
+     - 0
+     - +0.068 (fast)
+     - 0
+     - -
+     - not measured
+     - :doc:`speed_grade_7p2`
+   * - 7.2 ns grade, input stage with the SG-5 fix
+     - 984c12c
+     - final, flow extraction
+     - +0.497 (ECO sizing)
+     - 0
+     - +0.070 (fast)
+     - 0
+     - 0
+     - see record
+     - :doc:`speed_grade_7p2`

@@ -14,3 +14,18 @@ condor_ce,setup_slack_ns,0.515173
 condor_ce,synth_cells,39145
 condor_ce,timed_endpoints,22773
 condor_ce,wire_length_um,2.40476e+06
+condor_ce_7p2,bench_latency_cycles,11
+condor_ce_7p2,bench_symbol_cycles,512
+condor_ce_7p2,cell_area_um2,641307
+condor_ce_7p2,core_area_um2,3.74507e+06
+condor_ce_7p2,die_area_um2,3.83114e+06
+condor_ce_7p2,excepted_endpoints,3404
+condor_ce_7p2,exceptions,24
+condor_ce_7p2,hold_slack_ns,0.070522
+condor_ce_7p2,max_delays_ns,7.2
+condor_ce_7p2,period_ns,7.2
+condor_ce_7p2,power_mw,99.3884
+condor_ce_7p2,setup_slack_ns,0.496708
+condor_ce_7p2,synth_cells,36795
+condor_ce_7p2,timed_endpoints,23000
+condor_ce_7p2,wire_length_um,2.37868e+06
