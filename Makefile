@@ -247,6 +247,8 @@ $(BUILD)/final.stamp: $(BUILD)/eco.odb flow/final.tcl flow/stream_gds.py flow/la
 $(BUILD)/final.gds: $(BUILD)/final.stamp
 	$(call run_openroad,final)
 
+$(BUILD)/final.odb: $(BUILD)/final.gds
+
 # Clock insertion at every flop and macro
 insertion: $(BUILD)/routed.odb
 	ODB=$(BUILD)/routed.odb $(OPENROAD) -exit -no_init -threads $(THREADS) scripts/report_insertion.tcl 2>&1 | tee $(LOGS)/insertion.log
@@ -283,7 +285,8 @@ ci:
 	scripts/ci.sh
 
 # Whole sign-off of both grades from the sources, side by side
-# The 7.2 ns grade runs at its own thread count, so that each grade's layout repeats exactly.
+# The 7.2 ns grade runs at its own thread count, so that each grade's layout repeats exactly. Each grade's own
+# make runs one job at a time.
 GRADE_THREADS ?= 7
 .PHONY: signoff signoff-125mhz signoff-7p2 signoff-grade
 
@@ -294,11 +297,11 @@ signoff:
 
 signoff-125mhz:
 	@mkdir -p build
-	$(MAKE) signoff-grade GRADE= BUILD=build/$(DESIGN) DESIGN_JSON=design.json 2>&1 | tee build/signoff_125mhz.log
+	$(MAKE) -j1 signoff-grade GRADE= BUILD=build/$(DESIGN) DESIGN_JSON=design.json 2>&1 | tee build/signoff_125mhz.log
 
 signoff-7p2:
 	@mkdir -p build
-	$(MAKE) signoff-grade GRADE=7p2 BUILD=build/$(DESIGN)_7p2 DESIGN_JSON=design_7p2.json THREADS=$(GRADE_THREADS) \
+	$(MAKE) -j1 signoff-grade GRADE=7p2 BUILD=build/$(DESIGN)_7p2 DESIGN_JSON=design_7p2.json THREADS=$(GRADE_THREADS) \
 	    2>&1 | tee build/signoff_7p2.log
 
 # Whole sign-off of one grade
