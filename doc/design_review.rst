@@ -341,9 +341,10 @@ the RTL plan.
      - medium
      - The input stage drops a beat that arrives while ``init_busy`` is high,
        in its own cycle.
-     - The grade's RTL (``beat_valid <= in_valid & ~init_busy``) and
-       ``make grade-mutants``. The locked testbench does not judge beats in
-       the 24 cycles after the sweep, so no run of it shows the case.
+     - No run. The grade's RTL gates the valid (``beat_valid <= in_valid &
+       ~init_busy``), but the locked testbench does not judge beats in the
+       24 cycles after the sweep, so a mutant that drops the ``init_busy``
+       term would not be caught, and ``make grade-mutants`` has none.
    * - SG-6
      - The specification and the interface described only the 10-cycle
        grade, so a bench written from them would fail on every beat of the

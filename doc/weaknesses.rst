@@ -209,7 +209,15 @@ Hand-off views
      - The 125 MHz grade's netlist is frozen, and the new grade was
        synthesized with the Liberty of its layout from the start.
      - The 125 MHz grade moved to 0.1.3 at the next change of its RTL.
+   * - No run checks the 7.2 ns grade's drop of a beat in the last cycle of
+       the initialization sweep (SG-5), nor the read of a subband two cycles
+       after its completing write when beat 0 follows an abort (SG-7).
+     - The testbench is locked. It leaves the 24 cycles after the sweep
+       unjudged, and its abort runs were not counted for that spacing.
+     - A directed case in a second testbench of the project, under
+       ``[[extra_bench]]``.
 
 .. note::
 
-   Figures of the 7.2 ns grade's layout: see runs/speed_grade_7p2.rst
+   The 7.2 ns grade's layout figures are in ``runs/speed_grade_7p2.rst`` and
+   ``runs/release_1.2.rst``.

@@ -171,3 +171,81 @@ in ``test=restart``).
 The RTL plan was reviewed from the requirements, the specification and the
 plan alone. The three faults it showed are SG-5 to SG-7 of
 :doc:`../doc/design_review`.
+
+Layout and sign-off
+-------------------
+
+The grade was laid out with the 125 MHz grade's floorplan, pins, macro
+places, power grid and flow settings, at 7 threads (``make final GRADE=7p2
+THREADS=7`` on 984c12c). No placement, clock-tree or repair setting was
+changed for it, because the paths after the RTL change gave no reason to.
+Before the tree the macro read captures read -0.29 ns with ideal clocks, as
+in the 125 MHz grade, and the macro clock lead of the tree removes that.
+
+.. code-block:: text
+
+   Global placement: slow setup WNS  -0.286 TNS   -65.755, hold WNS  -0.731 TNS  -145.987 ns
+   Clock tree after repair: slow setup WNS   0.195 TNS     0.000, hold WNS   0.319 TNS     0.000 ns
+   Global route: total overflow 0
+   Global route after repair: slow setup WNS   0.031 TNS     0.000, hold WNS   0.274 TNS     0.000 ns
+   Route, extracted: slow setup WNS   0.370 TNS     0.000, hold WNS   0.178 TNS     0.000 ns, worst setup end u_aligner.freeze_s1$_DFF_P_/D
+   ECO, sized: slow setup WNS   0.497 TNS     0.000, hold WNS   0.178 TNS     0.000 ns, worst setup end u_coef_store.g_bank[2].read_s2[14]$_DFF_P_/D
+   ECO, extracted: slow setup WNS   0.497 TNS     0.000, hold WNS   0.279 TNS     0.000 ns
+   SIGNOFF PASS condor_ce_7p2: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+After the ECO the worst setup endpoint is the read capture of bank 2
+(+0.497 ns, clock lead 0.789 ns), which is set by the SRAM's access time.
+The sign-off run's worst paths by group (``scripts/closure_paths.sh`` on the
+same run) were: macro read data +0.497 ns, registers to registers +0.597 ns,
+registers to east outputs +0.785 ns, registers to macro inputs +1.085 ns,
+west inputs +1.826 ns and the ``cfg_clk`` domain +5.915 ns.
+
+.. list-table:: Before and after, ``func`` at the slow corner, sign-off parasitics
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 at 7.2 ns (trial)
+     - 7.2 ns grade
+   * - worst setup slack
+     - -0.285 ns, 61 endpoints failing, TNS -7.767 ns
+     - +0.497 ns, TNS 0
+   * - west inputs
+     - -0.285 ns, 38 failing
+     - +1.826 ns
+   * - registers in the update
+     - -0.181 ns, 23 failing
+     - above +0.597 ns (registers to registers)
+   * - macro read data
+     - +0.509 ns
+     - +0.497 ns
+   * - east outputs
+     - +0.552 ns
+     - +0.785 ns
+   * - hold, fast corner
+     - +0.071 ns
+     - +0.071 ns
+   * - latency
+     - 10 cycles
+     - 11 cycles
+   * - flops, placed cells, cell area
+     - 4,703, 37,466, 651,751 um2
+     - 4,760, 35,449, 641,307 um2
+   * - power on the workload (estimate), static drop
+     - 89.1 mW at 8.0 ns, 0.07%
+     - 99.4 mW, 0.09% (1.08 mV)
+
+The grade's logic area is 11,569 um2 smaller than the 125 MHz grade's and
+its timing-repair buffers 3,667 um2 smaller, although it has 57 more flops.
+Its netlist is mapped with the platform's Liberty (0.1.3), which the layout
+and sign-off time with, while the frozen 125 MHz netlist was mapped with the
+kit's ``libs.ref`` copy (0.1.4), so the two mappings differ.
+
+What was not run
+----------------
+
+The grade's first layout, from the RTL before the SG-5 fix, was stopped at
+detailed routing and not signed off. No hand-placed index copy beside the
+macro rows was tried, because the addresses passed in the trial and in the
+grade (+1.085 ns for all macro inputs). The case of SG-7 (an abort at beat 10
+and a beat 0 in the next cycle) is not checked by a run, because the
+testbench is locked.
