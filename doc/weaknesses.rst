@@ -5,8 +5,8 @@ These are the known weaknesses of the block, its checks and its flow, as of
 the release that the README names. None of them breaks a target of the
 specification or a check of the release 1.1 sign-off run. Each entry gives
 the reason it stands and what would close it, and each figure names the run
-that made it or says that no run record gives it. An entry is removed only by the change that closes it. The
-7.2 ns grade's own entries are listed last.
+that made it or says that no run record gives it. An entry is removed only
+by the change that closes it. The 7.2 ns grade's own entries are listed last.
 
 Test and scan
 -------------

@@ -209,3 +209,23 @@ standard-cell area.
      - 0
      - see record
      - :doc:`speed_grade_7p2`
+   * - 7.2 ns grade, signoff run with --record on the layout of 984c12c
+     - 984c12c, 7e4c31f records
+     - final, SIGNOFF PASS (29 passed)
+     - +0.497
+     - 0
+     - +0.071 (fast)
+     - 0
+     - 0
+     - 641,307
+     - :doc:`speed_grade_7p2`
+   * - release 1.2, first start of make signoff
+     - 7e4c31f
+     - stopped at once: under make -j2 the views stage found no rule for final.odb
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`release_1.2`
