@@ -145,8 +145,15 @@ write("arrival_table.rst", args.arrival + [args.signoff_report],
 # Read the port budgets of both modes
 def budgets(path, mode):
     text = read(path)
-    periods = dict((name, float(period)) for name, period in
-                   re.findall(r"^create_clock -name (\w+) -period ([\d.]+)", text, re.M))
+    # A period may be a variable that the file sets, such as the grade's core_period
+    numbers = dict(re.findall(r"^\s*set (\w+) ([\d.]+)\s*$", text, re.M))
+    periods = {}
+    for name, period in re.findall(r"^create_clock -name (\w+) -period (\$\w+|[\d.]+)", text, re.M):
+        if period.startswith("$"):
+            if period[1:] not in numbers:
+                fail(f"{path} sets no number for the period {period} of {name}")
+            period = numbers[period[1:]]
+        periods[name] = float(period)
     references = dict(re.findall(r"^set (\w+) \[at_mean_arrival (\w+)\]", text, re.M))
     found = {}
     for kind, variable, side, value, target in re.findall(
