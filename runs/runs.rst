@@ -229,3 +229,13 @@ standard-cell area.
      - -
      - -
      - :doc:`release_1.2`
+   * - release 1.2, make signoff and --release of both grades from a clean checkout
+     - 377d71a
+     - 125 MHz: SIGNOFF PASS twice, records stopped at the integration tables (fixed in 489624f). 7.2 ns: SIGNOFF PASS twice
+     - +0.515 / +0.497
+     - 0
+     - +0.071 / +0.071 (fast)
+     - 0
+     - 0
+     - 651,751 / 641,307
+     - :doc:`release_1.2`

@@ -18,7 +18,10 @@ configuration. From a clean checkout of commit 377d71a, with `build/` empty,
 `make signoff` rebuilt both grades side by side to GDS, wrote their views,
 passed the own checks and gave SIGNOFF PASS for each, and
 `signoff run ... --release` gave SIGNOFF PASS with nothing open for each
-(`runs/release_1.2.rst`).
+(`runs/release_1.2.rst`). The last step of that `make signoff`, the
+125 MHz grade's integration tables, stopped on the constraints' new period
+variable. The generator was fixed in 489624f and the tables written from the
+same build; a whole `make signoff` of 489624f was not run.
 
 | Grade | Configuration | `core_clk` | Latency | Verdict |
 |---|---|---|---|---|
