@@ -5,7 +5,7 @@ Release 1.2 holds the 125 MHz grade of release 1.1 and the new 7.2 ns grade.
 It was built from a clean clone of commit 377d71a beside the locked limits,
 with ``build/`` a link to an empty folder, by ``make signoff THREADS=8
 GRADE_THREADS=7``, which builds the 125 MHz grade at 8 threads and the
-7.2 ns grade at 7 threads side by side (19:04 to about 21:00). Each
+7.2 ns grade at 7 threads side by side (19:04 to 20:58, 6,826 s). Each
 configuration was then judged by ``signoff run ... --release`` (``--out
 build/signoff/release`` and ``build/signoff/release_7p2``), started when its
 grade's make reached its own sign-off run.
@@ -41,6 +41,7 @@ grade's make reached its own sign-off run.
    views_readback: access self-test PASS, 6 of 6 faults found, 53 s
    views_readback: PASS, 132 s
    Cell classes: PASS
+   grade_mutants: PASS 7 of 7 killed
    --release:
    PASS  lock         3 of 3 items passed, 0 s
    PASS  drc          3 of 3 items passed, 742 s
@@ -142,7 +143,8 @@ What was not run
 ----------------
 
 A whole ``make signoff`` from a clean checkout of 489624f or of a later
-commit was not run. The 7.2 ns grade's ``make grade-mutants`` ran in the
-release build as the last check of that grade before its records. The
+commit was not run. The 7.2 ns grade's records ran to the end in the release
+build, and its layout's checksum in ``runs/closure_paths_7p2.rst`` equals
+that of the grade's first sign-off run on 984c12c. The
 ``--release`` runs leave the kit's extra DRC rules out at this size, and both
 ``make signoff`` runs include them.
