@@ -306,7 +306,7 @@ signoff-7p2:
 
 # Whole sign-off of one grade
 signoff-grade: $(BUILD)/final.gds power-sources views
-	$(if $(GRADE),,$(MAKE) compare-release-selftest)
+	$(MAKE) compare-release-selftest
 	$(MAKE) own-checks SCAN_DATABASE=$(BUILD)/final.odb
 	$(MAKE) insertion
 	signoff run $(CONFIG) --out $(SIGNOFF_DIR)
@@ -314,6 +314,7 @@ signoff-grade: $(BUILD)/final.gds power-sources views
 	$(MAKE) insertion-signoff-selftest insertion-signoff
 	$(MAKE) views-access-selftest views-readback
 	$(MAKE) cell-classes-selftest
+	$(MAKE) clock-tree-report-selftest
 	$(if $(GRADE),$(MAKE) grade-mutants)
 	$(MAKE) records
 
@@ -344,6 +345,27 @@ cell-classes-selftest: $(BUILD)/final.gds
 	@echo "cell-classes-selftest: the final database must pass"
 	ODB=$(BUILD)/final.odb REPORT=$(BUILD)/reports/cell_classes.rpt \
 	    $(OPENROAD) -exit -no_init -threads $(THREADS) scripts/cell_classes.tcl 2>&1 | tee $(LOGS)/cell_classes.log
+
+# Clock tree by level, with sign-off's parasitics and power
+.PHONY: clock-tree-report clock-tree-report-selftest
+
+clock-tree-report: $(BUILD)/final.gds
+	@mkdir -p $(LOGS)
+	ODB=$(BUILD)/final.odb SIGNOFF_DIR=$(SIGNOFF_DIR) REPORT=$(BUILD)/reports/clock_tree.rpt \
+	    $(OPENROAD) -exit -no_init -threads $(THREADS) scripts/clock_tree_report.tcl 2>&1 | tee $(LOGS)/clock_tree_report.log
+
+clock-tree-report-selftest: $(BUILD)/placed.odb $(BUILD)/final.gds
+	@mkdir -p $(LOGS)
+	@echo "clock-tree-report-selftest: a placed database without a tree must fail"
+	@if ODB=$(BUILD)/placed.odb SIGNOFF_DIR=$(SIGNOFF_DIR) REPORT=$(BUILD)/reports/clock_tree_placed.rpt \
+	    $(OPENROAD) -exit -no_init -threads $(THREADS) scripts/clock_tree_report.tcl > $(LOGS)/clock_tree_placed.log 2>&1; then \
+	    cat $(LOGS)/clock_tree_placed.log; echo "clock-tree-report-selftest: the placed database passed"; exit 1; \
+	fi
+	@grep -m1 '^Clock tree report: FAIL no clock tree in ' $(LOGS)/clock_tree_placed.log || \
+	    { tail -20 $(LOGS)/clock_tree_placed.log; echo "clock-tree-report-selftest: no failure of the missing tree"; exit 1; }
+	@echo "clock-tree-report-selftest: the final database must pass"
+	ODB=$(BUILD)/final.odb SIGNOFF_DIR=$(SIGNOFF_DIR) REPORT=$(BUILD)/reports/clock_tree.rpt \
+	    $(OPENROAD) -exit -no_init -threads $(THREADS) scripts/clock_tree_report.tcl 2>&1 | tee $(LOGS)/clock_tree_report.log
 
 # Clock insertion on sign-off's layout and parasitics
 .PHONY: insertion-signoff insertion-signoff-selftest
@@ -464,18 +486,15 @@ latency-table-selftest:
 	@echo "latency-table-selftest: the specification's table must pass"
 	$(LATENCY_TABLE) --spec $(SPEC) 2>&1 | tee $(LOGS)/latency_table.log
 
-# Netlist of the 125 MHz grade against release 1.1's
+# Netlist of each grade against its release: the 125 MHz grade's of release 1.1, the 7.2 ns grade's of release 1.2
 .PHONY: compare-release compare-release-selftest
-REVISION ?= c98013d
-GRADE_GUARD = @test -z "$(GRADE)" || { echo "$@: only the 125 MHz grade has a release netlist, run without GRADE"; exit 1; }
+REVISION ?= $(if $(GRADE),377d71a,c98013d)
 
 compare-release: $(BUILD)/synth.v
-	$(GRADE_GUARD)
 	@mkdir -p $(LOGS)
 	scripts/compare_release_netlist.sh $(REVISION) $(BUILD)/synth.v 2>&1 | tee $(LOGS)/compare_release.log
 
 compare-release-selftest: $(BUILD)/synth.v
-	$(GRADE_GUARD)
 	@mkdir -p $(LOGS) $(BUILD)/compare_release_altered
 	@echo "compare-release-selftest: a netlist with one cell changed must fail"
 	@sed '0,/^  sg13g2_nand2_1 /s//  sg13g2_nand2_2 /' $(BUILD)/synth.v > $(BUILD)/compare_release_altered/synth.v

@@ -48,9 +48,7 @@ run_grade() {
   export GRADE=$grade BUILD=build/$config_name DESIGN_JSON=design${grade:+_$grade}.json
   check signoff-sources signoff_sources
   check latency-table latency_table
-  if [ -z "$grade" ]; then
-    check release-netlist make compare-release-selftest
-  fi
+  check release-netlist make compare-release-selftest
   check flow-through-placement make ci-flow
   check signoff-early signoff_early
   check floorplan-targets make check-floorplan
@@ -74,4 +72,4 @@ for grade_name in 125mhz 7p2; do
   grep '^failed ' "build/ci_counts_$grade_name" | sed "s/^failed /ci: failed check $grade_name /"
 done
 echo "ci: $passed passed, $failed failed"
-[ "$failed" -eq 0 ] && [ "$passed" -eq 15 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 16 ]

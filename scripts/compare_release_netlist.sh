@@ -16,6 +16,8 @@ fail() {
 revision=$1
 netlist=$2
 build=${BUILD:-build/condor_ce}
+grade=${GRADE:-}
+design_json=design${grade:+_$grade}.json
 work=${COMPARE_WORK:-$build/compare_release}
 yosys=${YOSYS:-yosys}
 limit=${COMPARE_TIMEOUT:-900}
@@ -32,31 +34,36 @@ work=$(cd "$work" && pwd)
 tree=$work/tree
 rm -rf "$tree"
 mkdir -p "$tree"
-echo "compare_release_netlist: $netlist against $revision (${commit:0:12}), work in $work"
+echo "compare_release_netlist: $netlist against $revision (${commit:0:12}), ${grade:+grade $grade, }work in $work"
 
 # Export the revision's design, RTL and flow
-git archive "$commit" design.json rtl flow | tar -x -C "$tree" || fail "cannot export $revision"
-for file in design.json flow/synth.tcl flow/settings.tcl flow/abc.script; do
+git archive "$commit" "$design_json" rtl flow | tar -x -C "$tree" || fail "cannot export $revision"
+for file in "$design_json" flow/synth.tcl flow/settings.tcl flow/abc.script ${grade:+flow/grade_$grade.tcl}; do
   [ -s "$tree/$file" ] || fail "$revision lacks $file"
 done
-files=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$tree/design.json") ||
-  fail "cannot read the file list of $revision's design.json"
-[ -n "$files" ] || fail "no RTL files listed in $revision's design.json"
+files=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$tree/$design_json") ||
+  fail "cannot read the file list of $revision's $design_json"
+[ -n "$files" ] || fail "no RTL files listed in $revision's $design_json"
 for file in $files; do
   [ -s "$tree/$file" ] || fail "$revision lacks RTL file $file"
 done
 echo "compare_release_netlist: exported $revision, $(wc -w <<< "$files") RTL files"
 
 # Synthesize as the revision's make synth did
-# The run is made from inside the exported tree with the revision's default BUILD, so that its own
-# flow/settings.tcl and flow/abc.script are read. GRADE and DESIGN_JSON are dropped because that
-# revision's Makefile did not export them.
-out=build/condor_ce
+# The run is made from inside the exported tree with the revision's default BUILD for the grade, so that its own
+# flow/settings.tcl, flow/abc.script and grade settings are read. The 125 MHz grade's reference predates GRADE and
+# DESIGN_JSON, so both are dropped for it.
+out=build/condor_ce${grade:+_$grade}
 mkdir -p "$tree/$out/logs"
 log=$tree/$out/logs/synth.log
 echo "compare_release_netlist: synthesizing $revision with its own flow/synth.tcl"
-(cd "$tree" && env -u GRADE -u DESIGN_JSON BUILD=$out RTL_FILES="$files" \
-  timeout "$limit" "$yosys" -c flow/synth.tcl > "$log" 2>&1)
+if [ -n "$grade" ]; then
+  (cd "$tree" && env GRADE="$grade" DESIGN_JSON="$design_json" BUILD=$out RTL_FILES="$files" \
+    timeout "$limit" "$yosys" -c flow/synth.tcl > "$log" 2>&1)
+else
+  (cd "$tree" && env -u GRADE -u DESIGN_JSON BUILD=$out RTL_FILES="$files" \
+    timeout "$limit" "$yosys" -c flow/synth.tcl > "$log" 2>&1)
+fi
 status=$?
 [ $status -eq 124 ] && fail "synthesis of $revision timed out after $limit s, see $log"
 if [ $status -ne 0 ] || ! grep -q '^Synthesis:' "$log" || [ ! -s "$tree/$out/synth.v" ]; then
