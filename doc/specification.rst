@@ -259,9 +259,11 @@ While the aligner waits for a symbol, the decision store is read at address
 511 the read address wraps to 0, which is the same word for the next symbol.
 A subband's coefficients are next read at least 512 cycles after they were
 written while a symbol runs. After an abort the next symbol can read a
-subband two cycles after its last write (the subband that completes in the
-abort cycle, read by a beat 0 one cycle later), and the write is on the pin
-before that read in both grades. The update therefore never needs a bypass.
+subband's coefficients two cycles after their last write (the subband that
+completes in the abort cycle, read by a beat 0 one cycle later), and the write
+is on the pin before that read in both grades. The decision store reads
+address 0 in the cycle after the abort, so its write of subband 0 has one
+cycle of margin. The update therefore never needs a bypass.
 
 Speed grades
 ------------

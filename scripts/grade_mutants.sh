@@ -25,7 +25,8 @@ done
 mapfile -t rtl_files < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design_json")
 run_count=$(python3 -c 'import json, sys; print(len(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' "$design_json")
 [ "${#rtl_files[@]}" -gt 0 ] && [ "${run_count:-0}" -gt 0 ] || fail "cannot read $design_json"
-for file in "${rtl_files[@]}" tb/run.sh tb/condor_ce_tb.sv tb/models/sg13g2_slgcp_1.sv model/condor_ce_model_pkg.sv; do
+for file in "${rtl_files[@]}" tb/run.sh tb/condor_ce_tb.sv tb/condor_ce_directed_tb.sv tb/models/sg13g2_slgcp_1.sv \
+    model/condor_ce_model_pkg.sv; do
   [ -s "$file" ] || fail "missing design file $file"
 done
 echo "grade_mutants: $design_json, ${#rtl_files[@]} RTL files, $run_count runs, $threads threads, work folder $work"
@@ -66,14 +67,17 @@ for index in "${!names[@]}"; do
   echo "grade_mutants: mutant $name, $file line $(diff "$file" "$copy" | head -1 | sed 's/c.*//'):$(diff "$file" "$copy" | grep '^>' | sed 's/^> */ /')"
 done
 
-# Build and run the bench on one RTL folder
-# Sets verdict to pass, fail or broken, and killed_by to the runs that failed.
+# Build and run a bench on one RTL folder
+# Sets verdict to pass, fail or broken, and killed_by to the runs that failed. The third argument names the
+# top of the configuration's extra bench, or is empty for the locked testbench.
 bench() {
-  local folder=$1 log=$2 status
-  DESIGN_JSON=$design_json TB_RTL=$folder TB_OUT=$(dirname "$log")/tb THREADS=$threads VERILATOR=$verilator \
-    timeout "$limit" tb/run.sh > "$log" 2>&1
+  local folder=$1 log=$2 extra=$3 status expected
+  DESIGN_JSON=$design_json TB_BENCH=$extra TB_RTL=$folder TB_OUT=$(dirname "$log")/tb${extra:+_$extra} THREADS=$threads \
+    VERILATOR=$verilator timeout "$limit" tb/run.sh > "$log" 2>&1
   status=$?
   killed_by=$(awk '$1 == "run" && $5 == "FAIL" { printf "%s%s", separator, $2; separator = " " }' "$log")
+  expected=$run_count
+  [ -z "$extra" ] || expected=$(sed -n 's/^build: [^ ]*, \([0-9]*\) runs, .*/\1/p' "$log" | head -1)
   local summary
   summary=$(grep -E '^runs: [0-9]+ in .* s, [0-9]+ failed$' "$log" | tail -1)
   local ran failed
@@ -84,8 +88,8 @@ bench() {
     reason="timed out after $limit s"
   elif ! grep -q '^build: done' "$log"; then
     reason="build failed, exit $status"
-  elif [ -z "$summary" ] || [ "$ran" != "$run_count" ]; then
-    reason="no summary of $run_count runs, exit $status"
+  elif [ -z "$summary" ] || [ -z "$expected" ] || [ "$ran" != "$expected" ]; then
+    reason="no summary of ${expected:-the} runs, exit $status"
   elif [ "$status" -eq 0 ] && [ "$failed" -eq 0 ] && [ -z "$killed_by" ]; then
     verdict=pass
   elif [ "$status" -ne 0 ] && [ "$failed" -gt 0 ] && [ "$(echo "$killed_by" | wc -w)" -eq "$failed" ]; then
@@ -95,27 +99,46 @@ bench() {
   fi
 }
 
-# Require the unmutated copy to pass
-echo "grade_mutants: unmutated copy, building and running the bench"
-bench "$work/unmutated" "$work/unmutated/bench.log"
-[ "$verdict" = broken ] && fail "unmutated copy $reason, see $work/unmutated/bench.log"
-[ "$verdict" = pass ] || fail "unmutated copy fails runs $killed_by, see $work/unmutated/bench.log"
-echo "grade_mutants: unmutated copy passes $run_count of $run_count runs, $(($(date +%s) - start)) s so far"
+# Benches that judge each copy: the locked testbench and the directed one
+directed=condor_ce_directed_tb
+labels=("locked testbench" "directed testbench")
+tops=("" "$directed")
+logs=(bench.log directed.log)
 
-# Run every mutant and require the bench to fail
+# Require the unmutated copy to pass
+for bench_index in 0 1; do
+  log=$work/unmutated/${logs[$bench_index]}
+  echo "grade_mutants: unmutated copy, building and running the ${labels[$bench_index]}"
+  bench "$work/unmutated" "$log" "${tops[$bench_index]}"
+  [ "$verdict" = broken ] && fail "unmutated copy, ${labels[$bench_index]}: $reason, see $log"
+  [ "$verdict" = pass ] || fail "unmutated copy fails runs $killed_by of the ${labels[$bench_index]}, see $log"
+  echo "grade_mutants: unmutated copy passes every run of the ${labels[$bench_index]}, $(($(date +%s) - start)) s so far"
+done
+
+# Run every mutant and require a bench to fail
+# Both benches run on every mutant, so that each one's kills are reported.
 killed=0
 survivors=()
 for index in "${!names[@]}"; do
   name=${names[$index]}
-  echo "grade_mutants: mutant $name, building and running the bench"
-  bench "$work/$name/rtl" "$work/$name/bench.log"
-  [ "$verdict" = broken ] && fail "mutant $name $reason, see $work/$name/bench.log"
-  if [ "$verdict" = fail ]; then
+  caught=0
+  for bench_index in 0 1; do
+    log=$work/$name/${logs[$bench_index]}
+    echo "grade_mutants: mutant $name, building and running the ${labels[$bench_index]}"
+    bench "$work/$name/rtl" "$log" "${tops[$bench_index]}"
+    [ "$verdict" = broken ] && fail "mutant $name, ${labels[$bench_index]}: $reason, see $log"
+    if [ "$verdict" = fail ]; then
+      caught=1
+      echo "grade_mutants: mutant $name killed by $(echo "$killed_by" | wc -w) runs of the ${labels[$bench_index]}: $killed_by"
+    else
+      echo "grade_mutants: mutant $name passes every run of the ${labels[$bench_index]}"
+    fi
+  done
+  if [ "$caught" -eq 1 ]; then
     killed=$((killed + 1))
-    echo "grade_mutants: mutant $name killed by $(echo "$killed_by" | wc -w) of $run_count runs: $killed_by"
   else
     survivors+=("$name")
-    echo "grade_mutants: mutant $name SURVIVED, all $run_count runs pass"
+    echo "grade_mutants: mutant $name SURVIVED both benches"
   fi
   echo "grade_mutants: $(($(date +%s) - start)) s so far"
 done

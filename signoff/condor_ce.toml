@@ -20,3 +20,9 @@ sdc = ["constraints/condor_ce_func.sdc"]
 name = "shift"
 sdc = ["constraints/condor_ce_shift.sdc"]
 
+# Directed bench: end of the sweep, write in the abort cycle, commit at a back-to-back boundary
+[[extra_bench]]
+top = "condor_ce_directed_tb"
+files = ["model/condor_ce_model_pkg.sv", "tb/condor_ce_directed_tb.sv"]
+plusargs = ["+test=init_sweep +seed=1", "+test=abort_write +seed=2", "+test=step_boundary +seed=3",
+            "+test=step_boundary +seed=4 +cfg_phase_ns=12.9"]

@@ -20,3 +20,11 @@ sdc = ["constraints/condor_ce_7p2_func.sdc"]
 name = "shift"
 sdc = ["constraints/condor_ce_7p2_shift.sdc"]
 
+# Directed bench, as in the 125 MHz configuration
+# Sign-off gives an extra bench its own defines only, not those of the design file's bench.
+[[extra_bench]]
+top = "condor_ce_directed_tb"
+files = ["model/condor_ce_model_pkg.sv", "tb/condor_ce_directed_tb.sv"]
+plusargs = ["+test=init_sweep +seed=1", "+test=abort_write +seed=2", "+test=step_boundary +seed=3",
+            "+test=step_boundary +seed=4 +cfg_phase_ns=12.9"]
+defines = ["CONDOR_CE_GRADE_7P2"]

@@ -3,11 +3,14 @@
 #
 # Usage: tb/run.sh [run name filter]
 # Run from the project root. Output goes to build/tb/ unless TB_OUT names another folder.
+# TB_BENCH names the top of an [[extra_bench]] of the design file's sign-off configuration, whose files, runs
+# and defines then replace the design file's bench. Its output goes to build/tb/TOP/.
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
-out=${TB_OUT:-build/tb}
+bench=${TB_BENCH:-}
+out=${TB_OUT:-build/tb${bench:+/$bench}}
 mkdir -p "$out/logs"
 
 # Runs, sources and defines of the configuration's design file
@@ -19,6 +22,46 @@ mapfile -t rtl_files < <(python3 -c 'import json, sys; print("\n".join(json.load
 mapfile -t defines < <(python3 -c 'import json, sys; print("\n".join("+define+" + name for name in json.load(open(sys.argv[1]))["bench"].get("defines", [])))' "$design_json")
 period_ns=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' "$design_json")
 [ "${#runs[@]}" -gt 0 ] && [ "${#rtl_files[@]}" -gt 0 ] && [ -n "$period_ns" ] || { echo "build: FAILED, cannot read $design_json"; exit 1; }
+
+# Files, runs and defines of an extra bench
+# The configuration is the one whose design key names the design file, read with its includes. As in
+# sign-off, the extra bench gets its own defines and not those of the design file's bench.
+top=condor_ce_tb
+bench_files=(tb/condor_ce_tb.sv)
+if [ -n "$bench" ]; then
+  mapfile -t entry < <(python3 -c '
+import glob, sys, tomllib
+
+def load(path):
+    with open(path, "rb") as handle:
+        data = tomllib.load(handle)
+    benches = list(data.get("extra_bench", []))
+    includes = data.get("include", [])
+    for name in [includes] if isinstance(includes, str) else includes:
+        benches += load(name)[1]
+    return data, benches
+
+design, top = sys.argv[1:]
+for path in sorted(glob.glob("signoff/*.toml")):
+    data, benches = load(path)
+    if data.get("design") != design:
+        continue
+    for entry in benches:
+        if entry.get("top") == top:
+            print("config " + path)
+            print("\n".join("file " + name for name in entry.get("files", [])))
+            print("\n".join("run " + plusargs for plusargs in entry.get("plusargs", [])))
+            print("\n".join("define +define+" + name for name in entry.get("defines", [])))
+' "$design_json" "$bench")
+  config=$(printf '%s\n' "${entry[@]}" | sed -n 's/^config //p' | head -1)
+  [ -n "$config" ] || { echo "build: FAILED, no [[extra_bench]] with top $bench for $design_json"; exit 1; }
+  top=$bench
+  mapfile -t bench_files < <(printf '%s\n' "${entry[@]}" | sed -n 's/^file //p')
+  mapfile -t runs < <(printf '%s\n' "${entry[@]}" | sed -n 's/^run //p')
+  mapfile -t defines < <(printf '%s\n' "${entry[@]}" | sed -n 's/^define //p')
+  [ "${#bench_files[@]}" -gt 0 ] && [ "${#runs[@]}" -gt 0 ] || { echo "build: FAILED, $bench in $config has no files or runs"; exit 1; }
+  echo "build: bench $bench from $config"
+fi
 echo "build: $design_json, ${#runs[@]} runs, core_clk ${period_ns} ns${defines:+, ${defines[*]}}"
 
 # Sources in the design file's order
@@ -35,8 +78,10 @@ sources+=(
   "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
   tb/models/sg13g2_slgcp_1.sv
   model/condor_ce_model_pkg.sv
-  tb/condor_ce_tb.sv
 )
+for file in "${bench_files[@]}"; do
+  [ "$file" = model/condor_ce_model_pkg.sv ] || sources+=("$file")
+done
 
 # Build
 # Assertions are enabled explicitly, because Verilator 5.032 and older leave them off by default.
@@ -51,7 +96,7 @@ start=$(date +%s.%N)
 if ! "$verilator" --binary --timing --assert -j "$threads" --build-jobs "$threads" \
     -Wno-fatal -Wno-lint -Wno-style \
     --x-initial unique --x-assign unique +define+FUNCTIONAL --timescale 1ns/1ps \
-    "${defines[@]}" --top-module condor_ce_tb -Mdir "$out/obj" -o condor_ce_tb \
+    "${defines[@]}" --top-module "$top" -Mdir "$out/obj" -o "$top" \
     "${sources[@]}" "${extra_args[@]}" > "$out/logs/build.log" 2>&1; then
   tail -40 "$out/logs/build.log"
   echo "build: FAILED, see $out/logs/build.log"
@@ -74,7 +119,7 @@ for plusargs in "${runs[@]}"; do
   log="$out/logs/$(echo "$name" | tr ',=' '__').log"
   start=$(date +%s.%N)
   # shellcheck disable=SC2086
-  "$out/obj/condor_ce_tb" $plusargs $extra_plusargs +period_ns=$period_ns > "$log" 2>&1
+  "$out/obj/$top" $plusargs $extra_plusargs +period_ns=$period_ns > "$log" 2>&1
   status=$?
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   verdict=$(grep -E "^BENCH (PASS|FAIL)" "$log" | tail -1)

@@ -187,7 +187,7 @@ folder outside the checkout if you want results to survive a clean clone.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command, for both grades side by side: bench, mutants and coverage under `signoff`, the latency against the specification's table, the 125 MHz netlist against release 1.1's, the flow through global placement with its checks, `signoff --early` on the placed database, the floorplan and scan target check, scan shift and four-state |
-| `tb/run.sh [NAME]` | builds the testbench with Verilator, assertions on, and runs every bench run, or those matching NAME (`TB_OUT`, `TB_RTL`, `VERILATOR`, `TB_VERILATOR_ARGS` and `TB_PLUSARGS` change the folder, RTL, tool, build and runs) |
+| `tb/run.sh [NAME]` | builds the testbench with Verilator, assertions on, and runs every bench run, or those matching NAME (`TB_OUT`, `TB_RTL`, `VERILATOR`, `TB_VERILATOR_ARGS` and `TB_PLUSARGS` change the folder, RTL, tool, build and runs; `TB_BENCH=condor_ce_directed_tb` builds the directed testbench of the configuration's `[[extra_bench]]` instead) |
 | `make place` | synthesis, floorplan, scan replacement, power grid, placement and scan stitching |
 | `make final` | clock tree, routing, fill, final database, netlist, DEF and GDS |
 | `make views` | hand-off views: GDS, abstract LEF, netlist, SPEF and Liberty models of both modes at the slow and fast corners, SDC of both modes |
@@ -222,7 +222,7 @@ redone only when the content of its inputs changes.
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `model/` | bit-exact reference model |
-| `tb/` | self-checking top-level testbench |
+| `tb/` | self-checking top-level testbench, and the directed testbench of the initialization edge, the write in the abort cycle and the step change at a symbol boundary |
 | `constraints/` | SDC of the `func` and `shift` modes |
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
 | `scripts/` | the project's own checks |
