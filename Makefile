@@ -18,7 +18,7 @@ export BUILD THREADS GRADE DESIGN_JSON CONFIG_NAME
 
 RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2>/dev/null)
 FLOW_SETTINGS = flow/settings.tcl flow/views.tcl $(if $(GRADE),flow/grade_$(GRADE).tcl)
-LAYOUT_SETTINGS = flow/layout_settings.tcl flow/stage_reports.tcl
+LAYOUT_SETTINGS = flow/layout_settings.tcl flow/stage_reports.tcl $(if $(GRADE),flow/grade_$(GRADE)_layout.tcl)
 # Wire RC of the placement stages, platform or lef (flow/layout_settings.tcl)
 PLACEMENT_RC ?= platform
 export PLACEMENT_RC

@@ -69,9 +69,9 @@ puts [format "Clock tree: trunk of %d stops over %.0f um, %.0f um apart" [expr {
 
 # Place one clock buffer centred on a point, on the row and site grid
 # The buffer is fixed where it lands, so legalization moves its neighbours instead of the trunk.
-proc clock_buffer {name x y input output} {
+proc clock_buffer {name x y input output {cell ""}} {
     global block trunk_cell
-    set master [[ord::get_db] findMaster $trunk_cell]
+    set master [[ord::get_db] findMaster [expr {$cell eq "" ? $trunk_cell : $cell}]]
     set inst [odb::dbInst_create $block $master $name]
     set left [um [expr {$x - [microns [$master getWidth]] / 2}]]
     set bottom [um $y]
@@ -122,6 +122,14 @@ foreach iterm $core_loads {
 set macro_net [odb::dbNet_create $block core_clk_macro]
 $macro_net setSigType CLOCK
 set macro_input [lindex $trunk_nets end-$macro_tap_offset]
+set delay_index 0
+foreach cell $macro_root_delay {
+    set output [odb::dbNet_create $block core_clk_macro_delay_$delay_index]
+    $output setSigType CLOCK
+    clock_buffer clock_macro_delay_$delay_index $end_x [expr {$end_y - 20.0 - 10.0 * $delay_index}] $macro_input $output $cell
+    set macro_input $output
+    incr delay_index
+}
 clock_buffer clock_macro_root $end_x [expr {$end_y - 10.0}] $macro_input $macro_net
 foreach iterm $macro_sinks {
     $iterm connect $macro_net
@@ -133,10 +141,56 @@ foreach iterm $macro_sinks {
 set core_period [get_property [get_clocks core_clk] period]
 create_clock -name core_clk -period $core_period [get_pins clock_trunk_$hops/X]
 create_clock -name core_clk_macro -period $core_period [get_pins clock_macro_root/X]
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+clock_tree_synthesis -root_buf $clock_root_buffer -tree_buf $clock_tree_buffer \
+    -sink_clustering_buffer $clock_leaf_buffer -buf_list $clock_buffers {*}$clock_tree_options \
     -sink_clustering_enable -sink_clustering_size $cluster_size -sink_clustering_max_diameter $cluster_diameter \
     -distance_between_buffers $clock_buffer_distance -repair_clock_nets
 delete_clock [get_clocks core_clk_macro]
+
+# Shrink the leaf buffers
+# The tree builder gives every level below a net's root the root cell. A leaf that drives only flops takes the small
+# leaf cell, unless its output slew at the slow corner would then exceed the leaf slew limit, so long leaf nets keep it.
+set leaf_master [[ord::get_db] findMaster $clock_leaf_buffer]
+set leaves {}
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]] || [[$inst getMaster] getName] ne $clock_root_buffer} continue
+    set flops_only 1
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set master [[$iterm getInst] getMaster]
+        if {[$master isBlock] || [$master findMTerm CLK] eq "NULL" || [$master findMTerm GCLK] ne "NULL"} { set flops_only 0 }
+    }
+    if {$flops_only} { lappend leaves $inst }
+}
+set root_master [[ord::get_db] findMaster $clock_root_buffer]
+foreach inst $leaves { $inst swapMaster $leaf_master }
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set leaves_resized 0
+foreach inst $leaves {
+    set slew [get_property [get_pins [$inst getName]/X] slew_max]
+    if {$slew > $leaf_slew_limit} {
+        $inst swapMaster $root_master
+    } else {
+        incr leaves_resized
+    }
+}
+puts "Clock tree: $leaves_resized of [llength $leaves] leaf buffers made $clock_leaf_buffer"
+
+# Upsize slow buffers
+# The builder's own leaves under the tap drive clusters of gates up to 1,391 um across, and the macro branch's last
+# level drives the macro pins, so any tree buffer above the slew limit takes the next larger cell.
+set next_cell [dict create $clock_leaf_buffer $clock_root_buffer $clock_root_buffer sg13g2_buf_16]
+estimate_parasitics -placement
+set upsized 0
+foreach inst [$block getInsts] {
+    set cell [[$inst getMaster] getName]
+    if {![string match clkbuf_* [$inst getName]] || ![dict exists $next_cell $cell]} continue
+    if {[get_property [get_pins [$inst getName]/X] slew_max] <= $leaf_slew_limit} continue
+    $inst swapMaster [[ord::get_db] findMaster [dict get $next_cell $cell]]
+    incr upsized
+}
+puts "Clock tree: $upsized buffers above the slew limit upsized"
 
 # Legalize the trunk and the tree
 global_connect

@@ -106,7 +106,6 @@ print_corner_timing "ECO, sized"
 # Repair hold on the extraction
 # The clock nets' routes move fast-corner hold by up to 0.045 ns after global route, which the route stage's margin
 # does not cover, so hold is repaired once more here.
-set eco_hold_margin 0.07
 repair_timing -hold -hold_margin $eco_hold_margin
 print_corner_timing "ECO, hold repaired"
 

@@ -63,12 +63,33 @@ set trunk_max_spacing 500
 set trunk_min_spacing 400
 set macro_clock_pins {A_CLK B_CLK}
 
-# The macro branch leaves the trunk this many stops before the register tap.
-set macro_tap_offset 2
+# Macro branch
+# The branch leaves the trunk one stop before the register tap, where release 1.2 took it two stops early under a
+# faster register tree. Cells listed in macro_root_delay go between the trunk and the branch root and trim the lead
+# in steps of about 0.1 ns. Without one the 125 MHz grade's macros led their registers by 0.08 ns more than in
+# release 1.2 at the slow corner (1.151 against 1.073 ns on sign-off's extraction).
+set macro_tap_offset 1
+set macro_root_delay {sg13g2_buf_16}
 
 # Clock tree
-set clock_root_buffer sg13g2_buf_16
+# The tree builder gives its root cell to every level under a gate and to the tap's net roots, and its tree cell to the
+# upper levels of the tap's nets and of the macro branch. Leaves are resized afterwards, below.
+# Gated subtrees span up to 720 x 600 um (aligner stages), so their inner levels drive 2 to 4 loads over 70 to 500 um.
+# sg13g2_buf_4 at every level there put the worst flop at 2.96 ns at the tree stage.
+set clock_root_buffer sg13g2_buf_8
+# Upper levels run 250 to 500 um between branch points with 2 to 4 loads of 8.6 fF. sg13g2_buf_16 there cost about
+# 0.5 mW (estimate) and gained 0.06 ns of insertion.
+set clock_tree_buffer sg13g2_buf_8
+# A leaf drives 4 to 8 flops of 2.9 fF within 60 um, 20 to 40 fF in all. sg13g2_buf_2 put the worst flop at 2.64 ns.
+set clock_leaf_buffer sg13g2_buf_4
+# Output slew at the slow corner, placement estimate. A leaf that would exceed it as sg13g2_buf_4 keeps the root cell,
+# and any tree buffer above it takes the next larger cell. Routed, it gave 110 ps at the flops at the typical corner,
+# against sign-off's 150 ps.
+set leaf_slew_limit 0.15
+# No dummy loads. Release 1.2's 339 dummy inverters balanced the loads of sg13g2_buf_16 leaves.
+set clock_tree_options {-dont_use_dummy_load}
 set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# Clusters of at most 8, the Liberty fanout limit that sign-off applies to clocks
 set cluster_size 8
 set cluster_diameter 60
 set clock_buffer_distance 400
@@ -81,6 +102,7 @@ set cap_margin 40
 set setup_margin 0.1
 set hold_margin 0.1
 set route_hold_margin 0.08
+set eco_hold_margin 0.07
 
 # Global routing
 set routing_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
@@ -104,3 +126,9 @@ set picture_width 800
 
 # The kit's SRAM layouts hold these bit-cell frames empty.
 set empty_cells_allowed {RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)}
+
+# Speed grade
+# A grade's own layout settings are read over those above.
+if {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} {
+    source flow/grade_$::env(GRADE)_layout.tcl
+}

@@ -79,11 +79,12 @@ foreach corner $corners {
 set buffer_roles {
     trunk        {^clock_trunk_\d+$}
     macro_root   {^clock_macro_root$}
+    macro_delay  {^clock_macro_delay_\d+$}
     tree_buffer  {^clkbuf_}
     dummy_load   {^clkload\d+$}
     delay_buffer {^delaybuf_}
 }
-set role_labels [dict create trunk "trunk" macro_root "macro root" tree_buffer "tree buffer" \
+set role_labels [dict create trunk "trunk" macro_root "macro root" macro_delay "macro delay" tree_buffer "tree buffer" \
     dummy_load "dummy load" delay_buffer "delay buffer" gate "clock gate"]
 
 proc cell_function {master} {
@@ -137,7 +138,7 @@ proc load_count {net} {
 # Trace core_clk to its sinks
 # Each cell gets a section and a level, the depth in buffers below its section's root net. The trunk counts from the
 # port, the register tree from core_clk_tap, each gated subtree from its gate's output and the macro branch from
-# core_clk_macro, whose driver clock_macro_root stands at level 0.
+# core_clk_macro, whose driver clock_macro_root and any delay cells ahead of it stand at level 0.
 progress "tracing core_clk"
 set cells [dict create]
 set sinks [dict create]
@@ -197,6 +198,13 @@ while {[llength $frontier]} {
                     set cell_level 0
                     set next_section macro
                     set next_level 0
+                }
+                macro_delay {
+                    if {$section ne "trunk"} { lappend unknown "$name on net [$net getName] of the $section" }
+                    set cell_section macro
+                    set cell_level 0
+                    set next_section trunk
+                    set next_level $level
                 }
                 gate {
                     if {$section ne "register"} { lappend unknown "clock gate $name on net [$net getName] of the $section" }
@@ -856,7 +864,7 @@ if {$power_ready} {
             [format %.3f [tcl::mathop::+ {*}$sums]]]
     }
     set tree_entries {}
-    foreach role {trunk macro_root tree_buffer dummy_load delay_buffer} {
+    foreach role {trunk macro_root macro_delay tree_buffer dummy_load delay_buffer} {
         if {![dict exists $groups $role]} continue
         lappend power_lines [power_line "  [dict get $role_labels $role]" [dict get $groups $role]]
         lappend tree_entries {*}[dict get $groups $role]
