@@ -341,10 +341,11 @@ the RTL plan.
      - medium
      - The input stage drops a beat that arrives while ``init_busy`` is high,
        in its own cycle.
-     - No run. The grade's RTL gates the valid (``beat_valid <= in_valid &
-       ~init_busy``), but the locked testbench does not judge beats in the
-       24 cycles after the sweep, so a mutant that drops the ``init_busy``
-       term would not be caught, and ``make grade-mutants`` has none.
+     - The directed testbench ``tb/condor_ce_directed_tb.sv``, run
+       ``test=init_sweep`` in both configurations: beat 0 in the last cycle
+       of the sweep and in each of the 24 cycles after it, each against the
+       reference model. It fails on a copy of either grade's RTL without the
+       ``init_busy`` term (``runs/clock_power.rst``).
    * - SG-6
      - The specification and the interface described only the 10-cycle
        grade, so a bench written from them would fail on every beat of the
@@ -361,6 +362,76 @@ the RTL plan.
      - low
      - The specification states the no-bypass argument through the abort
        rule: the completing write lands before the next symbol's read.
-     - No run checks this spacing directly. The testbench is locked, and its
-       ``test=restart`` and ``test=random`` runs abort and restart at
-       spacings that were not counted.
+     - The directed testbench, run ``test=abort_write`` in both
+       configurations: a subband completes in the abort cycle and the next
+       symbol's beat 0 reads it, in 12 variants. It fails on a copy whose
+       coefficient write lands two cycles late, or whose decision write lands
+       one cycle late. The decision store's margin is one cycle, because it
+       reads address 0 in the cycle after the abort.
+
+Findings of the clock power review
+----------------------------------
+
+The plan of release 1.3, which rebuilds the register clock tree of both
+grades for power, was reviewed in the same way (``runs/clock_power.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - CP-1
+     - The macro lead has an upper side too. The port-B address, launched by
+       an aligner register on the west edge, loses what the lead gains, and
+       a slower register tree with the macro branch unchanged raises the
+       lead by the tree's growth.
+     - high
+     - The macro branch leaves the trunk one stop later than in release 1.2,
+       and in the 125 MHz grade one ``sg13g2_buf_16`` at the branch root
+       (``macro_root_delay``) takes off the 0.08 ns that the tap move left.
+       Read capture, port-B address and port-A inputs each keep at least
+       +0.2 ns of setup at the slow corner, and port-A hold is checked at
+       both corners.
+     - The macro lead per macro in the tree stage's log and in
+       ``make insertion-signoff``, and the worst setup and hold by macro
+       group before and after, in ``runs/clock_power.rst``.
+   * - CP-2
+     - With small cells at every level the worst flop's insertion grows by
+       0.5 to 0.6 ns and reaches the 2.7 ns cap.
+     - high
+     - ``sg13g2_buf_4`` only at the leaves, and only where the leaf's slew
+       stays within 0.15 ns at the slow corner. The roots under the gates and
+       the upper levels are ``sg13g2_buf_8``, the trunk ``sg13g2_buf_16``, and
+       the levels are as many as before. A tree above 2.55 ns at the clock
+       tree stage is not routed.
+     - The insertion line of each trial at the clock tree stage
+       (``runs/clock_power.rst``), and ``make insertion-signoff`` on the
+       sign-off extraction at both corners.
+   * - CP-3
+     - A tree setting that only one grade needs, shared through common
+       settings, moves the other grade's clocks, worst paths and views.
+     - medium
+     - Both grades use the same tree cells. Two settings differ where a
+       path gave the reason, in ``flow/grade_7p2_layout.tcl``: the 7.2 ns
+       grade takes no delay at the macro branch root, since its lead was
+       within 0.03 ns and its read capture is its worst setup path, and its
+       ECO repairs hold to 0.10 ns for its input stage. Both grades are
+       closed again, and their views and the integration notes carry the new
+       clock latency.
+     - Both grades' sign-off and ``--release`` runs, the views read back,
+       and the integration tables from the release run.
+   * - CP-4
+     - The expected buffer count and the power model did not reproduce
+       release 1.2's figures, so the targets could not be judged from the
+       plan alone.
+     - low
+     - Release 1.2's tree was measured first, by level, with the split of
+       its clock power between internal and switching from the sign-off
+       workload, and the budget in ``doc/floorplan.rst`` was derived from
+       those figures.
+     - ``make clock-tree-report`` on release 1.2's and release 1.3's final
+       databases, in ``runs/clock_power.rst``.

@@ -122,20 +122,77 @@ macros, which lie across the TopMetal1 direction.
 Clock tree
 ----------
 
-``core_clk`` enters on the west edge and runs as a placed trunk of large
-buffers to the centre of the die, 4 stops over 1,440 um, 480 um apart. From
-the last stop a balanced tree with clusters of at most 8 sinks reaches the
-4,703 flops. The 16 macro clock pins hang on a separate branch that leaves
-the trunk one stop early and skips the gate and leaf levels, so that the
-macros are clocked about 1 ns before the registers that feed and capture
-them. The port-A inputs need 0.85 ns (address) and 1.03 ns (write data) of
-hold at the slow corner, and the read-data capture keeps about 0.45 ns of
-setup after a 6.7 ns access.
+``core_clk`` enters on the west edge and runs as a placed trunk of
+``sg13g2_buf_16``, 4 stops over 1,435 um, 478 um apart, to the centre of the
+die. From the last stop the tree builder reaches the 164 clock gates and the
+62 free flops, and each gate has its own subtree of a root and one level of
+leaves, with clusters of at most 8 sinks (the Liberty fanout limit). The 16
+macro clock pins hang on a separate branch that leaves the trunk one stop
+early and skips the gate and leaf levels, so that the macros are clocked
+about 1.0 ns before the registers that feed and capture them. The port-A
+inputs need 0.85 ns (address) and 1.03 ns (write data) of hold at the slow
+corner, and the read-data capture keeps about 0.45 ns of setup after a
+6.7 ns access.
+
+The cells are chosen by level. Leaves are ``sg13g2_buf_4``, the roots under
+the gates and the upper levels ``sg13g2_buf_8``, and any buffer whose slew
+would exceed 0.15 ns at the slow corner takes the next larger cell. In the
+125 MHz grade one ``sg13g2_buf_16`` between the trunk and the macro branch
+root holds the macro lead at release 1.2's value. The tree has no dummy
+loads. ``flow/layout_settings.tcl`` gives the reason for each setting.
 
 The budget at the slow corner is 2.7 ns of insertion delay at every flop and
-macro clock pin: at most 1.2 ns for the trunk and 0.7 ns for gates and
-leaves, with the rest as margin. ``scripts/report_insertion.tcl`` measures it
-on the routed database.
+macro clock pin: at most 1.2 ns for the trunk and 1.0 ns for the tree, gates
+and leaves, with the rest as margin. A tree above 2.55 ns at the clock tree
+stage is not routed. ``scripts/report_insertion.tcl`` measures it on the
+routed database and on sign-off's extraction.
+
+Clock power
+-----------
+
+The clock network draws power in two parts. Switching power charges the
+capacitance of the clock nets, which is the wire, the input pins of the tree's
+own buffers and the clock pins of the sinks. Internal power is drawn inside
+the buffers and grows with their size. Release 1.2 built every level of the
+tree from ``sg13g2_buf_16`` (17 fF input), so its buffers loaded the tree
+more than its sinks did, and their internal power was two thirds of the
+total.
+
+.. list-table:: Clock capacitance and power of release 1.2, 125 MHz grade, typical corner (``make clock-tree-report`` on the 1.2 layout and sign-off's workload)
+   :header-rows: 1
+
+   * - Part
+     - Capacitance (pF)
+     - Power (mW)
+   * - Buffer input pins, 1,669 cells
+     - 24.1
+     -
+   * - Sink clock pins, 4,611 flops, 164 gates, 16 macro pins
+     - 14.6
+     -
+   * - Wire
+     - 32.4
+     -
+   * - Switching, all of the above
+     - 71.2
+     - 6.9
+   * - Internal, buffers and gates
+     -
+     - 13.3
+   * - Clock network
+     -
+     - 20.3
+
+The tree of release 1.3 keeps the same topology, so the wire and the sinks
+stay, and only the buffers shrink. With about 1,050 leaves of 3.7 fF and
+about 250 roots, upper-level and delay cells of 8.6 fF, the buffer pins fall
+from 24.1 to about 6 pF and the net capacitance to about 53 pF, which scales
+the switching power to about 5.1 mW. Internal power per transition falls
+roughly with drive strength, a quarter for ``sg13g2_buf_4`` and a half for
+``sg13g2_buf_8``, which gives about 4.3 mW with the gates. The estimate is
+9.4 mW at 8.0 ns and, with the 7.2 ns grade's higher rate and slightly larger
+tree, about 10.7 mW at 7.2 ns, against limits of 12.0 and 13.4 mW. The
+measured figures are in ``runs/clock_power.rst``.
 
 ``cfg_clk`` enters on the north edge and clocks the 92 flops of the bridge
 behind the north-west corner through a plain tree.

@@ -96,6 +96,13 @@ Timing and extraction
      - Resized cells change pin capacitance and their nets are rerouted after
        the repair. The ECO sizes to a margin of 0.55 ns for it.
      - A second sizing round on the new extraction.
+   * - The ECO's hold repair reads the west inputs' hold up to 0.024 ns
+       better than sign-off does (7.2 ns grade, trial t8: +0.071 ns against
+       +0.047 ns at ``in_sample_im[10]``, ``runs/clock_power.rst``).
+     - Both count the input budget from the mean register arrival, which
+       each finds on its own parasitics. The 7.2 ns grade's ECO repairs hold
+       to 0.10 ns for it (``flow/grade_7p2_layout.tcl``).
+     - Sign-off's SPEF read by the ECO.
    * - The fast-corner insertion figure (0.979 ns at the worst flop, release
        1.1, ``make insertion-signoff`` on c98013d) pairs the SRAM Liberty at
        -55 C with the sign-off run's -40 C parasitics.
@@ -142,6 +149,23 @@ Layout and power
        but the multi-pin nets of those macros (the shared read address) still
        see the offset.
      - A placer release that models turned macros.
+   * - The register clock tree is less balanced than release 1.2's. Sign-off
+       reads a clock skew of 0.545 ns and a port skew of 0.177 ns in the
+       125 MHz grade and 0.468 and 0.201 ns in the 7.2 ns grade (release
+       1.2: port skew 0.070 and 0.071 ns), in the sign-off runs with
+       ``--record`` of 78f3299's layouts (``runs/clock_power.rst``).
+     - The tree builder gives every level under a gate one cell, so the flow
+       resizes the leaves to ``sg13g2_buf_4`` after the builder has balanced
+       the tree, and the tree has no dummy loads. The port skew stays inside
+       sign-off's bound of 300 ps.
+     - A tree builder that takes a leaf cell under the gates, or a balancing
+       step after the resizing.
+   * - The macro lead is held in steps of about 0.1 ns, so it lands near
+       release 1.2's value rather than on it (``runs/clock_power.rst``).
+     - The tap moves by a trunk stop and the root delay by one
+       ``sg13g2_buf_16``.
+     - A smaller delay cell at the branch root, if a path needs the last
+       hundredths.
    * - ``repair_tie_fanout`` gives every load a tie cell of its own, with or
        without ``-max_fanout``.
      - The flow shares the ties in a step of its own
@@ -209,13 +233,6 @@ Hand-off views
      - The 125 MHz grade's netlist is frozen, and the new grade was
        synthesized with the Liberty of its layout from the start.
      - The 125 MHz grade moved to 0.1.3 at the next change of its RTL.
-   * - No run checks the 7.2 ns grade's drop of a beat in the last cycle of
-       the initialization sweep (SG-5), nor the read of a subband two cycles
-       after its completing write when beat 0 follows an abort (SG-7).
-     - The testbench is locked. It leaves the 24 cycles after the sweep
-       unjudged, and its abort runs were not counted for that spacing.
-     - A directed case in a second testbench of the project, under
-       ``[[extra_bench]]``.
 
 .. note::
 

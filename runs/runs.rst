@@ -239,3 +239,53 @@ standard-cell area.
      - 0
      - 651,751 / 641,307
      - :doc:`release_1.2`
+   * - clock tree trials t1 to t6 on release 1.2's placed databases (both grades)
+     - 377d71a with trial tree settings
+     - clock tree stage; t4 global route and stopped in detailed routing. t1 and t6 over the 2.55 ns insertion bar, t5 not adopted
+     - t4: -0.085 (global route)
+     - t4: -0.98
+     -
+     - 0
+     -
+     -
+     - :doc:`clock_power`
+   * - clock tree trial t7, sg13g2_buf_8 upper levels, macro root delay
+     - 377d71a with trial tree settings
+     - global route
+     - +0.098 / +0.072
+     - 0
+     -
+     - 0
+     -
+     -
+     - :doc:`clock_power`
+   * - clock tree trial t8, t7 without the macro root delay
+     - 377d71a with trial tree settings
+     - final; sign-off timing, clocks and power. 7.2 ns grade's hold under the release's +0.05
+     - +0.557 / +0.453
+     - 0
+     - +0.072 / +0.047 (fast)
+     - 0
+     -
+     -
+     - :doc:`clock_power`
+   * - clock tree trial t9, t8 with the 7.2 ns grade's ECO hold margin 0.10
+     - 377d71a with trial tree settings
+     - stopped in the ECO's detailed routing, replaced by t10
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`clock_power`
+   * - clock tree t10, the settings of 78f3299
+     - 78f3299 (flow files), built in a separate checkout
+     - final; sign-off timing, clocks and power
+     - +0.601 (125 MHz)
+     - 0
+     - +0.071 (fast, 125 MHz)
+     - 0
+     -
+     - 615,421 (125 MHz)
+     - :doc:`clock_power`
