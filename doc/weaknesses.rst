@@ -3,7 +3,7 @@ Known weaknesses
 
 These are the known weaknesses of the block, its checks and its flow, as of
 the release that the README names. None of them breaks a target of the
-specification or a check of the release 1.1 sign-off run. Each entry gives
+specification or a check of the release 1.3 sign-off runs. Each entry gives
 the reason it stands and what would close it, and each figure names the run
 that made it or says that no run record gives it. An entry is removed only
 by the change that closes it. The 7.2 ns grade's own entries are listed last.
@@ -157,9 +157,20 @@ Layout and power
      - The tree builder gives every level under a gate one cell, so the flow
        resizes the leaves to ``sg13g2_buf_4`` after the builder has balanced
        the tree, and the tree has no dummy loads. The port skew stays inside
-       sign-off's bound of 300 ps.
+       sign-off's bound (0.5 ns with macros). Hold repair added about 260
+       buffers in each grade (423 to 682 and 429 to 691).
      - A tree builder that takes a leaf cell under the gates, or a balancing
        step after the resizing.
+   * - The macro clock pins see up to 150 ps of slew at the typical corner
+       by the worse edge (125 MHz grade; 141 ps in the 7.2 ns grade; release
+       1.2: 110 ps), from ``make clock-tree-report`` on the runs with
+       ``--record`` of 78f3299's layouts.
+     - The macro branch's last level is partly ``sg13g2_buf_8``, upsized only
+       where the placement estimate passed the slew limit. Sign-off's slew
+       check reads the flop clock pins, and the macros' own Liberty limits
+       pass.
+     - ``sg13g2_buf_16`` on the macro branch's last level, with the lead
+       trimmed again at the branch root.
    * - The macro lead is held in steps of about 0.1 ns, so it lands near
        release 1.2's value rather than on it (``runs/clock_power.rst``).
      - The tap moves by a trunk stop and the root delay by one
@@ -237,4 +248,5 @@ Hand-off views
 .. note::
 
    The 7.2 ns grade's layout figures are in ``runs/speed_grade_7p2.rst`` and
-   ``runs/release_1.2.rst``.
+   ``runs/release_1.2.rst``, and since release 1.3 in ``runs/clock_power.rst``
+   and ``runs/release_1.3.rst``.

@@ -219,3 +219,186 @@ none. The clock report showed gate clock pins at up to 158 ps of slew at the
 typical corner, behind the builder's own ``sg13g2_buf_4`` leaves that drive
 clusters of gates, and the macro pins at 145 ps. Since then any tree buffer
 above the slew limit takes the next larger cell.
+
+The tree of release 1.3
+-----------------------
+
+The settings of 78f3299 were built in a separate checkout from release 1.2's
+placed databases at the release's thread counts (8 and 7) and signed off
+whole with ``signoff run ... --record`` (SIGNOFF PASS, 28 passed in each
+grade, the lock not applicable outside the project folder). Those runs wrote
+``runs/signoff.csv`` of d018ade, and the figures below are theirs. The
+release run rebuilt both grades from d018ade (``runs/release_1.3.rst``).
+
+.. list-table:: Release 1.3 clock tree of ``core_clk``, by section
+   :header-rows: 1
+
+   * - Section, level
+     - 125 MHz grade
+     - 7.2 ns grade
+   * - trunk, 4 stops
+     - 4 ``sg13g2_buf_16``
+     - 4 ``sg13g2_buf_16``
+   * - macro branch
+     - root and one ``sg13g2_buf_16`` delay, 5 ``sg13g2_buf_8`` and 2
+       ``sg13g2_buf_16`` (upsized for slew)
+     - root, 5 ``sg13g2_buf_8`` and 2 ``sg13g2_buf_16``
+   * - roots under the gates
+     - 164 ``sg13g2_buf_8``
+     - 166 ``sg13g2_buf_8``
+   * - leaves under the gates
+     - 1,013 ``sg13g2_buf_4``, 34 ``sg13g2_buf_8``, 3 ``sg13g2_buf_16``
+     - 1,037 ``sg13g2_buf_4``, 22 ``sg13g2_buf_8``, 3 ``sg13g2_buf_16``
+   * - dummy loads
+     - none
+     - none
+   * - cells on ``core_clk``, area
+     - 1,363, 22,798 um2
+     - 1,374, 22,881 um2
+   * - clock-tree class with ``cfg_clk``
+     - 1,396 cells, 23,377 um2
+     - 1,407 cells, 23,460 um2
+   * - capacitance, typical: buffer pins, sinks, wire, total
+     - 6.8, 14.6, 32.9, 54.3 pF
+     - 6.8, 14.8, 35.6, 57.2 pF
+   * - clock power: internal, switching, total
+     - 4.94, 5.35, 10.29 mW
+     - 5.49, 6.03, 11.53 mW
+   * - flop clock slew, typical, mean and max
+     - 47.8 and 111.6 ps
+     - 49.9 and 113.6 ps
+   * - gate and macro clock slew, typical, max
+     - 109.8 and 150.4 ps
+     - 123.4 and 141.4 ps
+
+The budget of ``doc/floorplan.rst`` expected about 53 pF, 5.1 mW of
+switching and 4.3 mW of internal power at 8.0 ns. The tree measured 54.3 pF,
+5.35 mW and 4.94 mW, a total of 10.29 mW against the estimate of 9.4 mW,
+because 56 delay buffers of ``sg13g2_buf_8`` (0.93 mW) balance the gated
+branches against the free flops. The wire stayed at 33 pF, so the switching
+part fell by a fifth and the internal part by almost two thirds.
+
+.. list-table:: Before and after, sign-off figures (release 1.2 rebuilt from 377d71a; release 1.3 from the runs with ``--record`` above)
+   :header-rows: 1
+
+   * - Figure
+     - 125 MHz, 1.2
+     - 125 MHz, 1.3
+     - 7.2 ns, 1.2
+     - 7.2 ns, 1.3
+   * - clock network power (limit 12.0 and 13.4 mW)
+     - 20.33 mW
+     - 10.29 mW
+     - 23.16 mW
+     - 11.53 mW
+   * - total power (estimate)
+     - 89.09 mW
+     - 79.06 mW
+     - 99.39 mW
+     - 87.76 mW
+   * - clock-tree buffer area (limit 32,000 um2)
+     - 64,025 um2
+     - 23,377 um2
+     - 65,012 um2
+     - 23,460 um2
+   * - setup, ``func`` slow (at least +0.40 ns)
+     - +0.515 ns
+     - +0.601 ns
+     - +0.497 ns
+     - +0.461 ns
+   * - hold, fast, both modes (at least +0.05 ns)
+     - +0.071 ns
+     - +0.071 ns
+     - +0.071 ns
+     - +0.090 ns
+   * - flop insertion max, sign-off extraction, slow (at most 2.7 ns)
+     - 2.158 ns
+     - 2.621 ns
+     - 2.190 ns
+     - 2.520 ns
+   * - clock latency (sign-off's mean arrival), skew
+     - 1.96, 0.197 ns (1.1)
+     - 2.260, 0.545 ns
+     - 1.973, 0.225 ns
+     - 2.213, 0.468 ns
+   * - port skew, slow
+     - 0.070 ns
+     - 0.177 ns
+     - 0.071 ns
+     - 0.201 ns
+   * - macro lead, slow, mean (min to max)
+     - 1.073 (1.014 to 1.143) ns
+     - 1.047 (0.962 to 1.124) ns
+     - 1.065 (0.990 to 1.109) ns
+     - 1.066 (0.969 to 1.211) ns
+   * - macro lead, fast, mean
+     - 0.457 ns
+     - 0.408 ns
+     - 0.454 ns
+     - 0.421 ns
+   * - hold buffers
+     - 423
+     - 682
+     - 429
+     - 691
+   * - placed cells, cell area
+     - 37,466, 651,751 um2
+     - 37,434, 615,421 um2
+     - 35,449, 641,307 um2
+     - 35,387, 604,057 um2
+
+.. list-table:: Worst slack by macro group, sign-off extraction, ns (release 1.2 / release 1.3)
+   :header-rows: 1
+
+   * - Group
+     - 125 MHz setup, slow
+     - 125 MHz hold, fast
+     - 7.2 ns setup, slow
+     - 7.2 ns hold, fast
+   * - read data from the macros
+     - +1.309 / +1.271
+     - +1.774 / +1.825
+     - +0.497 / +0.461
+     - +1.765 / +1.710
+   * - port-A address
+     - +5.521 / +5.577
+     - +0.155 / +0.262
+     - +4.778 / +4.730
+     - +0.302 / +0.278
+   * - port-A write data
+     - +5.922 / +5.935
+     - +0.130 / +0.097
+     - +4.858 / +4.904
+     - +0.146 / +0.124
+   * - port-A enables and masks
+     - +4.734 / +4.768
+     - +0.387 / +0.353
+     - +4.463 / +4.368
+     - +0.341 / +0.348
+   * - port-B address
+     - +1.262 / +1.695
+     - +0.433 / +0.419
+     - +1.085 / +1.056
+     - +0.247 / +0.280
+   * - port-B enables
+     - +3.752 / +3.581
+     - +0.519 / +0.504
+     - +2.411 / +3.114
+     - +0.433 / +0.473
+
+Port-A hold at the slow corner was also read: +0.430 / +0.718 (address) and
++0.322 / +0.299 ns (write data) at 125 MHz, +0.776 / +0.772 and
++0.351 / +0.372 ns at 7.2 ns. The group slacks come from a script outside
+the project that reads sign-off's layout and SPEF with the flow's corners and
+constraints, so they are a reading of this record, not a project check.
+
+What the tree cost is plain in the table. Insertion grew by 0.33 to 0.46 ns
+and stays under 2.7 ns. The skew of the register clocks more than doubled,
+because the leaves are resized after the builder has balanced the tree and
+there are no dummy loads, which added about 260 hold buffers in each grade
+(4,200 um2) and raised the port skew to 0.18 and 0.20 ns, inside sign-off's
+0.5 ns bound with macros. The macro branch's last level, half
+``sg13g2_buf_8``, gives the macro clock pins up to 150 ps of slew at the
+typical corner by the worse edge (release 1.2: 110 ps). Sign-off's slew
+check reads the 4,703 flop clock pins only and its Liberty check passes the
+macro pins. These are listed in ``doc/weaknesses.rst``.

@@ -279,13 +279,23 @@ standard-cell area.
      - -
      - -
      - :doc:`clock_power`
-   * - clock tree t10, the settings of 78f3299
-     - 78f3299 (flow files), built in a separate checkout
-     - final; sign-off timing, clocks and power
-     - +0.601 (125 MHz)
+   * - clock tree t10, the settings of 78f3299, signoff run with --record in a separate checkout
+     - 78f3299, d018ade records
+     - final, SIGNOFF PASS (28 passed, lock not applicable) in both grades
+     - +0.601 / +0.461
      - 0
-     - +0.071 (fast, 125 MHz)
+     - +0.071 / +0.090 (fast)
      - 0
-     -
-     - 615,421 (125 MHz)
+     - 0
+     - 615,421 / 604,057
      - :doc:`clock_power`
+   * - release 1.3, make signoff and --release of both grades from a clean checkout
+     - d018ade
+     - make signoff exit 0; SIGNOFF PASS twice in each grade
+     - +0.601 / +0.461
+     - 0
+     - +0.071 / +0.090 (fast)
+     - 0
+     - 0
+     - 615,421 / 604,057
+     - :doc:`release_1.3`

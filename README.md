@@ -13,48 +13,60 @@ with seven 512x32 coefficient macros and one 512x16 decision macro.
 
 ## Status
 
-Release 1.2 holds two speed grades of the block, each signed off by its own
-configuration. From a clean checkout of commit 377d71a, with `build/` empty,
-`make signoff` rebuilt both grades side by side to GDS, wrote their views,
-passed the own checks and gave SIGNOFF PASS for each, and
+Release 1.3 holds both speed grades with a rebuilt clock tree, each signed off
+by its own configuration. From a clean checkout of commit d018ade, with
+`build/` empty, `make signoff` rebuilt both grades side by side to GDS, wrote
+their views, passed the own checks and gave SIGNOFF PASS for each, and
 `signoff run ... --release` gave SIGNOFF PASS with nothing open for each
-(`runs/release_1.2.rst`). The last step of that `make signoff`, the
-125 MHz grade's integration tables, stopped on the constraints' new period
-variable. The generator was fixed in 489624f and the tables written from the
-same build; a whole `make signoff` of 489624f was not run.
+(`runs/release_1.3.rst`).
 
 | Grade | Configuration | `core_clk` | Latency | Verdict |
 |---|---|---|---|---|
-| 125 MHz | `signoff/condor_ce.toml` | 8.0 ns | 10 cycles | SIGNOFF PASS, release 1.2, 377d71a |
-| 7.2 ns | `signoff/condor_ce_7p2.toml` | 7.2 ns (138.9 MHz) | 11 cycles | SIGNOFF PASS, release 1.2, 377d71a |
+| 125 MHz | `signoff/condor_ce.toml` | 8.0 ns | 10 cycles | SIGNOFF PASS, release 1.3, d018ade |
+| 7.2 ns | `signoff/condor_ce_7p2.toml` | 7.2 ns (138.9 MHz) | 11 cycles | SIGNOFF PASS, release 1.3, d018ade |
 
-The 125 MHz grade is release 1.1's design. Its synthesized netlist equals
-release 1.1's byte for byte (`make compare-release`, run by `make signoff`),
-and its layout and figures equal release 1.1's. The outline is frozen at core
-2,370.24 x 1,580.04 um and die 2,390.40 x 1,602.72 um (3,831,142 um2 against
-the goal of at most 3,831,500 um2) for both grades (`doc/floorplan.rst`).
+The synthesized netlists of both grades equal their releases' byte for byte:
+the 125 MHz grade's release 1.1's (c98013d) and the 7.2 ns grade's release
+1.2's (377d71a), by `make compare-release` in `make signoff` and in CI. The
+outline is frozen at core 2,370.24 x 1,580.04 um and die 2,390.40 x
+1,602.72 um (3,831,142 um2 against the goal of at most 3,831,500 um2) for both
+grades (`doc/floorplan.rst`).
 
 | Target (specification) | Limit | 125 MHz grade | 7.2 ns grade |
 |---|---|---|---|
-| Clock period, `core_clk`, slow corner, 5% OCV, 0.25 ns uncertainty | 8.0 ns / 7.2 ns, TNS 0 | setup +0.515 ns | setup +0.497 ns |
-| Clock period, `cfg_clk`; scan shift | 20 ns; 40 ns | met; worst +2.120 ns | met; worst +1.624 ns |
-| Hold, 50 ps uncertainty, fast corner, both modes | slack >= 0 | +0.071 ns | +0.071 ns |
-| West input delay | 3.6 ns | worst +0.515 ns, port skew 0.070 ns | worst +1.826 ns, port skew 0.071 ns |
-| East output delay | 4.4 ns | worst +1.352 ns | worst +0.785 ns |
+| Clock period, `core_clk`, slow corner, 5% OCV, 0.25 ns uncertainty | 8.0 ns / 7.2 ns, TNS 0 | setup +0.601 ns | setup +0.461 ns |
+| Clock period, `cfg_clk`; scan shift | 20 ns; 40 ns | met; shift setup +2.247 ns | met; shift setup +1.723 ns |
+| Hold, 50 ps uncertainty, fast corner, both modes | slack >= 0 | +0.071 ns | +0.090 ns |
+| West input delay | 3.6 ns | worst +0.601 ns, port skew 0.177 ns | worst +1.173 ns, port skew 0.201 ns |
+| East output delay | 4.4 ns | worst +1.412 ns | worst +0.939 ns |
 | Register port on `cfg_clk` | 8 ns | met | met |
 | Crossing bound | one `core_clk` period | 8.0 ns | 7.2 ns |
-| Clock insertion at every flop and macro pin, sign-off extraction, slow corner | <= 2.7 ns | 2.158 ns worst flop, macros 0.944 to 0.987 ns | 2.190 ns worst flop, macros 0.959 to 1.003 ns |
+| Clock insertion at every flop and macro pin, sign-off extraction, slow corner | <= 2.7 ns | 2.621 ns worst flop, macros 1.222 to 1.306 ns | 2.520 ns worst flop, macros 1.141 to 1.223 ns |
 | Decision in to coefficients out | <= 13 cycles, fixed, per grade | 10 cycles for every subband | 11 cycles for every subband |
 | Throughput | 512 beats in 512 cycles | 512 | 512 |
-| Static IR drop per rail | <= 3% | 0.07% (0.79 mV) at 89.1 mW | 0.09% (1.08 mV) at 99.4 mW |
-| Power on the sustained workload (estimate) | | 89.1 mW, of which 40.7 mW in the macros | 99.4 mW, of which 45.3 mW in the macros |
-| Cells | about 31,000 plus the grade's stages | 29,858 logic cells, 37,466 placed | 28,224 logic cells, 35,449 placed |
-| Cell area, utilization | | 651,751 um2, 47.9% | 641,307 um2, 47.6% |
+| Static IR drop per rail | <= 3% | 0.05% (0.62 mV) at 79.1 mW | 0.06% (0.67 mV) at 87.8 mW |
+| Power on the sustained workload (estimate) | | 79.1 mW, of which 40.7 mW in the macros and 10.3 mW in the clock network | 87.8 mW, of which 45.3 mW in the macros and 11.5 mW in the clock network |
+| Cells | about 31,000 plus the grade's stages | 29,858 logic cells, 37,434 placed | 28,224 logic cells, 35,387 placed |
+| Cell area, utilization | | 615,421 um2, 47.0% | 604,057 um2, 46.6% |
 | Coverage | 90% lines and branches | 97.6% and 96.1% | 97.7% and 96.2% |
 | Mutants | 26 of 30, 14 of 20, one in every added stage | 30 of 30, 20 of 20 | 30 of 30, 20 of 20; `make grade-mutants` 7 of 7 |
 | DRC, LVS | clean | 0 markers with the full deck, LVS clean | 0 markers with the full deck, LVS clean |
 
-Every figure in the table is from the release 1.2 run on 377d71a. Figures
+The clock targets of release 1.3 are met in both grades.
+
+| Release 1.3 target | Limit | 125 MHz grade | 7.2 ns grade |
+|---|---|---|---|
+| Clock network power, sustained workload, typical corner | <= 12.0 mW / 13.4 mW | 10.29 mW (release 1.2: 20.33) | 11.53 mW (release 1.2: 23.16) |
+| Clock-tree buffer area | <= 32,000 um2 | 23,377 um2 (64,025) | 23,460 um2 (65,012) |
+| Setup, `func`, slow | >= +0.40 ns | +0.601 ns | +0.461 ns |
+| Hold, fast, both modes | >= +0.05 ns | +0.071 ns | +0.090 ns |
+| Macro lead, slow, mean over the macros | release 1.2's | 1.047 ns (1.073) | 1.066 ns (1.065) |
+| Macro read data, port-B address, port-A address and write data, setup, slow | >= +0.2 ns each | +1.271, +1.695, +5.577, +5.935 ns | +0.461, +1.056, +4.730, +4.904 ns |
+| Netlists | release 1.2's | identical | identical |
+
+Every figure in the tables is from the release 1.3 run on d018ade, except the
+macro group slacks, which are read from that run's layout and SPEF by a
+script outside the project (`runs/clock_power.rst`). Figures
 marked "estimate" rest on the kit's SRAM Liberty, whose macro power is a
 typical table, and on activity from a simulation without cell delays. No
 check is open, so there is no `signoff/pending`. The known weaknesses of the
@@ -63,6 +75,40 @@ would close it, in `doc/weaknesses.rst`.
 
 ![Layout of the 7.2 ns grade](runs/layout_7p2.png)
 
+## Release 1.3
+
+Release 1.3 rebuilds the register clock tree of both grades for power, as a
+change of the layout only. The synthesized netlists, the outline, pins, macro
+places, grid and clock trunk are those of release 1.2 (`make
+compare-release` holds each grade's netlist to its release's, byte for byte).
+`runs/clock_power.rst` gives release 1.2's tree by level, the trials, and the
+figures before and after, and `runs/release_1.3.rst` the release run.
+Findings CP-1 to CP-4 are in `doc/design_review.rst`.
+
+- Release 1.2 built every level of the tree from `sg13g2_buf_16`, so the
+  buffers' own inputs (24 pF) loaded the tree more than the sinks (15 pF) and
+  their internal power was two thirds of the 20.3 mW clock power. The leaves
+  are now `sg13g2_buf_4`, the roots under the gates and the upper levels
+  `sg13g2_buf_8`, and the tree has no dummy loads. The tree builder gives one
+  cell to every level under a gate, so the flow resizes the leaves by query
+  after it, keeping a larger cell wherever the slew at the slow corner would
+  pass 0.15 ns (`flow/cts.tcl`, `flow/layout_settings.tcl`).
+- The macro branch leaves the trunk one stop later, and in the 125 MHz grade
+  one `sg13g2_buf_16` at the branch root holds the macros' lead over their
+  registers at release 1.2's value. The 7.2 ns grade's ECO repairs hold to
+  0.10 ns for its input stage (`flow/grade_7p2_layout.tcl`).
+- Clock power fell from 20.3 to 10.3 mW at 8.0 ns and from 23.2 to 11.5 mW at
+  7.2 ns, and the tree's area from 64,025 to 23,377 um2 and from 65,012 to
+  23,460 um2. The cost is 0.33 to 0.46 ns more insertion, twice the clock
+  skew and about 260 more hold buffers in each grade (`doc/weaknesses.rst`).
+- A directed testbench (`tb/condor_ce_directed_tb.sv`, under
+  `[[extra_bench]]` in both configurations) drives beats at the end of the
+  initialization sweep (SG-5), a read after a write in the abort cycle (SG-7)
+  and a step change at a back-to-back symbol boundary, which kills the 7.2 ns
+  grade's mutant `shift_from_s6` on every seed.
+- `make clock-tree-report` tabulates the clock network by level from a final
+  database and sign-off's power, and `make signoff` runs it on both grades.
+
 ## Release 1.2
 
 Release 1.2 adds the 7.2 ns grade beside the 125 MHz grade, in the same
@@ -70,7 +116,10 @@ outline with the same pins, macros, macro places and power grid, so that it
 drops into the chip's slot of the 125 MHz block. `runs/speed_grade_7p2.rst`
 gives the trial on release 1.1's layout, the causes and the changes, and
 `runs/release_1.2.rst` the release run. Findings SG-1 to SG-7 are in
-`doc/design_review.rst`.
+`doc/design_review.rst`. Release 1.2's `make signoff` on 377d71a stopped in its last
+step, the 125 MHz grade's integration tables, on the constraints' period
+variable; the generator was fixed in 489624f and the tables written from the
+same build.
 
 - The grade registers the beat at the west edge (`rtl/condor_ce_input_stage.sv`)
   before the aligner judges it. Timed at 7.2 ns, release 1.1 failed 38
@@ -186,7 +235,7 @@ folder outside the checkout if you want results to survive a clean clone.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command, for both grades side by side: bench, mutants and coverage under `signoff`, the latency against the specification's table, the 125 MHz netlist against release 1.1's, the flow through global placement with its checks, `signoff --early` on the placed database, the floorplan and scan target check, scan shift and four-state |
+| `make ci` | the test command, for both grades side by side: bench, mutants and coverage under `signoff`, the latency against the specification's table, each grade's netlist against its release's, the flow through global placement with its checks, `signoff --early` on the placed database, the floorplan and scan target check, scan shift and four-state |
 | `tb/run.sh [NAME]` | builds the testbench with Verilator, assertions on, and runs every bench run, or those matching NAME (`TB_OUT`, `TB_RTL`, `VERILATOR`, `TB_VERILATOR_ARGS` and `TB_PLUSARGS` change the folder, RTL, tool, build and runs; `TB_BENCH=condor_ce_directed_tb` builds the directed testbench of the configuration's `[[extra_bench]]` instead) |
 | `make place` | synthesis, floorplan, scan replacement, power grid, placement and scan stitching |
 | `make final` | clock tree, routing, fill, final database, netlist, DEF and GDS |
@@ -197,9 +246,10 @@ folder outside the checkout if you want results to survive a clean clone.
 | `make insertion` | the flow's estimate of clock insertion at every flop and macro pin, against the 2.7 ns limit |
 | `make insertion-signoff` | clock insertion on the sign-off run's database and slow and fast parasitics |
 | `make cell-classes` | placed cells and area by class, failing on a cell that fits no class |
+| `make clock-tree-report` | the clock network by level and cell from the final database, with slew, insertion, macro lead, capacitance and the clock power from the sign-off run |
 | `make compare-netlists REV=...` | synthesizes the working tree and a revision and requires identical netlists |
-| `make signoff` | both grades from a clean checkout, side by side (`THREADS` for the 125 MHz grade, `GRADE_THREADS` for the 7.2 ns grade): the netlist comparison with release 1.1, the own checks, `signoff run` of each configuration, the latency check, insertion on its parasitics, the view read-back, the cell classes, the grade's mutants and `make records` |
-| `make compare-release` | synthesizes release 1.1 (c98013d) with its own flow files and requires the 125 MHz netlist to equal it byte for byte |
+| `make signoff` | both grades from a clean checkout, side by side (`THREADS` for the 125 MHz grade, `GRADE_THREADS` for the 7.2 ns grade): the netlist comparison with each grade's release, the own checks, `signoff run` of each configuration, the latency check, insertion on its parasitics, the view read-back, the cell classes, the clock tree report, the grade's mutants and `make records` |
+| `make compare-release` | synthesizes the grade's release (c98013d for 125 MHz, 377d71a with `GRADE=7p2`) with its own flow files and requires the netlist to equal it byte for byte |
 | `make latency-table` | compares the latency that the grade's sign-off run measured with the specification's Latency by grade table |
 | `make grade-mutants` | seven mutants in the 7.2 ns grade's added stages, each of which the locked testbench must fail |
 | `make grade-trial` | times a 125 MHz sign-off layout with the 7.2 ns grade's constraints and counts the endpoints by group |
