@@ -17,6 +17,7 @@ OPENROAD ?= openroad
 export BUILD THREADS GRADE DESIGN_JSON CONFIG_NAME
 
 RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2>/dev/null)
+RTL_DEFINES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1])).get("defines", [])))' $(DESIGN_JSON) 2>/dev/null)
 FLOW_SETTINGS = flow/settings.tcl flow/views.tcl $(if $(GRADE),flow/grade_$(GRADE).tcl)
 LAYOUT_SETTINGS = flow/layout_settings.tcl flow/stage_reports.tcl $(if $(GRADE),flow/grade_$(GRADE)_layout.tcl)
 # Wire RC of the placement stages, platform or lef (flow/layout_settings.tcl)
@@ -57,7 +58,7 @@ $(BUILD)/synth.stamp: $(DESIGN_JSON) $(RTL_FILES) flow/synth.tcl flow/abc.script
 
 $(BUILD)/synth.v: $(BUILD)/synth.stamp
 	@rm -f $@
-	RTL_FILES="$(RTL_FILES)" $(YOSYS) -c flow/synth.tcl 2>&1 | tee $(LOGS)/synth.log | grep -E '^(Synthesis|ERROR)' || true
+	RTL_FILES="$(RTL_FILES)" RTL_DEFINES="$(RTL_DEFINES)" $(YOSYS) -c flow/synth.tcl 2>&1 | tee $(LOGS)/synth.log | grep -E '^(Synthesis|ERROR)' || true
 	@grep -q '^Synthesis:' $(LOGS)/synth.log && test -s $@ || { tail -30 $(LOGS)/synth.log; exit 1; }
 	@cat $(BUILD)/reports/synth_cells.rpt
 

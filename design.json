@@ -12,6 +12,7 @@
     "rtl/condor_ce_decision_ram.sv",
     "rtl/condor_ce_decision_store.sv",
     "rtl/condor_ce_init.sv",
+    "rtl/condor_ce_input_stage.sv",
     "rtl/condor_ce_output_bank.sv",
     "rtl/condor_ce_pn_gen.sv",
     "rtl/condor_ce_prediction.sv",

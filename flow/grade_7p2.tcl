@@ -6,6 +6,4 @@ set sdc_files [dict create \
     shift constraints/condor_ce_7p2_shift.sdc]
 
 # Synthesis
-# The grade is synthesized with the Liberty that its layout stages and sign-off time with.
-set cell_libs $timing_cell_libs
 set synth_period_ps 7200

@@ -16,19 +16,16 @@ foreach master [list $coefficient_macro $decision_macro] {
     lappend macro_lefs $kit_dir/sg13g2_sram/lef/$master.lef
 }
 set corner_names {slow typ fast}
-set cell_libs [dict create \
-    slow $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-    typ $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
-    fast $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
 
-# Sign-off times the cells with the flow platform's copy of the kit's Liberty (revision 0.1.3), and libs.ref holds 0.1.4,
-# whose tables put some register paths 0.27 ns apart at the slow corner. The layout stages time with the platform's
-# copy, so that repair sees sign-off's delays. Synthesis keeps libs.ref, so that the frozen netlist stays as it is.
-set platform_lib_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
-set timing_cell_libs [dict create]
-foreach corner $corner_names {
-    dict set timing_cell_libs $corner $platform_lib_dir/[file tail [dict get $cell_libs $corner]]
-}
+# Cell Liberty of every stage
+# Synthesis, layout, views and sign-off read the flow platform's copy of the kit's Liberty (revision 0.1.3), the
+# one that sign-off times with. The kit's libs.ref holds 0.1.4, whose tables put some register paths 0.27 ns apart
+# at the slow corner.
+set cell_lib_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
+set cell_libs [dict create \
+    slow $cell_lib_dir/sg13g2_stdcell_slow_1p08V_125C.lib \
+    typ $cell_lib_dir/sg13g2_stdcell_typ_1p20V_25C.lib \
+    fast $cell_lib_dir/sg13g2_stdcell_fast_1p32V_m40C.lib]
 set macro_corner_suffix [dict create slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C]
 set macro_libs [dict create]
 foreach corner $corner_names {

@@ -11,8 +11,12 @@ foreach lib [dict get $macro_libs slow] {
     yosys read_liberty -lib $lib
 }
 
-# Read the RTL
-yosys read_slang -D SYNTHESIS --top $design {*}$::env(RTL_FILES)
+# Read the RTL with the grade's defines
+set defines [list -D SYNTHESIS]
+foreach name [expr {[info exists ::env(RTL_DEFINES)] ? $::env(RTL_DEFINES) : ""}] {
+    lappend defines -D $name
+}
+yosys read_slang {*}$defines --top $design {*}$::env(RTL_FILES)
 yosys setattr -unset init
 yosys hierarchy -check -top $design
 

@@ -1,8 +1,8 @@
 # Kit views for OpenROAD sessions
 
 proc read_libraries {corner} {
-    global timing_cell_libs macro_libs
-    read_liberty -corner $corner [dict get $timing_cell_libs $corner]
+    global cell_libs macro_libs
+    read_liberty -corner $corner [dict get $cell_libs $corner]
     foreach lib [dict get $macro_libs $corner] {
         read_liberty -corner $corner $lib
     }

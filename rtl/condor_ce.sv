@@ -3,6 +3,8 @@ module condor_ce
   import condor_ce_pkg::*;
 #(
   parameter int LEAK_TERMS = 8,
+  parameter bit INPUT_STAGE = GRADE_7P2,
+  parameter int SHIFT_STAGE = GRADE_7P2 ? 7 : 6,
   localparam int SET_BITS = set_bits(LEAK_TERMS)
 ) (
   // west edge
@@ -144,6 +146,43 @@ module condor_ce
     .address (init_address)
   );
 
+  // Register the beat at the west edge
+  // The 7.2 ns grade gives the wires from the west pins a cycle of their own.
+  logic beat_valid;
+  logic [INDEX_BITS-1:0] beat_index;
+  logic [SAMPLE_BITS-1:0] beat_sample_re;
+  logic [SAMPLE_BITS-1:0] beat_sample_im;
+  logic [DECISION_BITS-1:0] beat_decision;
+  logic beat_pilot;
+
+  if (INPUT_STAGE) begin : g_input_stage
+    condor_ce_input_stage u_input_stage (
+      .clk            (core_clk),
+      .rst_n          (core_pipe_rst_n),
+      .scan_en        (scan_en),
+      .init_busy      (init_busy),
+      .in_valid       (in_valid),
+      .in_index       (in_index),
+      .in_sample_re   (in_sample_re),
+      .in_sample_im   (in_sample_im),
+      .in_decision    (in_decision),
+      .in_pilot       (in_pilot),
+      .beat_valid     (beat_valid),
+      .beat_index     (beat_index),
+      .beat_sample_re (beat_sample_re),
+      .beat_sample_im (beat_sample_im),
+      .beat_decision  (beat_decision),
+      .beat_pilot     (beat_pilot)
+    );
+  end else begin : g_input_ports
+    assign beat_valid = in_valid;
+    assign beat_index = in_index;
+    assign beat_sample_re = in_sample_re;
+    assign beat_sample_im = in_sample_im;
+    assign beat_decision = in_decision;
+    assign beat_pilot = in_pilot;
+  end
+
   // Align the beats and run the pipeline
   logic [8:0] stage_valid;
   logic history_read;
@@ -166,12 +205,12 @@ module condor_ce
     .clk              (core_clk),
     .rst_n            (core_pipe_rst_n),
     .scan_en          (scan_en),
-    .in_valid         (in_valid),
-    .in_index         (in_index),
-    .in_sample_re     (in_sample_re),
-    .in_sample_im     (in_sample_im),
-    .in_decision      (in_decision),
-    .in_pilot         (in_pilot),
+    .in_valid         (beat_valid),
+    .in_index         (beat_index),
+    .in_sample_re     (beat_sample_re),
+    .in_sample_im     (beat_sample_im),
+    .in_decision      (beat_decision),
+    .in_pilot         (beat_pilot),
     .init_busy        (init_busy),
     .active_mode      (active_mode),
     .active_step      (active_step),
@@ -280,7 +319,8 @@ module condor_ce
 
   // Refine the set
   condor_ce_update #(
-    .LEAK_TERMS (LEAK_TERMS)
+    .LEAK_TERMS  (LEAK_TERMS),
+    .SHIFT_STAGE (SHIFT_STAGE)
   ) u_update (
     .clk         (core_clk),
     .scan_en     (scan_en),

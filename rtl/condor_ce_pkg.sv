@@ -1,6 +1,14 @@
 // Condor-CE shared sizes
 package condor_ce_pkg;
 
+  // speed grade
+  // The 7.2 ns grade registers the beat at the west edge and shifts the update in stage 7.
+`ifdef CONDOR_CE_GRADE_7P2
+  localparam bit GRADE_7P2 = 1'b1;
+`else
+  localparam bit GRADE_7P2 = 1'b0;
+`endif
+
   // subbands and addresses
   localparam int SUBBANDS = 512;
   localparam int INDEX_BITS = 9;

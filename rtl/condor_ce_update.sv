@@ -2,7 +2,8 @@
 module condor_ce_update
   import condor_ce_pkg::*;
 #(
-  parameter int LEAK_TERMS = 8
+  parameter int LEAK_TERMS = 8,
+  parameter int SHIFT_STAGE = 6
 ) (
   input  logic clk,
   input  logic scan_en,
@@ -50,6 +51,34 @@ module condor_ce_update
 
     for (genvar position = 0; position < ROUND_BITS; position++) begin : g_position
       assign round_below[step_class][position] = step[step_class] > position + 1;
+    end
+  end
+
+  // Carry the step set and the freeze into stage 7
+  // The shift by the class exponent runs in stage 7 when SHIFT_STAGE is 7, so it needs the subband's own copy.
+  // step_s6 changes when subband 0 of the next symbol enters stage 6, while the last subband of this one is
+  // still in stage 7.
+  if (SHIFT_STAGE == 7) begin : g_late_step
+    logic [STEP_CLASSES*STEP_BITS-1:0] step_s7;
+    logic freeze_s7;
+    logic step_clk;
+
+    condor_ce_clock_gate u_gate_step (
+      .clk       (clk),
+      .enable    (stage_valid[6]),
+      .scan_en   (scan_en),
+      .gated_clk (step_clk)
+    );
+
+    always_ff @(posedge step_clk) begin
+      step_s7 <= step_s6;
+      freeze_s7 <= freeze_s6;
+    end
+
+    logic [STEP_BITS-1:0] shift_s7 [STEP_CLASSES];
+
+    for (genvar step_class = 0; step_class < STEP_CLASSES; step_class++) begin : g_shift_class
+      assign shift_s7[step_class] = step_s7[STEP_BITS * step_class +: STEP_BITS];
     end
   end
 
@@ -153,27 +182,53 @@ module condor_ce_update
       );
 
       // shift by the class exponent
-      // The freeze clears the delta after the shift rather than the digits,
-      // which keeps it off the path through the multiplier.
-      logic signed [PRODUCT_BITS-1:0] shifted;
-      logic signed [PRODUCT_BITS-1:0] delta;
       logic signed [PRODUCT_BITS-1:0] delta_s7;
       logic signed [BITS-1:0] old_s7;
-      logic delta_clk;
 
-      assign shifted = rounded >>> step[STEP_CLASS];
-      assign delta = freeze_s6 ? '0 : shifted;
+      if (SHIFT_STAGE == 7) begin : g_late_shift
+        // register the rounded product
+        logic signed [PRODUCT_BITS-1:0] rounded_s7;
+        logic rounded_clk;
 
-      condor_ce_clock_gate u_gate_delta (
-        .clk       (clk),
-        .enable    (stage_valid[6]),
-        .scan_en   (scan_en),
-        .gated_clk (delta_clk)
-      );
+        condor_ce_clock_gate u_gate_rounded (
+          .clk       (clk),
+          .enable    (stage_valid[6]),
+          .scan_en   (scan_en),
+          .gated_clk (rounded_clk)
+        );
 
-      always_ff @(posedge delta_clk) begin
-        delta_s7 <= delta;
-        old_s7 <= old_s6;
+        always_ff @(posedge rounded_clk) begin
+          rounded_s7 <= rounded;
+          old_s7 <= old_s6;
+        end
+
+        // The shift and the freeze run in stage 7, after the register, so that the multiplier and its adder
+        // have stage 6 to themselves.
+        logic signed [PRODUCT_BITS-1:0] shifted;
+
+        assign shifted = rounded_s7 >>> g_late_step.shift_s7[STEP_CLASS];
+        assign delta_s7 = g_late_step.freeze_s7 ? '0 : shifted;
+      end else begin : g_early_shift
+        // The freeze clears the delta after the shift rather than the digits,
+        // which keeps it off the path through the multiplier.
+        logic signed [PRODUCT_BITS-1:0] shifted;
+        logic signed [PRODUCT_BITS-1:0] delta;
+        logic delta_clk;
+
+        assign shifted = rounded >>> step[STEP_CLASS];
+        assign delta = freeze_s6 ? '0 : shifted;
+
+        condor_ce_clock_gate u_gate_delta (
+          .clk       (clk),
+          .enable    (stage_valid[6]),
+          .scan_en   (scan_en),
+          .gated_clk (delta_clk)
+        );
+
+        always_ff @(posedge delta_clk) begin
+          delta_s7 <= delta;
+          old_s7 <= old_s6;
+        end
       end
 
       // add and saturate

@@ -397,7 +397,7 @@ if {![file isdirectory $signoff_dir]} {
 }
 set sources [dict create]
 foreach corner $corners {
-    regsub {^sg13g2_stdcell_(.*)\.lib$} [file tail [dict get $timing_cell_libs $corner]] {\1} corner_tag
+    regsub {^sg13g2_stdcell_(.*)\.lib$} [file tail [dict get $cell_libs $corner]] {\1} corner_tag
     set matches [lsearch -all -inline -glob $signoff_spefs */$corner_tag*.spef]
     set preferred [lsearch -all -inline -exact $matches [file join $signoff_dir parasitics $corner_tag.spef]]
     if {[llength $preferred] == 1} {

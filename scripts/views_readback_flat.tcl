@@ -18,7 +18,7 @@ if {$source eq "views"} {
     # The libs.ref copy carries pin capacitance ranges. A netlist session applies them, while OpenROAD drops them when
     # it reads the library after the database, as the session that wrote the model does. They move heavily loaded
     # paths by about 0.3 ns at the slow corner.
-    read_liberty [dict get $timing_cell_libs $corner]
+    read_liberty [dict get $cell_libs $corner]
     foreach lib [dict get $macro_libs $corner] {
         read_liberty $lib
     }
