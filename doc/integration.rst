@@ -322,9 +322,35 @@ To shift the chains:
 database, in simulation without cell delays, and checks that every chain
 shifts by exactly its length, alone and with the other domain.
 
-The constraints time the ``func`` and ``shift`` modes only. A capture cycle,
-with ``scan_en`` low and ``test_mode`` high, is not a mode of the block's SDC
-and was not signed off. You must time it in your test flow.
+Each stuck-at pattern is applied in one capture cycle between a load and an
+unload of the chains. To apply a capture cycle:
+
+#. After the last shift of the load, hold ``test_mode`` high and take
+   ``scan_en`` low. Every flop then takes its functional input, and every
+   clock gate follows its functional enable, because its test enable is
+   ``scan_en``.
+#. Apply the functional inputs and hold them, and both resets, steady
+   through the cycle. Strobe the functional outputs before the capture edge.
+#. Pulse exactly one of ``core_clk`` and ``cfg_clk`` once, with the 40 ns
+   period of the shift clock, and leave the other clock stopped.
+#. Take ``scan_en`` high again and unload the chains.
+
+Generate the patterns of the two clock domains separately, so that no
+pattern pulses both clocks in one capture cycle. The register port crossing
+has no hold margin between the clocks once the chains have been loaded. With
+both clocks pulsed, a value launched from a ``cfg_clk`` register reaches the
+first ``core_clk`` register of the crossing before that register's own edge,
+and every pattern through the bridge would fail on the tester.
+
+The ``capture`` constraints are ``constraints/condor_ce_capture.sdc`` and,
+for the 7.2 ns grade, ``constraints/condor_ce_7p2_capture.sdc``. They give
+the functional ports budgets of 16 ns (40% of the period) against their own
+clocks, with minimum budgets of 0, bound the register port crossings to one
+``core_clk`` period as ``func`` does, and check no hold across them, which
+the rule above makes safe. Sign-off times ``capture`` at the slow and fast
+corners in both grades. ``make views`` writes no timing model or constraint
+view of ``capture``, and the port timing table above covers ``func`` and
+``shift`` only.
 
 Generated tables
 ----------------

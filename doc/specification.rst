@@ -372,6 +372,10 @@ Clocks and modes
      - 40 ns
      - 40 ns
      - ``test_mode`` = 1, ``scan_en`` = 1
+   * - ``capture``
+     - 40 ns
+     - 40 ns
+     - ``test_mode`` = 1, ``scan_en`` = 0
 
 Every flop is a scan flop. There are eight chains, seven on ``core_clk`` and
 one on ``cfg_clk``, and no chain ends on the first stage of a synchronizer.
@@ -379,3 +383,18 @@ Data banks are behind integrated clock gates enabled by the valid of the data
 entering them, and each register and notch word behind a gate enabled by its
 write strobe. Valid bits and ``out_valid`` are never gated. The gates' test
 enable is ``scan_en``.
+
+A stuck-at pattern is loaded in ``shift``, applied in one capture cycle and
+unloaded in ``shift``. In the capture cycle ``test_mode`` stays high, so the
+reset synchronizers remain bypassed, and ``scan_en`` is low, so every flop
+takes its functional input and every clock gate follows its functional
+enable. The functional inputs and both resets are held steady through the
+cycle.
+
+A capture cycle must pulse exactly one clock, ``core_clk`` or ``cfg_clk``.
+The register port crossing has no hold margin between the two clocks once
+the chains have been loaded. If both clocks were pulsed, a value launched
+from a ``cfg_clk`` register would reach the first ``core_clk`` register of
+the crossing before that register's own edge, and the pattern would fail.
+The ``capture`` constraints therefore bound the crossings as ``func`` does
+and check no hold across them.

@@ -18,12 +18,6 @@ Test and scan
    * - Weakness
      - Reason
      - What would close it
-   * - The scan capture cycle is no SDC mode and is not timed.
-     - The specification names two modes, ``func`` and ``shift``. In capture
-       the registers run on ``core_clk`` with ``test_mode`` high and
-       ``scan_en`` low, which neither mode describes.
-     - A third SDC (``test_mode`` 1, ``scan_en`` 0) timed at both corners by
-       the sign-off run.
    * - No ATPG and no fault coverage.
      - Scan is checked by a shift simulation through every chain
        (``make scan-shift``), which shows the chains and nothing about the

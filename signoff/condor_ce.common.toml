@@ -19,6 +19,23 @@ reason = "scan flops and chains are inserted by the flow after synthesis"
 workload = "test=workload,seed=1"
 mode = "func"
 
+# Capture budgets of the functional ports, which the tester holds: 40% of the capture period, as the scan ports in shift
+[[timing.port]]
+name = "in_*"
+modes = ["capture"]
+input_ns = [0.0, 16.0]
+
+[[timing.port]]
+name = "out_*"
+modes = ["capture"]
+output_ns = [0.0, 16.0]
+
+[[timing.port]]
+name = "reg_*"
+modes = ["capture"]
+input_ns = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+
 # Clock-domain crossings of the register port
 [[crossing]]
 scheme = "synchroniser"
@@ -58,6 +75,13 @@ modes = ["func"]
 from = ["cfg_rst_n"]
 to = ["u_resets.u_cfg_reset_cfg.first_stage", "u_resets.u_cfg_reset_cfg.second_stage"]
 reason = "outside reset pin, asserted asynchronously in its own domain and released through two cfg_clk flops"
+
+# Reset inputs in capture
+[[crossing]]
+scheme = "other"
+modes = ["capture"]
+from = ["core_rst_n", "cfg_rst_n"]
+reason = "test_mode bypasses the reset synchronizers, so the resets reach the registers straight from the pins; the tester holds both steady through a capture cycle"
 
 # Kit decks
 # A release run leaves the extra rules out above 10,000 cells, so every whole run checks them. They take about

@@ -39,6 +39,13 @@ modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.25]
 
+# Clocks, modes, floorplan: full scan; its capture cycle runs at the scan clock, 25 MHz
+[[timing.clock]]
+name = "*"
+modes = ["capture"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.25]
+
 # Every port, clocks included
 [[timing.port]]
 name = "*"

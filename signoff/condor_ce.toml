@@ -20,6 +20,10 @@ sdc = ["constraints/condor_ce_func.sdc"]
 name = "shift"
 sdc = ["constraints/condor_ce_shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/condor_ce_capture.sdc"]
+
 # Directed bench: end of the sweep, write in the abort cycle, commit at a back-to-back boundary
 [[extra_bench]]
 top = "condor_ce_directed_tb"

@@ -39,6 +39,13 @@ modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.25]
 
+# Clocks, modes, floorplan: full scan; its capture cycle runs at the scan clock, 25 MHz
+[[timing.clock]]
+name = "*"
+modes = ["capture"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.25]
+
 # Every port, clocks included
 [[timing.port]]
 name = "*"
@@ -81,10 +88,12 @@ figure = "bench_symbol_cycles"
 min = 512
 max = 512
 
-# Targets: decision in to coefficients out at most 13 cycles
+# Targets: decision in to coefficients out at most 13 cycles, fixed; the specification fixes
+# the 7.2 ns grade at 11 cycles, which chip integration relies on
 [[goal]]
 figure = "bench_latency_cycles"
-max = 13
+min = 11
+max = 11
 
 # Speed grade: the frozen outline of the 125 MHz grade, kept so that the grade fits its slot
 # (die 2,390.40 x 1,602.72 um)

@@ -20,6 +20,10 @@ sdc = ["constraints/condor_ce_7p2_func.sdc"]
 name = "shift"
 sdc = ["constraints/condor_ce_7p2_shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/condor_ce_7p2_capture.sdc"]
+
 # Directed bench, as in the 125 MHz configuration
 # Sign-off gives an extra bench its own defines only, not those of the design file's bench.
 [[extra_bench]]
