@@ -313,6 +313,7 @@ signoff-grade: $(BUILD)/final.gds power-sources views
 	signoff run $(CONFIG) --out $(SIGNOFF_DIR)
 	$(MAKE) latency-table-selftest
 	$(MAKE) insertion-signoff-selftest insertion-signoff
+	$(MAKE) macro-paths-selftest
 	$(MAKE) views-access-selftest views-readback
 	$(MAKE) cell-classes-selftest
 	$(MAKE) clock-tree-report-selftest
@@ -401,6 +402,73 @@ insertion-signoff-selftest:
 	fi
 	@grep -m1 '^Insertion: FAIL clock net core_clk_tap lacks parasitics' $(LOGS)/insertion_signoff_bare.log || \
 	    { tail -20 $(LOGS)/insertion_signoff_bare.log; echo "insertion-signoff-selftest: no failure of core_clk_tap"; exit 1; }
+
+# Macro path timing on sign-off's layout and parasitics
+.PHONY: macro-paths macro-paths-selftest
+MACRO_PATHS = $(OPENROAD) -exit -no_init -threads $(THREADS) scripts/macro_paths.tcl
+MACRO_PATHS_SLOW = CORNER=slow ODB=$(SIGNOFF_DIR)/layout/final.odb SPEF=$(SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef
+MACRO_PATHS_FAST = CORNER=fast ODB=$(SIGNOFF_DIR)/layout/final.odb SPEF=$(SIGNOFF_DIR)/parasitics/fast_1p32V_m40C.spef
+MACRO_PATHS_BAD = $(BUILD)/macro_paths_bad
+
+macro-paths:
+	@mkdir -p $(LOGS)
+	$(MACRO_PATHS_SLOW) REPORT=$(BUILD)/reports/macro_paths_slow.rpt $(MACRO_PATHS) 2>&1 | tee $(LOGS)/macro_paths_slow.log
+	$(MACRO_PATHS_FAST) REPORT=$(BUILD)/reports/macro_paths_fast.rpt $(MACRO_PATHS) 2>&1 | tee $(LOGS)/macro_paths_fast.log
+
+macro-paths-selftest:
+	@mkdir -p $(LOGS) $(MACRO_PATHS_BAD)
+	@echo "macro-paths-selftest: a setup limit of 10 ns must fail"
+	@if SETUP_LIMIT=10.0 $(MACRO_PATHS_SLOW) REPORT=$(MACRO_PATHS_BAD)/setup.rpt $(MACRO_PATHS) \
+	    > $(LOGS)/macro_paths_setup.log 2>&1; then \
+	    cat $(LOGS)/macro_paths_setup.log; echo "macro-paths-selftest: the setup limit passed"; exit 1; \
+	fi
+	@for group in "read data" "port-A address" "port-B address"; do \
+	    grep -m1 "^Macro paths: FAIL slow $$group setup .* under +10.000" $(LOGS)/macro_paths_setup.log || \
+	    { tail -20 $(LOGS)/macro_paths_setup.log; echo "macro-paths-selftest: no setup failure of $$group"; exit 1; }; \
+	done
+	@echo "macro-paths-selftest: a hold limit of 2 ns must fail at the fast corner"
+	@if HOLD_LIMIT=2.0 $(MACRO_PATHS_FAST) REPORT=$(MACRO_PATHS_BAD)/hold.rpt $(MACRO_PATHS) \
+	    > $(LOGS)/macro_paths_hold.log 2>&1; then \
+	    cat $(LOGS)/macro_paths_hold.log; echo "macro-paths-selftest: the hold limit passed"; exit 1; \
+	fi
+	@grep -m1 '^Macro paths: FAIL fast port-A write data hold .* under +2.000' $(LOGS)/macro_paths_hold.log || \
+	    { tail -20 $(LOGS)/macro_paths_hold.log; echo "macro-paths-selftest: no hold failure"; exit 1; }
+	@echo "macro-paths-selftest: a missing database must fail"
+	@if CORNER=slow ODB=$(BUILD)/missing.odb SPEF=$(SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef \
+	    REPORT=$(MACRO_PATHS_BAD)/missing_odb.rpt $(MACRO_PATHS) > $(LOGS)/macro_paths_missing_odb.log 2>&1; then \
+	    cat $(LOGS)/macro_paths_missing_odb.log; echo "macro-paths-selftest: the missing database passed"; exit 1; \
+	fi
+	@grep -m1 '^Macro paths: FAIL cannot read .*missing.odb' $(LOGS)/macro_paths_missing_odb.log || \
+	    { tail -20 $(LOGS)/macro_paths_missing_odb.log; echo "macro-paths-selftest: no failure to read"; exit 1; }
+	@echo "macro-paths-selftest: a missing SPEF must fail"
+	@if CORNER=slow ODB=$(SIGNOFF_DIR)/layout/final.odb SPEF=$(BUILD)/missing.spef \
+	    REPORT=$(MACRO_PATHS_BAD)/missing_spef.rpt $(MACRO_PATHS) > $(LOGS)/macro_paths_missing_spef.log 2>&1; then \
+	    cat $(LOGS)/macro_paths_missing_spef.log; echo "macro-paths-selftest: the missing SPEF passed"; exit 1; \
+	fi
+	@grep -m1 '^Macro paths: FAIL cannot read SPEF' $(LOGS)/macro_paths_missing_spef.log || \
+	    { tail -20 $(LOGS)/macro_paths_missing_spef.log; echo "macro-paths-selftest: no failure to read"; exit 1; }
+	@echo "macro-paths-selftest: a SPEF without the core_clk_macro net must fail"
+	@awk '/^\*NAME_MAP/ { map = 1 } map && $$2 == "core_clk_macro" { id = $$1 } \
+	    /^\*D_NET / { skip = ($$2 == id || $$2 == "core_clk_macro") } !skip { print } /^\*END/ { skip = 0 }' \
+	    $(SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef > $(MACRO_PATHS_BAD)/slow.spef
+	@if CORNER=slow ODB=$(SIGNOFF_DIR)/layout/final.odb SPEF=$(MACRO_PATHS_BAD)/slow.spef \
+	    REPORT=$(MACRO_PATHS_BAD)/bare.rpt $(MACRO_PATHS) > $(LOGS)/macro_paths_bare.log 2>&1; then \
+	    cat $(LOGS)/macro_paths_bare.log; echo "macro-paths-selftest: the SPEF without core_clk_macro passed"; exit 1; \
+	fi
+	@grep -m1 '^Macro paths: FAIL clock net core_clk_macro lacks parasitics' $(LOGS)/macro_paths_bare.log || \
+	    { tail -20 $(LOGS)/macro_paths_bare.log; echo "macro-paths-selftest: no failure of core_clk_macro"; exit 1; }
+	@echo "macro-paths-selftest: groups without pins or paths must fail"
+	@if MACRO_GROUPS=tests/cases/macro_paths_wrong_groups.tcl $(MACRO_PATHS_SLOW) REPORT=$(MACRO_PATHS_BAD)/groups.rpt \
+	    $(MACRO_PATHS) > $(LOGS)/macro_paths_groups.log 2>&1; then \
+	    cat $(LOGS)/macro_paths_groups.log; echo "macro-paths-selftest: the wrong groups passed"; exit 1; \
+	fi
+	@for pattern in 'port-A select: no pin of .* matches A_CS' 'port-B write data: no constrained setup path' \
+	    'delay trims: no pin of .* has setup and hold arcs'; do \
+	    grep -m1 "^Macro paths: FAIL $$pattern" $(LOGS)/macro_paths_groups.log || \
+	    { tail -20 $(LOGS)/macro_paths_groups.log; echo "macro-paths-selftest: no failure '$$pattern'"; exit 1; }; \
+	done
+	@echo "macro-paths-selftest: sign-off's layout must pass"
+	@$(MAKE) --no-print-directory macro-paths
 
 # Records of a whole run: worst paths, pin table, clock arrivals and the integration tables
 SIGNOFF_DIR = build/signoff/$(CONFIG_NAME)
