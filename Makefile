@@ -555,9 +555,10 @@ latency-table-selftest:
 	@echo "latency-table-selftest: the specification's table must pass"
 	$(LATENCY_TABLE) --spec $(SPEC) 2>&1 | tee $(LOGS)/latency_table.log
 
-# Netlist of each grade against its release: the 125 MHz grade's of release 1.1, the 7.2 ns grade's of release 1.2
+# Netlist of each grade against release 1.4's, first synthesized at b642ddd from the one top and update and the one
+# Liberty
 .PHONY: compare-release compare-release-selftest
-REVISION ?= $(if $(GRADE),377d71a,c98013d)
+REVISION ?= b642ddd
 
 compare-release: $(BUILD)/synth.v
 	@mkdir -p $(LOGS)

@@ -47,7 +47,9 @@ files=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1])
 for file in $files; do
   [ -s "$tree/$file" ] || fail "$revision lacks RTL file $file"
 done
-echo "compare_release_netlist: exported $revision, $(wc -w <<< "$files") RTL files"
+defines=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1])).get("defines", [])))' "$tree/$design_json") ||
+  fail "cannot read the defines of $revision's $design_json"
+echo "compare_release_netlist: exported $revision, $(wc -w <<< "$files") RTL files${defines:+, defines $defines}"
 
 # Synthesize as the revision's make synth did
 # The run is made from inside the exported tree with the revision's default BUILD for the grade, so that its own
@@ -58,10 +60,10 @@ mkdir -p "$tree/$out/logs"
 log=$tree/$out/logs/synth.log
 echo "compare_release_netlist: synthesizing $revision with its own flow/synth.tcl"
 if [ -n "$grade" ]; then
-  (cd "$tree" && env GRADE="$grade" DESIGN_JSON="$design_json" BUILD=$out RTL_FILES="$files" \
+  (cd "$tree" && env GRADE="$grade" DESIGN_JSON="$design_json" BUILD=$out RTL_FILES="$files" RTL_DEFINES="$defines" \
     timeout "$limit" "$yosys" -c flow/synth.tcl > "$log" 2>&1)
 else
-  (cd "$tree" && env -u GRADE -u DESIGN_JSON BUILD=$out RTL_FILES="$files" \
+  (cd "$tree" && env -u GRADE -u DESIGN_JSON BUILD=$out RTL_FILES="$files" RTL_DEFINES="$defines" \
     timeout "$limit" "$yosys" -c flow/synth.tcl > "$log" 2>&1)
 fi
 status=$?
