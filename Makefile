@@ -218,7 +218,7 @@ route: $(BUILD)/routed.odb
 eco: $(BUILD)/eco.odb
 final: $(BUILD)/final.gds
 
-$(BUILD)/cts.stamp: $(BUILD)/placed.odb flow/cts.tcl $(LAYOUT_SETTINGS) $(FLOW_SETTINGS) $(SDC_FILES) FORCE
+$(BUILD)/cts.stamp: $(BUILD)/placed.odb flow/cts.tcl flow/clock_balance.tcl $(LAYOUT_SETTINGS) $(FLOW_SETTINGS) $(SDC_FILES) FORCE
 	$(stamp)
 
 $(BUILD)/cts.odb: $(BUILD)/cts.stamp
@@ -308,6 +308,7 @@ signoff-7p2:
 # Whole sign-off of one grade
 signoff-grade: $(BUILD)/final.gds power-sources views
 	$(MAKE) compare-release-selftest
+	$(MAKE) equivalence-selftest
 	$(MAKE) own-checks SCAN_DATABASE=$(BUILD)/final.odb
 	$(MAKE) insertion
 	signoff run $(CONFIG) --out $(SIGNOFF_DIR)
@@ -580,6 +581,37 @@ compare-release-selftest: $(BUILD)/synth.v
 	    { tail -20 $(LOGS)/compare_release_altered.log; echo "compare-release-selftest: no failure at the altered cell"; exit 1; }
 	@echo "compare-release-selftest: the netlist of the working tree must pass"
 	scripts/compare_release_netlist.sh $(REVISION) $(BUILD)/synth.v 2>&1 | tee $(LOGS)/compare_release.log
+
+# RTL of each grade against the grade's RTL of release 1.3, proven with eqy
+.PHONY: equivalence equivalence-selftest
+EQUIVALENCE_REVISION ?= d018ade
+# The self-test moves the update's shift a stage: early in the 7.2 ns grade, late in the 125 MHz grade.
+EQUIVALENCE_SHIFT = $(if $(GRADE),6,7)
+EQUIVALENCE_ALTERED = $(BUILD)/equivalence_shift_$(EQUIVALENCE_SHIFT)
+
+equivalence:
+	@mkdir -p $(LOGS)
+	scripts/equivalence.sh $(EQUIVALENCE_REVISION) 2>&1 | tee $(LOGS)/equivalence.log
+
+equivalence-selftest:
+	@mkdir -p $(LOGS)
+	@echo "equivalence-selftest: RTL with the update's shift in stage $(EQUIVALENCE_SHIFT) must fail"
+	@rm -rf $(EQUIVALENCE_ALTERED) && mkdir -p $(EQUIVALENCE_ALTERED) && cp -r rtl $(EQUIVALENCE_ALTERED)/rtl
+	@sed -i 's/parameter int SHIFT_STAGE = GRADE_7P2 ? 7 : 6,/parameter int SHIFT_STAGE = $(EQUIVALENCE_SHIFT),/' \
+	    $(EQUIVALENCE_ALTERED)/rtl/condor_ce.sv
+	@if cmp -s rtl/condor_ce.sv $(EQUIVALENCE_ALTERED)/rtl/condor_ce.sv; then \
+	    echo "equivalence-selftest: no SHIFT_STAGE default to change in rtl/condor_ce.sv"; exit 1; \
+	fi
+	@diff rtl/condor_ce.sv $(EQUIVALENCE_ALTERED)/rtl/condor_ce.sv | grep '^>' || true
+	@if EQUIVALENCE_RTL=$(EQUIVALENCE_ALTERED)/rtl EQUIVALENCE_WORK=$(EQUIVALENCE_ALTERED) \
+	    scripts/equivalence.sh $(EQUIVALENCE_REVISION) > $(LOGS)/equivalence_altered.log 2>&1; then \
+	    cat $(LOGS)/equivalence_altered.log; echo "equivalence-selftest: the moved shift passed"; exit 1; \
+	fi
+	@grep -m1 '^equivalence: FAIL partition condor_ce\.u_update\.g_term\.[0-9]*\.g_part\.[0-9]*\.shifted ' \
+	    $(LOGS)/equivalence_altered.log || \
+	    { tail -20 $(LOGS)/equivalence_altered.log; echo "equivalence-selftest: no failure at the shift"; exit 1; }
+	@echo "equivalence-selftest: the working tree's RTL must pass"
+	scripts/equivalence.sh $(EQUIVALENCE_REVISION) 2>&1 | tee $(LOGS)/equivalence.log
 
 # Endpoint count of a 125 MHz sign-off layout timed with the 7.2 ns grade's constraints
 .PHONY: grade-trial

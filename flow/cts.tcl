@@ -130,7 +130,7 @@ foreach cell $macro_root_delay {
     set macro_input $output
     incr delay_index
 }
-clock_buffer clock_macro_root $end_x [expr {$end_y - 10.0}] $macro_input $macro_net
+clock_buffer clock_macro_root $end_x [expr {$end_y - 10.0}] $macro_input $macro_net $macro_root_cell
 foreach iterm $macro_sinks {
     $iterm connect $macro_net
 }
@@ -191,6 +191,153 @@ foreach inst [$block getInsts] {
     incr upsized
 }
 puts "Clock tree: $upsized buffers above the slew limit upsized"
+
+# Drive the macro clock pins with the largest buffer
+# The branch's last level drives the clock pins of two macros over up to 280 um of wire.
+set macro_drivers 0
+foreach iterm $macro_sinks {
+    foreach candidate [[$iterm getNet] getITerms] {
+        if {![$candidate isOutputSignal]} continue
+        set driver [$candidate getInst]
+        if {[string match clkbuf_* [$driver getName]] && [[$driver getMaster] getName] ne $macro_leaf_buffer} {
+            $driver swapMaster [[ord::get_db] findMaster $macro_leaf_buffer]
+            incr macro_drivers
+        }
+    }
+}
+puts "Clock tree: $macro_drivers macro branch leaves made $macro_leaf_buffer"
+
+# Balance the register tree
+# The builder balanced the tree with its root cell at every leaf, so resizing the leaves slowed each gate's subtree by
+# its own amount, and its delay buffers now hold back subtrees that have become late. Each round below times the flops
+# at the slow corner on placement parasitics. Delay buffers with a flop above the ceiling below them are removed from
+# the top down, leaves of flops still above it are upsized, and every group of flops that ends a step or more under
+# the latest group gets a chain of small buffers ahead of its gate, or ahead of the flop where the register tree clocks
+# it with no gate.
+source flow/clock_balance.tcl
+
+# Time the tree from the port, as the insertion limits are given
+read_sdc [dict get $sdc_files func]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+print_balance "after leaf resizing"
+
+# Remove late delay buffers, the topmost first
+set removed 0
+for {set round 0} {$round < 10} {incr round} {
+    walk_register_tree
+    set late {}
+    dict for {name pins} $tree_flops {
+        if {![string match delaybuf_* $name]} continue
+        set inst [$block findInst $name]
+        set input [[$inst findITerm A] getNet]
+        set output [[$inst findITerm X] getNet]
+        if {[load_count_clock $input] - 1 + [load_count_clock $output] > $cluster_size} continue
+        if {[latest $pins] > $clock_balance_ceiling} { lappend late $name }
+    }
+    set topmost [lsort -integer -index 1 [lmap name $late {list $name [dict get $buffer_depth $name]}]]
+    if {![llength $topmost]} break
+    set depth [lindex $topmost 0 1]
+    foreach entry $topmost {
+        lassign $entry name level
+        if {$level != $depth} break
+        remove_clock_buffer [$block findInst $name]
+        incr removed
+    }
+    estimate_parasitics -placement
+}
+puts "Clock balance: $removed delay buffers above flops later than $clock_balance_ceiling ns removed"
+print_balance "after delay removal"
+
+# Upsize the leaves of flops still above the ceiling
+set upsized_leaves 0
+walk_register_tree
+dict for {group pins} $group_flops {
+    foreach iterm $pins {
+        if {[pin_arrival $iterm] <= $clock_balance_ceiling} continue
+        set driver ""
+        foreach candidate [[$iterm getNet] getITerms] {
+            if {[$candidate isOutputSignal]} { set driver [$candidate getInst] }
+        }
+        if {$driver eq "" || [[$driver getMaster] getName] ne $clock_leaf_buffer} continue
+        $driver swapMaster $root_master
+        incr upsized_leaves
+    }
+}
+estimate_parasitics -placement
+puts "Clock balance: $upsized_leaves leaves of flops later than $clock_balance_ceiling ns upsized"
+print_balance "after leaf upsizing"
+
+# Aim the chains at the latest group
+# Groups that neither removal nor upsizing brought under the ceiling set the level for the others.
+walk_register_tree
+set chain_ceiling $clock_balance_ceiling
+dict for {group pins} $group_flops {
+    set chain_ceiling [expr {max($chain_ceiling, [latest $pins])}]
+}
+puts [format "Clock balance: chains aim at %.3f ns" $chain_ceiling]
+
+# Delay the early groups
+# A chain of small buffers goes ahead of each gate clock pin or ungated flop, beside it. Each round adds one buffer to
+# every group that a step more still leaves under the ceiling, and takes one out of every group above it. A group's
+# step is what its last buffer added when timed, and the last round only takes buffers out.
+set chains [dict create]
+set last_step [dict create]
+set before_step [dict create]
+for {set round 0} {$round < $clock_balance_rounds} {incr round} {
+    walk_register_tree
+    set added 0
+    set taken 0
+    set last_round [expr {$round == $clock_balance_rounds - 1}]
+    dict for {group pins} $group_flops {
+        set late [latest $pins]
+        set chain [expr {[dict exists $chains $group] ? [dict get $chains $group] : {}}]
+        if {[dict exists $before_step $group]} {
+            dict set last_step $group [expr {$late - [dict get $before_step $group]}]
+            dict unset before_step $group
+        }
+        if {$late > $chain_ceiling} {
+            if {[llength $chain]} {
+                remove_clock_buffer [lindex $chain end]
+                dict set chains $group [lrange $chain 0 end-1]
+                incr taken
+            }
+            continue
+        }
+        if {$last_round} continue
+        set step $clock_balance_step
+        lassign [dict get $group_anchor $group] loads near
+        if {[llength $chain]} {
+            set loads [list [[lindex $chain end] findITerm A]]
+        }
+        if {[dict exists $last_step $group] && [dict get $last_step $group] > 0.0} {
+            set step [dict get $last_step $group]
+        }
+        if {$late + $step > $chain_ceiling} continue
+        dict set before_step $group $late
+        dict lappend chains $group [insert_clock_buffer $loads $near $clock_balance_cell]
+        incr added
+    }
+    estimate_parasitics -placement
+    puts "Clock balance: round $round, $added chain buffers added, $taken taken out"
+    if {!$added && !$taken && !$last_round} { set round [expr {$clock_balance_rounds - 2}] }
+}
+set chain_cells 0
+dict for {group chain} $chains { incr chain_cells [llength $chain] }
+puts "Clock balance: $chain_cells buffers in chains ahead of [llength [lsearch -all -not [lmap chain [dict values $chains] {llength $chain}] 0]] groups"
+walk_register_tree
+set group_lates {}
+dict for {group pins} $group_flops {
+    set length [expr {[dict exists $chains $group] ? [llength [dict get $chains $group]] : 0}]
+    lappend group_lates [list $group [latest $pins] [earliest $pins] $length]
+}
+foreach entry [lrange [lsort -real -decreasing -index 1 $group_lates] 0 4] {
+    puts [format "Clock balance: late group %-60s %.3f to %.3f ns, chain of %d" [lindex $entry 0] [lindex $entry 2] [lindex $entry 1] [lindex $entry 3]]
+}
+foreach entry [lrange [lsort -real -increasing -index 2 $group_lates] 0 4] {
+    puts [format "Clock balance: early group %-59s %.3f to %.3f ns, chain of %d" [lindex $entry 0] [lindex $entry 2] [lindex $entry 1] [lindex $entry 3]]
+}
+print_balance "after delay chains"
 
 # Legalize the trunk and the tree
 global_connect

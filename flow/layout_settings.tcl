@@ -70,6 +70,10 @@ set macro_clock_pins {A_CLK B_CLK}
 # release 1.2 at the slow corner (1.151 against 1.073 ns on sign-off's extraction).
 set macro_tap_offset 1
 set macro_root_delay {sg13g2_buf_16}
+# The branch root's own cell trims the lead in steps of about 0.03 ns.
+set macro_root_cell sg13g2_buf_16
+# The last level drives the macro clock pins. sg13g2_buf_8 there gave them up to 150 ps of slew at the typical corner.
+set macro_leaf_buffer sg13g2_buf_16
 
 # Clock tree
 # The tree builder gives its root cell to every level under a gate and to the tap's net roots, and its tree cell to the
@@ -89,6 +93,16 @@ set leaf_slew_limit 0.15
 # No dummy loads. Release 1.2's 339 dummy inverters balanced the loads of sg13g2_buf_16 leaves.
 set clock_tree_options {-dont_use_dummy_load}
 set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# Balance after the leaf resizing
+# Flops are brought under the ceiling at the slow corner on placement parasitics by removing the builder's delay buffers
+# above late flops, and early groups get chains of the smallest buffer up to the latest group. One sg13g2_buf_1 driving a gate clock pin adds
+# about 0.09 ns there, which sets the step and with it the spread that is left. The routed tree read each group 0.107 ns
+# later on average at sign-off, with 0.036 ns of scatter (trial a, 7.2 ns grade), so a ceiling of 2.30 ns keeps the
+# worst flop near 2.45 ns at the clock tree stage and under 2.60 ns at sign-off.
+set clock_balance_cell sg13g2_buf_1
+set clock_balance_ceiling 2.30
+set clock_balance_step 0.09
+set clock_balance_rounds 9
 # Clusters of at most 8, the Liberty fanout limit that sign-off applies to clocks
 set cluster_size 8
 set cluster_diameter 60
@@ -131,4 +145,11 @@ set empty_cells_allowed {RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corne
 # A grade's own layout settings are read over those above.
 if {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} {
     source flow/grade_$::env(GRADE)_layout.tcl
+}
+
+# Trial settings
+# A file named by LAYOUT_TRIAL is read last, so that trials of these settings run side by side from one tree.
+if {[info exists ::env(LAYOUT_TRIAL)] && $::env(LAYOUT_TRIAL) ne ""} {
+    puts "Layout settings: trial settings from $::env(LAYOUT_TRIAL)"
+    source $::env(LAYOUT_TRIAL)
 }

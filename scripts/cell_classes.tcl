@@ -44,6 +44,7 @@ set buffer_names {
     clock_tree     clock_trunk_*     {^clock_trunk_\d+$}
     clock_tree     clock_macro_root  {^clock_macro_root$}
     clock_tree     clock_macro_delay_* {^clock_macro_delay_\d+$}
+    clock_tree     clkdelay_*        {^clkdelay_\d+$}
     port_buffers   input*            {^input\d+$}
     port_buffers   output*           {^output\d+$}
     port_buffers   scan_en_buffer*   {^scan_en_buffer\d*$}

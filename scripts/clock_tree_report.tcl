@@ -83,9 +83,10 @@ set buffer_roles {
     tree_buffer  {^clkbuf_}
     dummy_load   {^clkload\d+$}
     delay_buffer {^delaybuf_}
+    balance_delay {^clkdelay_\d+$}
 }
 set role_labels [dict create trunk "trunk" macro_root "macro root" macro_delay "macro delay" tree_buffer "tree buffer" \
-    dummy_load "dummy load" delay_buffer "delay buffer" gate "clock gate"]
+    dummy_load "dummy load" delay_buffer "delay buffer" balance_delay "balance delay" gate "clock gate"]
 
 proc cell_function {master} {
     set cell [sta::find_liberty_cell [$master getName]]
@@ -145,11 +146,11 @@ set sinks [dict create]
 set diodes [dict create]
 set tree_nets [dict create]
 set unknown {}
-set frontier [list [list [$clock_port getNet] trunk 0]]
+set frontier [list [list [$clock_port getNet] trunk 0 ""]]
 while {[llength $frontier]} {
     set next {}
     foreach item $frontier {
-        lassign $item net section level
+        lassign $item net section level owner
         if {[dict exists $tree_nets [$net getName]]} {
             fail "net [$net getName] is reached twice"
             continue
@@ -171,7 +172,7 @@ while {[llength $frontier]} {
                     continue
                 }
                 flop - macro {
-                    dict set sinks "$name/[[$iterm getMTerm] getName]" [list $role $section $level $iterm]
+                    dict set sinks "$name/[[$iterm getMTerm] getName]" [list $role $section $level $iterm $owner]
                     continue
                 }
                 diode {
@@ -184,6 +185,7 @@ while {[llength $frontier]} {
             set cell_level [expr {$level + 1}]
             set next_section $section
             set next_level $cell_level
+            set next_owner $owner
             switch -- $role {
                 trunk {
                     if {$section ne "trunk"} { lappend unknown "$name on net [$net getName] of the $section" }
@@ -208,14 +210,15 @@ while {[llength $frontier]} {
                 }
                 gate {
                     if {$section ne "register"} { lappend unknown "clock gate $name on net [$net getName] of the $section" }
-                    dict set sinks "$name/CLK" [list gate $section $level $iterm]
+                    dict set sinks "$name/CLK" [list gate $section $level $iterm $owner]
                     set next_section gated
                     set next_level 0
+                    set next_owner $name
                 }
             }
-            dict set cells $name [list $role $cell_section $cell_level $inst $output]
+            dict set cells $name [list $role $cell_section $cell_level $inst $output $owner]
             if {$output ne "NULL" && [load_count $output] > 0} {
-                lappend next [list $output $next_section $next_level]
+                lappend next [list $output $next_section $next_level $next_owner]
             }
         }
     }
@@ -723,6 +726,89 @@ foreach kind {flop gate macro} {
     lappend lines [format "%-20s %6d %8.3f %8.3f %8.3f" [dict get $sink_labels $kind] [llength $values] $low $mean $high]
 }
 set register_mean [lindex [spread [dict get $arrival_lists flop]] 1]
+
+# List the subtrees by latency
+# A subtree is a gate's fanout, and the flops that the register tree clocks with no gate form one more. Each row gives
+# the gate's clock pin arrival, the spread of its flops and the cells at its root and its leaves.
+set subtree_flops [dict create]
+dict for {name sink} $sinks {
+    lassign $sink kind section level iterm owner
+    if {$kind ne "flop" || ![dict exists $arrivals $name]} continue
+    dict lappend subtree_flops $owner [list [dict get $arrivals $name] $level]
+}
+set subtree_cells [dict create]
+dict for {name cell} $cells {
+    lassign $cell role section level inst output owner
+    if {$role eq "gate" || $section ni {register gated}} continue
+    set drives_flop 0
+    foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal] && [dict exists $sinks "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]} {
+            if {[lindex [dict get $sinks "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] 0] eq "flop"} { set drives_flop 1 }
+        }
+    }
+    set master [[$inst getMaster] getName]
+    if {$level == 1 && $section eq "gated"} { dict lappend subtree_cells [list $owner root] $master }
+    if {$drives_flop} { dict lappend subtree_cells [list $owner leaf] $master }
+}
+proc cell_summary {masters} {
+    set counts [dict create]
+    foreach master $masters { dict incr counts [regsub {^sg13g2_} $master ""] }
+    return [join [lmap {master count} $counts {string cat $count x $master}] ,]
+}
+set flop_values [dict get $arrival_lists flop]
+set worst_flop [tcl::mathfunc::max {*}$flop_values]
+set first_flop [tcl::mathfunc::min {*}$flop_values]
+set subtree_rows {}
+dict for {owner entries} $subtree_flops {
+    lassign [spread [lmap entry $entries {lindex $entry 0}]] low mean high
+    set depth [tcl::mathfunc::max {*}[lmap entry $entries {lindex $entry 1}]]
+    set gate_arrival [expr {$owner eq "" ? "" : [dict get $arrivals "$owner/CLK"]}]
+    lappend subtree_rows [list $owner [llength $entries] $gate_arrival $low $mean $high $depth]
+}
+set subtree_format "%-58s %5s %8s %8s %8s %8s %6s  %s"
+lappend lines "" "Subtrees at the slow corner, by their latest flop, in ns; 'own' is the mean flop arrival less the gate's" \
+    [format $subtree_format subtree flops gate min mean max levels "root cells / leaf cells (own delay)"]
+foreach row [lsort -real -decreasing -index 5 $subtree_rows] {
+    lassign $row owner count gate_arrival low mean high depth
+    set label [expr {$owner eq "" ? "register tree, no gate" : [string map {\\ ""} $owner]}]
+    set roots [expr {[dict exists $subtree_cells [list $owner root]] ? [cell_summary [dict get $subtree_cells [list $owner root]]] : "-"}]
+    set leaves [expr {[dict exists $subtree_cells [list $owner leaf]] ? [cell_summary [dict get $subtree_cells [list $owner leaf]]] : "-"}]
+    set own [expr {$gate_arrival eq "" ? "" : [format " (%.3f)" [expr {$mean - $gate_arrival}]]}]
+    set gate_text -
+    if {$gate_arrival ne ""} { set gate_text [format %.3f $gate_arrival] }
+    lappend lines [format $subtree_format $label $count $gate_text \
+        [format %.3f $low] [format %.3f $mean] [format %.3f $high] $depth "$roots / $leaves$own"]
+}
+# Count what a balance needs
+# Each window below the worst flop gives the subtrees whose earliest flop lies outside it and the delay they lack.
+lappend lines "" [format "Subtree balance: flops %.3f to %.3f ns, spread %.3f ns, %d subtrees" $first_flop $worst_flop \
+    [expr {$worst_flop - $first_flop}] [llength $subtree_rows]]
+foreach window {0.30 0.25 0.20} {
+    set short 0
+    set lacking 0.0
+    set late 0
+    foreach row $subtree_rows {
+        lassign $row owner count gate_arrival low mean high
+        if {$low < $worst_flop - $window} {
+            incr short
+            set lacking [expr {$lacking + ($worst_flop - $window - $low)}]
+        }
+    }
+    lappend lines [format "  window %.2f ns: %3d subtrees start earlier, lacking %.3f ns in all (%.3f ns mean)" $window $short \
+        $lacking [expr {$short ? $lacking / $short : 0.0}]]
+}
+foreach margin {0.05 0.10} {
+    set late 0
+    set late_flops 0
+    foreach row $subtree_rows {
+        lassign $row owner count gate_arrival low mean high
+        if {$high > $worst_flop - $margin} {
+            incr late
+            incr late_flops $count
+        }
+    }
+    lappend lines [format "  within %.2f ns of the worst flop: %d subtrees, %d flops" $margin $late $late_flops]
+}
 lappend lines "" [format "Macro lead, the mean flop arrival (%.3f ns) less the macro's later clock pin, in ns" $register_mean] \
     [format "%-44s %8s %8s %8s" macro A_CLK B_CLK lead]
 set macro_names {}
@@ -864,7 +950,7 @@ if {$power_ready} {
             [format %.3f [tcl::mathop::+ {*}$sums]]]
     }
     set tree_entries {}
-    foreach role {trunk macro_root macro_delay tree_buffer dummy_load delay_buffer} {
+    foreach role {trunk macro_root macro_delay tree_buffer dummy_load delay_buffer balance_delay} {
         if {![dict exists $groups $role]} continue
         lappend power_lines [power_line "  [dict get $role_labels $role]" [dict get $groups $role]]
         lappend tree_entries {*}[dict get $groups $role]

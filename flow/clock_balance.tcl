@@ -1,0 +1,149 @@
+# Condor-CE clock balance steps
+# The register tree is taken as groups of flops: the flops under each clock gate, and each ungated flop on its own,
+# since the tree's nets spread those over the core. A group is delayed by a chain of buffers (clkdelay_*) ahead of its
+# gate clock pin or ahead of its flop.
+
+# List the clock loads of a net, antenna diodes aside
+proc clock_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] getType] eq "CORE_ANTENNACELL"} continue
+        lappend loads $iterm
+    }
+    return $loads
+}
+
+proc is_clock_gate {inst} {
+    return [expr {[[$inst getMaster] findMTerm GCLK] ne "NULL"}]
+}
+
+proc is_flop_clock {iterm} {
+    set master [[$iterm getInst] getMaster]
+    return [expr {![$master isBlock] && [$master isSequential] && [$master findMTerm GCLK] eq "NULL" \
+        && [[$iterm getMTerm] getName] eq "CLK"}]
+}
+
+proc pin_arrival {iterm} {
+    return [get_property [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
+}
+
+# Walk the register tree from the tap
+# Fills ::tree_flops (buffer -> flop clock pins below it), ::group_flops (a gate or an ungated flop -> pins) and
+# ::group_anchor (group -> the pins to delay and the instance to place a chain at).
+proc walk_register_tree {} {
+    global tree_flops group_flops group_anchor buffer_depth
+    set tree_flops [dict create]
+    set group_flops [dict create]
+    set group_anchor [dict create]
+    set buffer_depth [dict create]
+    walk_net [[ord::get_db_block] findNet core_clk_tap] {} 0
+}
+
+proc walk_net {net owners depth} {
+    global tree_flops group_flops group_anchor buffer_depth
+    set ungated {}
+    foreach iterm [clock_loads $net] {
+        set inst [$iterm getInst]
+        if {[is_flop_clock $iterm]} {
+            lappend ungated $iterm
+            continue
+        }
+        if {[is_clock_gate $inst]} {
+            set name [$inst getName]
+            set pins [gated_flops [[$inst findITerm GCLK] getNet]]
+            dict set group_flops gate:$name $pins
+            dict set group_anchor gate:$name [list [list $iterm] $inst]
+            foreach owner $owners { dict lappend tree_flops $owner {*}$pins }
+            continue
+        }
+        set output [[$inst findITerm X] getNet]
+        dict set buffer_depth [$inst getName] $depth
+        walk_net $output [concat $owners [list [$inst getName]]] [expr {$depth + 1}]
+    }
+    foreach iterm $ungated {
+        set group flops:[[$iterm getInst] getName]
+        dict set group_flops $group [list $iterm]
+        dict set group_anchor $group [list [list $iterm] [$iterm getInst]]
+        foreach owner $owners { dict lappend tree_flops $owner $iterm }
+    }
+}
+
+proc load_count_clock {net} {
+    return [llength [clock_loads $net]]
+}
+
+proc gated_flops {net} {
+    set pins {}
+    foreach iterm [clock_loads $net] {
+        if {[is_flop_clock $iterm]} {
+            lappend pins $iterm
+        } elseif {[[$iterm getInst] findITerm X] ne "NULL"} {
+            lappend pins {*}[gated_flops [[[$iterm getInst] findITerm X] getNet]]
+        }
+    }
+    return $pins
+}
+
+proc latest {pins} {
+    return [tcl::mathfunc::max {*}[lmap iterm $pins {pin_arrival $iterm}]]
+}
+
+proc earliest {pins} {
+    return [tcl::mathfunc::min {*}[lmap iterm $pins {pin_arrival $iterm}]]
+}
+
+proc print_balance {label} {
+    global group_flops
+    walk_register_tree
+    set all {}
+    dict for {group pins} $group_flops { lappend all {*}[lmap iterm $pins {pin_arrival $iterm}] }
+    lassign [spread $all] low mean high
+    puts [format "Clock balance: %-28s %4d groups, %4d flops, %.3f to %.3f ns, mean %.3f, spread %.3f ns" $label \
+        [dict size $group_flops] [llength $all] $low $high $mean [expr {$high - $low}]]
+}
+
+# Take a buffer out of the tree, its loads moved to its input net
+proc remove_clock_buffer {inst} {
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm X] getNet]
+    set loads {}
+    foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal]} { lappend loads $iterm }
+    }
+    odb::dbInst_destroy $inst
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $input
+    }
+    odb::dbNet_destroy $output
+}
+
+# Put a balance buffer ahead of some loads of one net, beside an instance
+proc insert_clock_buffer {loads near cell} {
+    set block [ord::get_db_block]
+    set index 0
+    while {[$block findInst clkdelay_$index] ne "NULL" || [$block findNet clknet_delay_$index] ne "NULL"} { incr index }
+    set input [[lindex $loads 0] getNet]
+    set output [odb::dbNet_create $block clknet_delay_$index]
+    $output setSigType CLOCK
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] clkdelay_$index]
+    lassign [$near getLocation] x y
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $output
+    }
+    [$inst findITerm A] connect $input
+    [$inst findITerm X] connect $output
+    global_connect_inst $inst
+    return $inst
+}
+
+proc global_connect_inst {inst} {
+    foreach iterm [$inst getITerms] {
+        set name [[$iterm getMTerm] getName]
+        if {$name eq "VDD"} { $iterm connect [[ord::get_db_block] findNet VDD] }
+        if {$name eq "VSS"} { $iterm connect [[ord::get_db_block] findNet VSS] }
+    }
+}
