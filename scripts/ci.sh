@@ -49,6 +49,7 @@ run_grade() {
   check signoff-sources signoff_sources
   check latency-table latency_table
   check release-netlist make compare-release-selftest
+  check equivalence make equivalence
   check flow-through-placement make ci-flow
   check signoff-early signoff_early
   check floorplan-targets make check-floorplan
@@ -72,4 +73,4 @@ for grade_name in 125mhz 7p2; do
   grep '^failed ' "build/ci_counts_$grade_name" | sed "s/^failed /ci: failed check $grade_name /"
 done
 echo "ci: $passed passed, $failed failed"
-[ "$failed" -eq 0 ] && [ "$passed" -eq 16 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 18 ]

@@ -41,8 +41,11 @@ kit_models=(
 )
 testbench=tests/four_state/condor_ce_four_state_tb.sv
 flop_wrappers=tests/four_state/condor_ce_flop_delay.v
-mapfile -t rtl_files < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "${DESIGN_JSON:-design.json}")
-[ "${#rtl_files[@]}" -gt 0 ] || fail "no RTL files in design.json"
+design_json=${DESIGN_JSON:-design.json}
+[ -s "$design_json" ] || fail "missing input $design_json"
+mapfile -t rtl_files < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design_json")
+[ "${#rtl_files[@]}" -gt 0 ] || fail "no RTL files in $design_json"
+mapfile -t defines < <(python3 -c 'import json, sys; sys.stdout.write("".join("-D" + name + "\n" for name in json.load(open(sys.argv[1])).get("defines", [])))' "$design_json")
 for file in "${rtl_files[@]}" "${kit_models[@]}" "$testbench" "$flop_wrappers"; do
   [ -s "$file" ] || fail "missing input $file"
 done
@@ -52,8 +55,8 @@ iverilog -V 2>&1 | head -1 | sed 's/^/four_state: /'
 # Compile the RTL
 source_name=""
 if [ "$source_choice" != synth ]; then
-  echo "four_state: compiling ${#rtl_files[@]} RTL files with iverilog -g2012"
-  if timeout 600 iverilog -g2012 -o "$work/rtl.vvp" -s condor_ce_four_state_tb \
+  echo "four_state: compiling ${#rtl_files[@]} RTL files of $design_json with iverilog -g2012 ${defines[*]}"
+  if timeout 600 iverilog -g2012 "${defines[@]}" -o "$work/rtl.vvp" -s condor_ce_four_state_tb \
       "${rtl_files[@]}" "${kit_models[@]}" "$testbench" > "$work/compile_rtl.log" 2>&1; then
     compiler_messages "$work/compile_rtl.log" | sed 's/^/four_state:   /'
     source_name="the RTL"
@@ -94,7 +97,7 @@ if [ -z "$source_name" ]; then
   fi
 
   echo "four_state: compiling the netlist with iverilog -g2012"
-  if ! timeout 1200 iverilog -g2012 -o "$work/synth.vvp" -s condor_ce_four_state_tb \
+  if ! timeout 1200 iverilog -g2012 "${defines[@]}" -o "$work/synth.vvp" -s condor_ce_four_state_tb \
       rtl/condor_ce_pkg.sv "$copy" "$flop_wrappers" "${kit_models[@]}" "$testbench" \
       > "$work/compile_synth.log" 2>&1; then
     compiler_messages "$work/compile_synth.log" 40

@@ -25,11 +25,13 @@ done
 mapfile -t rtl_files < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design_json")
 run_count=$(python3 -c 'import json, sys; print(len(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' "$design_json")
 [ "${#rtl_files[@]}" -gt 0 ] && [ "${run_count:-0}" -gt 0 ] || fail "cannot read $design_json"
+defines=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1])).get("defines", [])))' "$design_json")
+[[ " $defines " == *" CONDOR_CE_GRADE_7P2 "* ]] || fail "$design_json does not define CONDOR_CE_GRADE_7P2"
 for file in "${rtl_files[@]}" tb/run.sh tb/condor_ce_tb.sv tb/condor_ce_directed_tb.sv tb/models/sg13g2_slgcp_1.sv \
     model/condor_ce_model_pkg.sv; do
   [ -s "$file" ] || fail "missing design file $file"
 done
-echo "grade_mutants: $design_json, ${#rtl_files[@]} RTL files, $run_count runs, $threads threads, work folder $work"
+echo "grade_mutants: $design_json, ${#rtl_files[@]} RTL files, defines $defines, $run_count runs, $threads threads, work folder $work"
 
 # Mutants of the input stage and of the stage-7 step and freeze
 names=()
@@ -46,9 +48,9 @@ mutant input_valid_stuck   rtl/condor_ce_input_stage.sv "s/beat_valid <= in_vali
 mutant input_index_bit     rtl/condor_ce_input_stage.sv "s/beat_index <= in_index;/beat_index <= in_index ^ 1'b1;/"
 mutant input_gate_inverted rtl/condor_ce_input_stage.sv "s/\.enable *(in_valid)/.enable    (~in_valid)/"
 mutant input_pilot_stuck   rtl/condor_ce_input_stage.sv "s/beat_pilot <= in_pilot;/beat_pilot <= 1'b0;/"
-mutant step_gate_stage5    rtl/condor_ce_update_7p2.sv "/u_gate_step (/,/);/s/stage_valid\[6\]/stage_valid[5]/"
-mutant freeze_s7_inverted  rtl/condor_ce_update_7p2.sv "s/freeze_s7 <= freeze_s6;/freeze_s7 <= ~freeze_s6;/"
-mutant shift_from_s6       rtl/condor_ce_update_7p2.sv "s/rounded_s7 >>> shift_s7\[STEP_CLASS\]/rounded_s7 >>> step[STEP_CLASS]/"
+mutant step_gate_stage5    rtl/condor_ce_update.sv "/u_gate_step (/,/);/s/stage_valid\[6\]/stage_valid[5]/"
+mutant freeze_s7_inverted  rtl/condor_ce_update.sv "s/freeze_s7 <= freeze_s6;/freeze_s7 <= ~freeze_s6;/"
+mutant shift_from_s6       rtl/condor_ce_update.sv "s/rounded_s7 >>> g_late_step\.shift_s7\[STEP_CLASS\]/rounded_s7 >>> step[STEP_CLASS]/"
 
 # Copy the RTL and apply every edit
 # All copies are made before the first build, so an edit that no longer matches fails at once.

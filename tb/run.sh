@@ -19,13 +19,15 @@ design_json=${DESIGN_JSON:-design.json}
 [ -s "$design_json" ] || { echo "build: FAILED, no $design_json"; exit 1; }
 mapfile -t runs < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' "$design_json")
 mapfile -t rtl_files < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design_json")
+mapfile -t design_defines < <(python3 -c 'import json, sys; print("\n".join("+define+" + name for name in json.load(open(sys.argv[1])).get("defines", [])))' "$design_json")
 mapfile -t defines < <(python3 -c 'import json, sys; print("\n".join("+define+" + name for name in json.load(open(sys.argv[1]))["bench"].get("defines", [])))' "$design_json")
 period_ns=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' "$design_json")
 [ "${#runs[@]}" -gt 0 ] && [ "${#rtl_files[@]}" -gt 0 ] && [ -n "$period_ns" ] || { echo "build: FAILED, cannot read $design_json"; exit 1; }
 
 # Files, runs and defines of an extra bench
 # The configuration is the one whose design key names the design file, read with its includes. As in
-# sign-off, the extra bench gets its own defines and not those of the design file's bench.
+# sign-off, the extra bench gets its own defines and not those of the design file's bench, and the RTL gets
+# the design file's top-level defines with either bench.
 top=condor_ce_tb
 bench_files=(tb/condor_ce_tb.sv)
 if [ -n "$bench" ]; then
@@ -62,6 +64,13 @@ for path in sorted(glob.glob("signoff/*.toml")):
   [ "${#bench_files[@]}" -gt 0 ] && [ "${#runs[@]}" -gt 0 ] || { echo "build: FAILED, $bench in $config has no files or runs"; exit 1; }
   echo "build: bench $bench from $config"
 fi
+
+# Add the design's defines to the bench's, once each
+merged=()
+for define in "${defines[@]}" "${design_defines[@]}"; do
+  [ -n "$define" ] && [[ " ${merged[*]} " != *" $define "* ]] && merged+=("$define")
+done
+defines=("${merged[@]}")
 echo "build: $design_json, ${#runs[@]} runs, core_clk ${period_ns} ns${defines:+, ${defines[*]}}"
 
 # Sources in the design file's order

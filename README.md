@@ -229,13 +229,14 @@ checks the SRAM macros as black boxes, the kit's own layouts.
 ## Using the repository
 
 The project needs the IHP SG13G2 kit in `$PDK_ROOT`, Yosys with
-`read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout and the sign-off
-tool `signoff`, which judges what the flow builds. Make `build` a link to a
+`read_slang`, the equivalence checker eqy, OpenROAD, Verilator, Icarus
+Verilog, KLayout and the sign-off tool `signoff`, which judges what the flow
+builds. Make `build` a link to a
 folder outside the checkout if you want results to survive a clean clone.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command, for both grades side by side: bench, mutants and coverage under `signoff`, the latency against the specification's table, each grade's netlist against its release's, the flow through global placement with its checks, `signoff --early` on the placed database, the floorplan and scan target check, scan shift and four-state |
+| `make ci` | the test command, for both grades side by side: bench, mutants and coverage under `signoff`, the latency against the specification's table, each grade's netlist against its release's, each grade's RTL proven equivalent to release 1.3's, the flow through global placement with its checks, `signoff --early` on the placed database, the floorplan and scan target check, scan shift and four-state |
 | `tb/run.sh [NAME]` | builds the testbench with Verilator, assertions on, and runs every bench run, or those matching NAME (`TB_OUT`, `TB_RTL`, `VERILATOR`, `TB_VERILATOR_ARGS` and `TB_PLUSARGS` change the folder, RTL, tool, build and runs; `TB_BENCH=condor_ce_directed_tb` builds the directed testbench of the configuration's `[[extra_bench]]` instead) |
 | `make place` | synthesis, floorplan, scan replacement, power grid, placement and scan stitching |
 | `make final` | clock tree, routing, fill, final database, netlist, DEF and GDS |
@@ -245,11 +246,13 @@ folder outside the checkout if you want results to survive a clean clone.
 | `make own-checks` | scan shift through every chain, four-state reset simulation, start-state check of the port assertion |
 | `make insertion` | the flow's estimate of clock insertion at every flop and macro pin, against the 2.7 ns limit |
 | `make insertion-signoff` | clock insertion on the sign-off run's database and slow and fast parasitics |
+| `make macro-paths` | worst setup and hold by macro pin group at both corners on the sign-off run's database and parasitics, with each macro's clock lead, against +0.40 ns setup and +0.05 ns hold (`make macro-paths-selftest` shows it failing first) |
 | `make cell-classes` | placed cells and area by class, failing on a cell that fits no class |
-| `make clock-tree-report` | the clock network by level and cell from the final database, with slew, insertion, macro lead, capacitance and the clock power from the sign-off run |
+| `make clock-tree-report` | the clock network by level and cell from the final database, with slew, insertion, each gate subtree's latency, macro lead, capacitance and the clock power from the sign-off run |
 | `make compare-netlists REV=...` | synthesizes the working tree and a revision and requires identical netlists |
-| `make signoff` | both grades from a clean checkout, side by side (`THREADS` for the 125 MHz grade, `GRADE_THREADS` for the 7.2 ns grade): the netlist comparison with each grade's release, the own checks, `signoff run` of each configuration, the latency check, insertion on its parasitics, the view read-back, the cell classes, the clock tree report, the grade's mutants and `make records` |
-| `make compare-release` | synthesizes the grade's release (c98013d for 125 MHz, 377d71a with `GRADE=7p2`) with its own flow files and requires the netlist to equal it byte for byte |
+| `make signoff` | both grades from a clean checkout, side by side (`THREADS` for the 125 MHz grade, `GRADE_THREADS` for the 7.2 ns grade): the netlist comparison with each grade's release, the RTL equivalence, the own checks, `signoff run` of each configuration, the latency check, insertion and macro paths on its parasitics, the view read-back, the cell classes, the clock tree report, the grade's mutants and `make records` |
+| `make compare-release` | synthesizes the grade's release 1.4 netlist (first built at b642ddd) with that revision's own flow files and requires the netlist to equal it byte for byte |
+| `make equivalence` | proves with eqy that the grade's RTL equals release 1.3's RTL of that grade (d018ade, read from git), the SRAMs as black boxes; `make equivalence-selftest` shows it failing on a copy with the update's shift a stage off first |
 | `make latency-table` | compares the latency that the grade's sign-off run measured with the specification's Latency by grade table |
 | `make grade-mutants` | seven mutants in the 7.2 ns grade's added stages, each of which the locked testbench must fail |
 | `make grade-trial` | times a 125 MHz sign-off layout with the 7.2 ns grade's constraints and counts the endpoints by group |
