@@ -435,3 +435,80 @@ grades for power, was reviewed in the same way (``runs/clock_power.rst``).
        those figures.
      - ``make clock-tree-report`` on release 1.2's and release 1.3's final
        databases, in ``runs/clock_power.rst``.
+
+Findings of the hand-off review
+-------------------------------
+
+The plan of release 1.4, which merges the grades' sources, synthesizes both
+grades with one Liberty, balances the register tree again and adds the capture
+mode, was reviewed in the same way (``runs/clock_balance.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - HO-1
+     - In ``capture`` both clocks come from the tester at 40 ns. With both
+       pulsed in one cycle, a ``cfg_clk`` register launched at about 0.73 ns
+       reaches the first ``core_clk`` register of the register port crossing
+       before that register's edge at about 2.26 ns, a hold failure of about
+       1 ns on some 50 endpoints.
+     - high
+     - A capture cycle pulses exactly one clock. That rule is the reason
+       beside the crossing exceptions of the capture SDC, and it is stated in
+       the specification's test section and the integration notes.
+     - The comments of ``constraints/condor_ce_capture.sdc``, sign-off's
+       timing of ``capture`` at both corners in both grades, and the test
+       section of the specification and of ``doc/integration.rst``.
+   * - HO-2
+     - A tree at 2.50 ns at the clock tree stage grew to 2.608 ns at sign-off
+       in trial t8, over the 2.60 ns target, and delay added to the fastest
+       subtrees cannot lower the worst flop.
+     - medium
+     - Stage limits of 2.45 ns (125 MHz) and 2.50 ns (7.2 ns grade). The
+       builder's delay buffers above late flops are removed before any delay
+       is added, and every candidate is judged on its routed extraction. The
+       routed extraction also drives the clock trim ahead of the ECO.
+     - The insertion at the clock tree stage and on sign-off's extraction of
+       each trial and of the release, per grade, in
+       ``runs/clock_balance.rst``.
+   * - HO-3
+     - The 7.2 ns grade's leads run 0.97 to 1.21 ns with its read capture at
+       +0.461 ns. The flow's trim steps were about 0.1 ns (one
+       ``sg13g2_buf_16``) or 0.24 ns (one trunk stop), and an
+       ``sg13g2_buf_16`` last level raises every lead first.
+     - medium
+     - Each grade's window comes from its own paths: read capture, port-A
+       inputs and port-B address at least +0.40 ns of setup at the slow
+       corner, port-A hold at least +0.05 ns at both corners. The branch
+       root's own cell (``macro_root_cell``) trims the lead in steps of
+       about 0.03 ns.
+     - ``make macro-paths`` on each grade's sign-off layout and the macro
+       lead per macro in ``make insertion-signoff``.
+   * - HO-4
+     - With targets of 11.0 and 12.3 mW the room for a balance was 0.71 and
+       0.77 mW, while release 1.3's 56 delay buffers alone cost 0.93 mW and
+       the macro branch, larger cells and slew upsizing were not counted.
+     - medium
+     - Each gate subtree's latency was listed on release 1.3's sign-off
+       databases and the balance priced per grade before the first trial.
+       The targets are 11.5 and 12.9 mW.
+     - The subtree list and price in ``runs/clock_balance.rst``
+       (``make clock-tree-report``), and the clock power of each grade's
+       sign-off run.
+   * - HO-5
+     - Every gate's test enable is ``scan_en``, which is 0 in capture, so
+       the gates follow their functional enables. Holding their test
+       enables at 1 times a circuit that the tester never runs, and tying
+       them to ``test_mode`` changes the RTL and hides the enables' faults.
+     - medium
+     - In capture the gates follow their functional enables. The capture
+       SDC sets ``scan_en`` to 0 and times the gating checks as ``func``
+       does. No RTL change is made for the mode.
+     - ``constraints/condor_ce_capture.sdc`` and sign-off's gating checks in
+       ``capture``.

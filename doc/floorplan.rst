@@ -138,14 +138,25 @@ The cells are chosen by level. Leaves are ``sg13g2_buf_4``, the roots under
 the gates and the upper levels ``sg13g2_buf_8``, and any buffer whose slew
 would exceed 0.15 ns at the slow corner takes the next larger cell. In the
 125 MHz grade one ``sg13g2_buf_16`` between the trunk and the macro branch
-root holds the macro lead at release 1.2's value. The tree has no dummy
-loads. ``flow/layout_settings.tcl`` gives the reason for each setting.
+root holds the macro lead at release 1.2's value, and the branch's last
+level, which drives the macro clock pins, is ``sg13g2_buf_16``. The tree has
+no dummy loads. ``flow/layout_settings.tcl`` gives the reason for each
+setting.
+
+The builder balances the tree before the leaves are resized, so the flow
+balances it again afterwards (``flow/clock_balance.tcl``). It takes the
+builder's delay buffers out above flops later than 2.30 ns at the slow
+corner, and puts a chain of ``sg13g2_buf_1``, about 0.09 ns a stage, ahead of
+each gate or ungated flop that ends a stage or more under the latest group.
+The step and the routed wires above the gates, which the placement estimate
+misses by 0.036 ns (one standard deviation), set the skew that is left.
 
 The budget at the slow corner is 2.7 ns of insertion delay at every flop and
 macro clock pin: at most 1.2 ns for the trunk and 1.0 ns for the tree, gates
-and leaves, with the rest as margin. A tree above 2.55 ns at the clock tree
-stage is not routed. ``scripts/report_insertion.tcl`` measures it on the
-routed database and on sign-off's extraction.
+and leaves, with the rest as margin. A tree above 2.45 ns (125 MHz) or
+2.50 ns (7.2 ns grade) at the clock tree stage is not routed, since the
+routed tree reads about 0.1 to 0.2 ns later. ``scripts/report_insertion.tcl``
+measures it on the routed database and on sign-off's extraction.
 
 Clock power
 -----------
@@ -193,6 +204,11 @@ roughly with drive strength, a quarter for ``sg13g2_buf_4`` and a half for
 9.4 mW at 8.0 ns and, with the 7.2 ns grade's higher rate and slightly larger
 tree, about 10.7 mW at 7.2 ns, against limits of 12.0 and 13.4 mW. The
 measured figures are in ``runs/clock_power.rst``.
+
+The balance of release 1.4 adds chain stages of about 3.5 uW each and takes
+out delay buffers of about 16 uW each. Against release 1.3's 10.29 and
+11.53 mW it was priced at well under 1 mW in each grade, inside the limits
+of 11.5 and 12.9 mW (``runs/clock_balance.rst``).
 
 ``cfg_clk`` enters on the north edge and clocks the 92 flops of the bridge
 behind the north-west corner through a plain tree.

@@ -50,6 +50,24 @@ Test and scan
      - They wrap macros with different words and masks, and were kept apart
        for readability.
      - One parameterized wrapper.
+   * - ``make equivalence`` compares the RTL that synthesis reads, so the
+       assertions under ``ifndef SYNTHESIS`` are not compared. Its base case
+       starts every register at zero and induction runs to depth 5.
+     - eqy's default strategies passed an inverted register and a changed
+       macro tie in trials of the script, so the script steps each register
+       on its own clock from a zero start, makes the macro pins ports and
+       checks that each pair of matched names is one signal.
+     - An equivalence tool that treats an undefined register value as a
+       difference.
+   * - Nothing checks that a capture cycle pulses one clock only. The
+       ``capture`` constraints check no hold between the clocks.
+     - The rule is for pattern generation (review case HO-1), and is stated
+       in the specification and the integration notes.
+     - A pattern generator set up with one capture clock per pattern.
+   * - ``make views`` writes no timing model or SDC of ``capture``.
+     - Chip integration times the block in ``func`` and ``shift``. The
+       capture cycle is timed by sign-off only.
+     - Views of the third mode, if the chip's test flow needs them.
 
 Timing and extraction
 ---------------------
@@ -66,11 +84,6 @@ Timing and extraction
        capacitance scaled by 1.12 and 0.88, the factors that sign-off applies
        (``runs/correlation.rst``).
      - Corner extraction rules from the kit.
-   * - The 125 MHz grade's synthesis maps with the kit's ``libs.ref``
-       Liberty (0.1.4), while its layout, views and sign-off time with the
-       platform's copy (0.1.3).
-     - Moving synthesis would change the frozen netlist.
-     - One Liberty release throughout, at the next change of the RTL.
    * - The global-route estimate reads setup 0.4 to 0.76 ns worse than
        extraction (the correlation runs of 43671ea, 4320766, 5023b09 and
        c65d7cb, ``runs/correlation.rst``; not re-measured on release 1.1).
@@ -143,34 +156,20 @@ Layout and power
        but the multi-pin nets of those macros (the shared read address) still
        see the offset.
      - A placer release that models turned macros.
-   * - The register clock tree is less balanced than release 1.2's. Sign-off
-       reads a clock skew of 0.545 ns and a port skew of 0.177 ns in the
-       125 MHz grade and 0.468 and 0.201 ns in the 7.2 ns grade (release
-       1.2: port skew 0.070 and 0.071 ns), in the sign-off runs with
-       ``--record`` of 78f3299's layouts (``runs/clock_power.rst``).
-     - The tree builder gives every level under a gate one cell, so the flow
-       resizes the leaves to ``sg13g2_buf_4`` after the builder has balanced
-       the tree, and the tree has no dummy loads. The port skew stays inside
-       sign-off's bound (0.5 ns with macros). Hold repair added about 260
-       buffers in each grade (423 to 682 and 429 to 691).
-     - A tree builder that takes a leaf cell under the gates, or a balancing
-       step after the resizing.
-   * - The macro clock pins see up to 150 ps of slew at the typical corner
-       by the worse edge (125 MHz grade; 141 ps in the 7.2 ns grade; release
-       1.2: 110 ps), from ``make clock-tree-report`` on the runs with
-       ``--record`` of 78f3299's layouts.
-     - The macro branch's last level is partly ``sg13g2_buf_8``, upsized only
-       where the placement estimate passed the slew limit. Sign-off's slew
-       check reads the flop clock pins, and the macros' own Liberty limits
-       pass.
-     - ``sg13g2_buf_16`` on the macro branch's last level, with the lead
-       trimmed again at the branch root.
-   * - The macro lead is held in steps of about 0.1 ns, so it lands near
-       release 1.2's value rather than on it (``runs/clock_power.rst``).
-     - The tap moves by a trunk stop and the root delay by one
-       ``sg13g2_buf_16``.
-     - A smaller delay cell at the branch root, if a path needs the last
-       hundredths.
+   * - The register clock tree misses the port skew target of 0.10 ns in
+       both grades and the clock skew target of 0.30 ns in the 7.2 ns grade
+       (trial c: port skew 0.160 and 0.201 ns, clock skew 0.278 and
+       0.372 ns, ``runs/clock_balance.rst``; the release figures are in
+       ``runs/release_1.4.rst``).
+     - The flow balances the tree on placement parasitics. The routed wires
+       above the gates move each group by 0.107 ns on average with 0.036 ns
+       of scatter, which no estimate tried matched. A clock trim on the
+       routed extraction (trial b) left Metal2 faults that the incremental
+       router did not clear.
+     - A trim after routing whose edits route clean, such as stages left as
+       spares beside each gate at the clock tree stage and switched in by the
+       trim, or a second pass of the tree stage with each group's routed
+       offset.
    * - ``repair_tie_fanout`` gives every load a tie cell of its own, with or
        without ``-max_fanout``.
      - The flow shares the ties in a step of its own
@@ -216,31 +215,12 @@ Hand-off views
 7.2 ns grade
 ------------
 
-.. list-table::
-   :header-rows: 1
-   :widths: 28 36 36
-
-   * - Weakness
-     - Reason
-     - What would close it
-   * - The grade's top (``rtl/condor_ce_7p2.sv``) and update
-       (``rtl/condor_ce_update_7p2.sv``) are copies of the 125 MHz grade's
-       files with the grade's change, so a fix to either module must be made
-       in both copies.
-     - Any edit to the 125 MHz files changes that grade's synthesized
-       netlist. An added pass-through module changed ABC's mapping.
-     - One source per module with the grade's change behind a parameter, at
-       the next change of the 125 MHz grade's netlist.
-   * - The grades are mapped with different Liberty releases. The 125 MHz
-       grade is synthesized with the ``libs.ref`` Liberty (0.1.4) and timed
-       with the platform's copy (0.1.3), while the 7.2 ns grade is
-       synthesized, laid out and signed off with 0.1.3.
-     - The 125 MHz grade's netlist is frozen, and the new grade was
-       synthesized with the Liberty of its layout from the start.
-     - The 125 MHz grade moved to 0.1.3 at the next change of its RTL.
-
 .. note::
 
    The 7.2 ns grade's layout figures are in ``runs/speed_grade_7p2.rst`` and
-   ``runs/release_1.2.rst``, and since release 1.3 in ``runs/clock_power.rst``
-   and ``runs/release_1.3.rst``.
+   ``runs/release_1.2.rst``, since release 1.3 in ``runs/clock_power.rst``
+   and ``runs/release_1.3.rst``, and since release 1.4 in
+   ``runs/clock_balance.rst`` and ``runs/release_1.4.rst``. Since release 1.4
+   the grade has no weakness of its own: its top and update are the 125 MHz
+   grade's files with the grade's parameters, and both grades are mapped with
+   the Liberty that sign-off times with.

@@ -299,3 +299,33 @@ standard-cell area.
      - 0
      - 615,421 / 604,057
      - :doc:`release_1.3`
+   * - balance trial a, ceiling 2.35 ns, flops of a net as one group
+     - 24845fd (settings in a trial file)
+     - routed, ECO, signoff --only timing,power
+     - +0.468 / +0.581
+     - 0
+     - +0.067 / +0.089 (fast)
+     - 0
+     - 0
+     - 613,808 / 600,906
+     - :doc:`clock_balance`
+   * - balance trial b, clock trim on trial a's routed databases
+     - (trim stage not kept)
+     - incremental route stopped with 6 faults
+     - -
+     - -
+     - -
+     - -
+     - 6
+     - -
+     - :doc:`clock_balance`
+   * - balance trial c, ceiling 2.30 ns, every ungated flop a group
+     - 4289b6f
+     - routed, ECO, signoff --only bench,size,placement,routing,timing,power --record
+     - +0.469 / +0.447
+     - 0
+     - +0.070 / +0.078 (fast)
+     - 0
+     - 0
+     - 615,573 / 602,375
+     - :doc:`clock_balance`
