@@ -2,8 +2,10 @@ Integration notes
 =================
 
 Condor-CE is delivered as a hard block of 2,390.40 x 1,602.72 um with its
-GDS, abstract LEF, netlist, parasitics, Liberty timing models of each mode at
-the slow and fast corners, and the SDC of its two modes. The block has its
+GDS, abstract LEF, netlist, parasitics, Liberty timing models of the
+``func`` and ``shift`` modes at the slow and fast corners, and the SDC of
+those two modes. The scan capture cycle is a third mode, ``capture``, which
+is signed off with the block but has no views. The block has its
 own clock trees, reset synchronizers and scan chains, and it takes its
 supplies from TopMetal2 straps that you run across it. Every figure on this
 page names the run that made it. The tables that come from the layout are

@@ -158,9 +158,8 @@ Layout and power
      - A placer release that models turned macros.
    * - The register clock tree misses the port skew target of 0.10 ns in
        both grades and the clock skew target of 0.30 ns in the 7.2 ns grade
-       (trial c: port skew 0.160 and 0.201 ns, clock skew 0.278 and
-       0.372 ns, ``runs/clock_balance.rst``; the release figures are in
-       ``runs/release_1.4.rst``).
+       (port skew 0.160 and 0.201 ns, clock skew 0.278 and 0.372 ns, release
+       1.4, ``make signoff`` on 3ff6794, ``runs/release_1.4.rst``).
      - The flow balances the tree on placement parasitics. The routed wires
        above the gates move each group by 0.107 ns on average with 0.036 ns
        of scatter, which no estimate tried matched. A clock trim on the
@@ -170,6 +169,15 @@ Layout and power
        spares beside each gate at the clock tree stage and switched in by the
        trim, or a second pass of the tree stage with each group's routed
        offset.
+   * - Three clock gates of the 125 MHz grade see 129.8 ps of slew at
+       their clock pins at the typical corner, over the target of 125 ps
+       (release 1.4, ``make clock-tree-report`` in ``make signoff`` on
+       3ff6794). The flop pins, which sign-off checks, read 112.4 ps.
+     - They share one register-tree leaf (``clkbuf_leaf_39_core_clk_tap``,
+       ``sg13g2_buf_4``), which the placement estimate kept under the leaf
+       slew limit.
+     - Upsizing register-tree leaves that drive gates, with the balance
+       step after it.
    * - ``repair_tie_fanout`` gives every load a tie cell of its own, with or
        without ``-max_fanout``.
      - The flow shares the ties in a step of its own

@@ -329,3 +329,13 @@ standard-cell area.
      - 0
      - 615,573 / 602,375
      - :doc:`clock_balance`
+   * - release 1.4, make signoff and --release of both grades from a clean checkout
+     - 3ff6794
+     - make signoff exit 0; SIGNOFF PASS twice in each grade
+     - +0.469 / +0.447
+     - 0
+     - +0.070 / +0.078 (fast)
+     - 0
+     - 0
+     - 615,573 / 602,375
+     - :doc:`release_1.4`

@@ -13,60 +13,68 @@ with seven 512x32 coefficient macros and one 512x16 decision macro.
 
 ## Status
 
-Release 1.3 holds both speed grades with a rebuilt clock tree, each signed off
-by its own configuration. From a clean checkout of commit d018ade, with
+Release 1.4 holds both speed grades from one source per module, each signed
+off by its own configuration. From a clean checkout of commit 3ff6794, with
 `build/` empty, `make signoff` rebuilt both grades side by side to GDS, wrote
 their views, passed the own checks and gave SIGNOFF PASS for each, and
 `signoff run ... --release` gave SIGNOFF PASS with nothing open for each
-(`runs/release_1.3.rst`).
+(`runs/release_1.4.rst`).
 
 | Grade | Configuration | `core_clk` | Latency | Verdict |
 |---|---|---|---|---|
-| 125 MHz | `signoff/condor_ce.toml` | 8.0 ns | 10 cycles | SIGNOFF PASS, release 1.3, d018ade |
-| 7.2 ns | `signoff/condor_ce_7p2.toml` | 7.2 ns (138.9 MHz) | 11 cycles | SIGNOFF PASS, release 1.3, d018ade |
+| 125 MHz | `signoff/condor_ce.toml` | 8.0 ns | 10 cycles | SIGNOFF PASS, release 1.4, 3ff6794 |
+| 7.2 ns | `signoff/condor_ce_7p2.toml` | 7.2 ns (138.9 MHz) | 11 cycles | SIGNOFF PASS, release 1.4, 3ff6794 |
 
-The synthesized netlists of both grades equal their releases' byte for byte:
-the 125 MHz grade's release 1.1's (c98013d) and the 7.2 ns grade's release
-1.2's (377d71a), by `make compare-release` in `make signoff` and in CI. The
-outline is frozen at core 2,370.24 x 1,580.04 um and die 2,390.40 x
-1,602.72 um (3,831,142 um2 against the goal of at most 3,831,500 um2) for both
-grades (`doc/floorplan.rst`).
+Each grade's RTL is proven equivalent to its release 1.3 RTL (`make
+equivalence`), and each grade's synthesized netlist equals release 1.4's,
+first built at b642ddd, byte for byte (`make compare-release`), both in
+`make signoff` and in CI. The outline is frozen at core 2,370.24 x
+1,580.04 um and die 2,390.40 x 1,602.72 um (3,831,142 um2 against the goal of
+at most 3,831,500 um2) for both grades (`doc/floorplan.rst`).
 
 | Target (specification) | Limit | 125 MHz grade | 7.2 ns grade |
 |---|---|---|---|
-| Clock period, `core_clk`, slow corner, 5% OCV, 0.25 ns uncertainty | 8.0 ns / 7.2 ns, TNS 0 | setup +0.601 ns | setup +0.461 ns |
-| Clock period, `cfg_clk`; scan shift | 20 ns; 40 ns | met; shift setup +2.247 ns | met; shift setup +1.723 ns |
-| Hold, 50 ps uncertainty, fast corner, both modes | slack >= 0 | +0.071 ns | +0.090 ns |
-| West input delay | 3.6 ns | worst +0.601 ns, port skew 0.177 ns | worst +1.173 ns, port skew 0.201 ns |
-| East output delay | 4.4 ns | worst +1.412 ns | worst +0.939 ns |
+| Clock period, `core_clk`, slow corner, 5% OCV, 0.25 ns uncertainty | 8.0 ns / 7.2 ns, TNS 0 | setup +0.469 ns | setup +0.447 ns |
+| Clock period, `cfg_clk`; scan shift and capture | 20 ns; 40 ns | met; shift and capture setup +2.442 ns | met; shift and capture setup +1.361 ns |
+| Hold, 50 ps uncertainty, fast corner, every mode | slack >= 0 | +0.070 ns | +0.078 ns |
+| West input delay | 3.6 ns | worst +0.469 ns, port skew 0.160 ns | worst +1.725 ns, port skew 0.201 ns |
+| East output delay | 4.4 ns | worst +1.901 ns | worst +1.067 ns |
 | Register port on `cfg_clk` | 8 ns | met | met |
 | Crossing bound | one `core_clk` period | 8.0 ns | 7.2 ns |
-| Clock insertion at every flop and macro pin, sign-off extraction, slow corner | <= 2.7 ns | 2.621 ns worst flop, macros 1.222 to 1.306 ns | 2.520 ns worst flop, macros 1.141 to 1.223 ns |
-| Decision in to coefficients out | <= 13 cycles, fixed, per grade | 10 cycles for every subband | 11 cycles for every subband |
+| Clock insertion at every flop and macro pin, sign-off extraction, slow corner | <= 2.7 ns | 2.559 ns worst flop, macro lead 1.10 to 1.16 ns | 2.547 ns worst flop, macro lead 1.08 to 1.23 ns |
+| Decision in to coefficients out | <= 13 cycles, fixed; 11 in the 7.2 ns grade | 10 cycles for every subband | 11 cycles for every subband |
 | Throughput | 512 beats in 512 cycles | 512 | 512 |
-| Static IR drop per rail | <= 3% | 0.05% (0.62 mV) at 79.1 mW | 0.06% (0.67 mV) at 87.8 mW |
-| Power on the sustained workload (estimate) | | 79.1 mW, of which 40.7 mW in the macros and 10.3 mW in the clock network | 87.8 mW, of which 45.3 mW in the macros and 11.5 mW in the clock network |
-| Cells | about 31,000 plus the grade's stages | 29,858 logic cells, 37,434 placed | 28,224 logic cells, 35,387 placed |
-| Cell area, utilization | | 615,421 um2, 47.0% | 604,057 um2, 46.6% |
+| Static IR drop per rail | <= 3% | 0.05% (0.55 mV) at 79.5 mW | 0.05% (0.64 mV) at 88.1 mW |
+| Power on the sustained workload (estimate) | | 79.5 mW, of which 10.8 mW in the clock network | 88.1 mW, of which 12.0 mW in the clock network |
+| Cells | about 31,000 plus the grade's stages | 29,775 logic cells, 37,654 placed | 28,224 logic cells, 35,412 placed |
+| Cell area | | 615,573 um2 | 602,375 um2 |
 | Coverage | 90% lines and branches | 97.6% and 96.1% | 97.7% and 96.2% |
 | Mutants | 26 of 30, 14 of 20, one in every added stage | 30 of 30, 20 of 20 | 30 of 30, 20 of 20; `make grade-mutants` 7 of 7 |
 | DRC, LVS | clean | 0 markers with the full deck, LVS clean | 0 markers with the full deck, LVS clean |
 
-The clock targets of release 1.3 are met in both grades.
+The targets of release 1.4 are met except the port skew in both grades, the
+clock skew in the 7.2 ns grade and the clock-pin slew at three gates of the
+125 MHz grade, each missed after three trials (`runs/clock_balance.rst`,
+`doc/weaknesses.rst`).
 
-| Release 1.3 target | Limit | 125 MHz grade | 7.2 ns grade |
+| Release 1.4 target | Limit | 125 MHz grade (release 1.3) | 7.2 ns grade (release 1.3) |
 |---|---|---|---|
-| Clock network power, sustained workload, typical corner | <= 12.0 mW / 13.4 mW | 10.29 mW (release 1.2: 20.33) | 11.53 mW (release 1.2: 23.16) |
-| Clock-tree buffer area | <= 32,000 um2 | 23,377 um2 (64,025) | 23,460 um2 (65,012) |
-| Setup, `func`, slow | >= +0.40 ns | +0.601 ns | +0.461 ns |
-| Hold, fast, both modes | >= +0.05 ns | +0.071 ns | +0.090 ns |
-| Macro lead, slow, mean over the macros | release 1.2's | 1.047 ns (1.073) | 1.066 ns (1.065) |
-| Macro read data, port-B address, port-A address and write data, setup, slow | >= +0.2 ns each | +1.271, +1.695, +5.577, +5.935 ns | +0.461, +1.056, +4.730, +4.904 ns |
-| Netlists | release 1.2's | identical | identical |
+| Clock skew, sign-off's figure | <= 0.30 ns | 0.278 ns (0.545) | **0.372 ns, missed** (0.468) |
+| Port skew, slow | <= 0.10 ns | **0.160 ns, missed** (0.177) | **0.201 ns, missed** (0.201) |
+| Hold buffers | <= 550 | 536 (682) | 456 (691) |
+| Clock insertion, worst flop, sign-off, slow; at the clock tree stage | <= 2.60 ns; 2.45 / 2.50 ns | 2.559 ns; 2.408 ns (2.621) | 2.547 ns; 2.351 ns (2.520) |
+| Clock-pin slew, typical, flops / gates / macros | <= 125 ps | 112.4 / **129.8, missed** / 109.0 ps (111.6 / 109.8 / 150.4) | 99.1 / 94.4 / 98.1 ps (113.6 / 123.4 / 141.4) |
+| Clock network power, sustained workload, typical | <= 11.5 / 12.9 mW | 10.78 mW (10.29) | 11.97 mW (11.53) |
+| Clock-tree buffer area, `core_clk` | <= 32,000 um2 | 24,928 um2 (23,377) | 24,349 um2 (23,460) |
+| Setup, `func`, slow | >= +0.40 ns | +0.469 ns (+0.601) | +0.447 ns (+0.461) |
+| Hold, fast, every mode | >= +0.05 ns | +0.070 ns (+0.071) | +0.078 ns (+0.090) |
+| Macro groups, setup slow (read data, port-A address, write data, enables, port-B address, enables) | >= +0.40 ns | +1.335, +5.681, +5.700, +4.790, +0.846, +3.358 ns | +0.582, +5.104, +4.984, +4.509, +1.487, +2.891 ns |
+| Macro groups, hold, worst of both corners | >= +0.05 ns | +0.084 ns (port-A write data, fast) | +0.140 ns (port-A write data, fast) |
+| Scan capture | timed by sign-off, both corners | `capture`, clean | `capture`, clean |
 
-Every figure in the tables is from the release 1.3 run on d018ade, except the
-macro group slacks, which are read from that run's layout and SPEF by a
-script outside the project (`runs/clock_power.rst`). Figures
+Every figure in the tables is from the release 1.4 run on 3ff6794: the
+sign-off runs, `make insertion-signoff`, `make macro-paths`, `make
+clock-tree-report` and `make cell-classes` of `make signoff`. Figures
 marked "estimate" rest on the kit's SRAM Liberty, whose macro power is a
 typical table, and on activity from a simulation without cell delays. No
 check is open, so there is no `signoff/pending`. The known weaknesses of the
@@ -74,6 +82,47 @@ block, its checks and its flow are listed, each with its reason and what
 would close it, in `doc/weaknesses.rst`.
 
 ![Layout of the 7.2 ns grade](runs/layout_7p2.png)
+
+## Release 1.4
+
+Release 1.4 merges the grades' sources, maps both grades with one Liberty,
+balances the register clock tree again and times the scan capture cycle. The
+outline, pins, macro places, grid, trunk and the function of both grades are
+those of release 1.3. `runs/clock_balance.rst` gives release 1.3's subtree
+list, the price of the balance and the trials, and `runs/release_1.4.rst` the
+release run. Findings HO-1 to HO-5 are in `doc/design_review.rst`.
+
+- The 7.2 ns grade's copies of the top and the update are gone. The one top
+  has the parameters `INPUT_STAGE` and `SHIFT_STAGE`, whose defaults are the
+  125 MHz design and follow `CONDOR_CE_GRADE_7P2`, which only
+  `design_7p2.json` sets. `make equivalence` proves each grade's RTL equal to
+  release 1.3's RTL of that grade with eqy (1,206 and 1,218 partitions), and
+  fails on the update's shift moved a stage.
+- Synthesis, layout, views and sign-off of both grades read the flow
+  platform's Liberty (0.1.3), named once in `flow/settings.tcl`. The 125 MHz
+  grade's netlist changed for the first time since release 1.1, and
+  `make compare-release` now holds both grades to the netlists first built at
+  b642ddd.
+- The flow balances the register tree after the leaf resizing
+  (`flow/clock_balance.tcl`): it removes the builder's delay buffers above
+  late flops and puts chains of `sg13g2_buf_1` ahead of early gates and
+  ungated flops. The worst flop fell from 2.621 to 2.559 ns and the hold
+  buffers from 682 to 536 in the 125 MHz grade (691 to 456 in the 7.2 ns
+  grade), and the clock skew from 0.545 to 0.278 ns (0.468 to 0.372 ns). The
+  macro branch's last level is `sg13g2_buf_16`, which brings the macro clock
+  pins under 110 ps of slew.
+- The skew left comes from the routed wires above the gates, which the
+  placement estimate misses by 0.036 ns per gate. The port skew target of
+  0.10 ns is missed in both grades, the clock skew target in the 7.2 ns grade
+  and the clock-pin slew target at three gates of the 125 MHz grade
+  (`doc/weaknesses.rst`). A clock trim after routing was tried and left out,
+  because the incremental router did not clear its faults.
+- `make macro-paths` reports the worst setup and hold by macro pin group on
+  the sign-off layout and SPEF at both corners, and runs in `make signoff`.
+- A third mode, `capture` (`constraints/condor_ce_capture.sdc`), times the
+  tester's capture cycle in both grades at both corners. A capture cycle
+  pulses one clock only, as the specification and the integration notes
+  state.
 
 ## Release 1.3
 
@@ -240,7 +289,7 @@ folder outside the checkout if you want results to survive a clean clone.
 | `tb/run.sh [NAME]` | builds the testbench with Verilator, assertions on, and runs every bench run, or those matching NAME (`TB_OUT`, `TB_RTL`, `VERILATOR`, `TB_VERILATOR_ARGS` and `TB_PLUSARGS` change the folder, RTL, tool, build and runs; `TB_BENCH=condor_ce_directed_tb` builds the directed testbench of the configuration's `[[extra_bench]]` instead) |
 | `make place` | synthesis, floorplan, scan replacement, power grid, placement and scan stitching |
 | `make final` | clock tree, routing, fill, final database, netlist, DEF and GDS |
-| `make views` | hand-off views: GDS, abstract LEF, netlist, SPEF and Liberty models of both modes at the slow and fast corners, SDC of both modes |
+| `make views` | hand-off views: GDS, abstract LEF, netlist, SPEF and Liberty models of `func` and `shift` at the slow and fast corners, SDC of both |
 | `make views-readback` | builds the chip's TopMetal2 feed and routes to every pin around the abstract, reads the views as chip integration does and compares the Liberty models with flat timing |
 | `make views-access-selftest` | shows the feed and pin access check failing on six faulty inputs |
 | `make own-checks` | scan shift through every chain, four-state reset simulation, start-state check of the port assertion |
