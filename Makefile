@@ -99,7 +99,7 @@ $(BUILD)/global_place.stamp: $(BUILD)/pdn.odb $(BUILD)/placement_rc.setting flow
 $(BUILD)/global_place.odb: $(BUILD)/global_place.stamp
 	$(call run_openroad,global_place)
 
-$(BUILD)/placed.stamp: $(BUILD)/global_place.odb flow/place.tcl flow/stitch.tcl flow/share_ties.tcl $(LAYOUT_SETTINGS) $(FLOW_SETTINGS) $(FUNC_SDC) FORCE
+$(BUILD)/placed.stamp: $(BUILD)/global_place.odb flow/place.tcl flow/stitch.tcl flow/spares.tcl flow/share_ties.tcl $(LAYOUT_SETTINGS) $(FLOW_SETTINGS) $(FUNC_SDC) FORCE
 	$(stamp)
 
 $(BUILD)/placed.odb: $(BUILD)/placed.stamp
@@ -317,9 +317,40 @@ signoff-grade: $(BUILD)/final.gds power-sources views
 	$(MAKE) macro-paths-selftest
 	$(MAKE) views-access-selftest views-readback
 	$(MAKE) cell-classes-selftest
+	$(MAKE) spare-report-selftest
 	$(MAKE) clock-tree-report-selftest
 	$(if $(GRADE),$(MAKE) grade-mutants)
 	$(MAKE) records
+
+# Spare cells of the final database: by kind and region, distance to the nearest of each kind, and each one's
+# place, size and ties against the record of insertion
+.PHONY: spare-report spare-report-selftest
+
+spare-report: $(BUILD)/final.gds
+	ODB=$(BUILD)/final.odb DUMP=$(BUILD)/reports/spare_positions.txt \
+	    $(OPENROAD) -exit -no_init -threads $(THREADS) scripts/spare_report.tcl 2>&1 | tee $(LOGS)/spare_report.log
+	@grep -q '^Spare report: checks PASS' $(LOGS)/spare_report.log
+	python3 scripts/spare_report.py --positions $(BUILD)/reports/spare_positions.txt \
+	    --out $(BUILD)/reports/spare_report.rpt --title "Spare cells of $(BUILD)/final.odb" 2>&1 | tee -a $(LOGS)/spare_report.log
+	@grep -q '^Spare report: PASS' $(LOGS)/spare_report.log
+
+# Each bad input must fail: a spare on a signal, a spare removed, a spare resized, an unparsed positions file
+spare-report-selftest: $(BUILD)/final.gds
+	@for test in signal removed resized; do \
+	    if SPARE_TEST=$$test ODB=$(BUILD)/final.odb DUMP=$(BUILD)/reports/spare_positions_$$test.txt \
+	        $(OPENROAD) -exit -no_init -threads $(THREADS) scripts/spare_report.tcl > $(LOGS)/spare_report_$$test.log 2>&1; then \
+	        cat $(LOGS)/spare_report_$$test.log; echo "spare-report-selftest: the $$test spare passed"; exit 1; \
+	    fi; \
+	    grep -m1 '^Spare report: FAIL' $(LOGS)/spare_report_$$test.log || \
+	        { tail -20 $(LOGS)/spare_report_$$test.log; echo "spare-report-selftest: no failure for $$test"; exit 1; }; \
+	done
+	@echo "spare x" > $(BUILD)/reports/spare_positions_bad.txt
+	@if python3 scripts/spare_report.py --positions $(BUILD)/reports/spare_positions_bad.txt \
+	    --out $(BUILD)/reports/spare_report_bad.rpt --title bad > $(LOGS)/spare_report_bad.log 2>&1; then \
+	    cat $(LOGS)/spare_report_bad.log; echo "spare-report-selftest: the unparsed positions passed"; exit 1; \
+	fi
+	@grep -m1 '^Spare report: FAIL unparsed' $(LOGS)/spare_report_bad.log
+	$(MAKE) spare-report
 
 # Placed cells by class
 .PHONY: cell-classes cell-classes-selftest

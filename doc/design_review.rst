@@ -512,3 +512,91 @@ mode, was reviewed in the same way (``runs/clock_balance.rst``).
        does. No RTL change is made for the mode.
      - ``constraints/condor_ce_capture.sdc`` and sign-off's gating checks in
        ``capture``.
+
+Findings of the spare-cell review
+---------------------------------
+
+The plan of release 1.5, which puts spare cells into the base layers of both
+grades and adds a scripted metal-only ECO stage, was reviewed in the same way.
+Where the covering run has not been made at the commit that adds a case, the
+last column says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SP-1
+     - ``layers`` in sign-off's ``[frozen]`` lists the layers whose wires,
+       vias and fill must stay unchanged. With Metal1 to Metal5 and Via1 to
+       Via4 listed, one spare buffer cut into a net, which makes two new
+       routes on Metal1 to Metal3, fails the comparison, and so would every
+       functional ECO.
+     - high
+     - keep = base layers, pins and outline; layers = TopMetal1 and TopVia1
+       (the grid), and Metal5 and Via4, since the patch routes on Metal1 to
+       Metal4 alone.
+     - Sign-off's ``frozen`` check on the trial ECO, with the layers changed
+       listed in ``runs/eco_trial.rst``. Not run yet: the ECO stage and its
+       trial are open.
+   * - SP-2
+     - The router moves neighbouring wires and clock trunks whatever their
+       wire type: new cells routed on a routed database left Metal2 spacing
+       faults beside the double-spaced clock root nets. The flow repairs
+       antennas with diodes, and a new diode is a new base-layer cell.
+     - high
+     - The changed nets are routed in a session of their own from the base
+       DEF with every other net held as special wiring, and their wiring is
+       copied back; antennas are repaired by moving segments to a higher
+       layer only. The trial wires a spare pair beside a clock root net.
+     - The trial ECO's sign-off (frozen, routing, DRC, antenna) and its
+       record of the nets rerouted and cells added. Not run yet: the ECO
+       stage and its trial are open.
+   * - SP-3
+     - Spares of the registers' type have a scan data pin. Stitching takes
+       every such cell, and a spare with a tied clock has no traceable clock;
+       86 spare flip-flops per grade would make the chain and scan-shift
+       checks count 4,789 scan flops against 4,703 on the chains.
+     - medium
+     - Every spare's name starts with ``spare_``. Stitching
+       (``flow/stitch.tcl``), the chain check (``scripts/check_floorplan.tcl``),
+       the scan-shift netlist count (``tests/scan/write_netlist.tcl``) and
+       the cell-class table (``scripts/cell_classes.tcl``) leave the prefix
+       out of the design's counts and count the spares on their own; the
+       spare report checks the plan's number of clusters and their mix.
+     - The chain check on each grade's placement with spares: 4,703 and
+       4,760 scan flops of the design on the chains, 86 spare flip-flops on
+       no chain in each (``scripts/check_floorplan.tcl`` on the placements
+       of the commit that adds the spares); the spare report. The release
+       run's chain and scan-shift checks are not run yet.
+   * - SP-4
+     - An ECO stage and its ``[frozen]`` start that read the base which make
+       rebuilds from the current checkout pass a later ECO against a base
+       that a later flow change has altered, while the wafers hold release
+       1.5's base.
+     - medium
+     - A later ECO's base is built from release 1.5's commit, read from git,
+       and held to the SHA-256 of each grade's final DEF, GDS and netlist
+       given in release 1.5's record.
+     - The checksums in ``runs/release_1.5.rst``. Not run yet: release 1.5
+       is open.
+   * - SP-5
+     - The spares were priced too low (a cluster is about 265 um2; about 43
+       clusters come to about 11,500 um2 of cells besides their ties), and a
+       congestion rule keyed on global-route overflow, which was zero in
+       every run, would never move a cluster away from a routing-limited
+       tile.
+     - medium
+     - The spares are priced from their masters; the central band is judged
+       by the global router's usage per tile on release 1.4's layouts of
+       both grades (``scripts/route_usage.py``), and a grid point in a tile
+       at or above 0.70 of the adjusted Metal2 or Metal3 capacity moves to
+       the nearest point below it; both grades are closed again against
+       every release 1.4 bar.
+     - The usage and the points moved in ``runs/spares.rst``, the spare
+       report, and each grade's layout against release 1.4's bars (the
+       release run is not made yet).

@@ -220,3 +220,72 @@ Every flop is a scan flop. Chains are stitched by placement after global
 placement: seven chains of 657 to 659 flops on ``core_clk`` and one of 92 flops
 on ``cfg_clk``, so no chain crosses a clock domain. No chain ends on the first
 stage of a synchronizer.
+
+Spare cells
+-----------
+
+A block that has left for the chip can change after that only in its metal.
+The block therefore carries spare cells in its base layers, so that a late
+change of the function can be made by rewiring spares in the metal and via
+layers alone, without a new placement and new base layers.
+
+*Mix.* Each cluster holds 16 cells, the smallest drive of each function from
+cells not on the flow's dont-use list (``spare_cluster`` in
+``flow/layout_settings.tcl``): four ``nand2_1`` and two ``nor2_1`` for gating
+and decode terms, two ``inv_1`` for a polarity change or a delay pair,
+``a21oi_1`` and ``o21ai_1`` for a term added to an enable or a select,
+``xor2_1`` for a compare or a parity bit, two ``mux2_1`` for a bypass or a
+changed select, one ``buf_4`` for a long net or a fan-out split, and two
+``sdfrbpq_1``, the registers' own scan flip-flop with reset, for a state bit or
+a pipeline stage.
+
+*Places.* A grid of 9 by 5 points over the band between the north and south
+macro rows (pitch about 263 by 228 um). Points on a macro, within the 15 um
+keep-out of a macro or blockage, or by the core edge are left out; five fall on
+the decision and east macros. Three extra clusters stand where the grid does
+not reach or a change is likeliest: the south-west corner, cut off by the
+decision macro, and beside the bridge and the register file in the
+north-west, which hold the control set. That makes 43 clusters
+(``spare_planned_clusters``). The cells of a cluster abut in rows of at most
+19.7 um.
+
+*Moves.* Before the first placement, the global router's usage per 50 um tile
+was read on release 1.4's layouts of both grades (``scripts/route_usage.tcl``
+and ``scripts/route_usage.py``). Usage is a layer's routed length over its
+tracks less the flow's adjustment. A grid point in a tile where Metal2 or
+Metal3 usage is 0.70 or more on either grade moves to the nearest point below
+it: column 4 row 1 from 1195.2, 573.3 to 1205.2, 573.3 (0.77 to 0.67) and
+column 0 row 4 from 141.8, 1257.6 to 141.8, 1247.6 (0.77 to 0.68). The centre
+point lies on the clock tap, where the clock tree stage places the last trunk
+buffer and the macro branch root, and moves 40 um east to 1235.2, 801.4 (usage
+0.57). The figures are in ``runs/spares.rst``.
+
+*Count and price.* 43 clusters of 16 cells, 688 spare cells, 86 of them
+flip-flops. The ties that serve them are the shared tie cells of the design.
+
+*Names.* Every spare's name starts with ``spare_``, then the cluster and the
+cell, for example ``spare_c19_11_o21ai_1``. Stitching, the chain check, the
+scan-shift netlist count and the cell-class table leave the prefix out of the
+design's counts and count the spares on their own.
+
+*Connections.* Every input is tied low through the shared tie cells, but for
+the flip-flops' ``RESET_B``, which is tied high (reset inactive); the
+flip-flops' clock, data, scan data and scan enable pins are tied low. Every
+output is open. No spare is on a scan chain, a clock net or the reset tree.
+
+*Stage.* ``flow/spares.tcl`` inserts the clusters by query in the placement
+stage, after scan stitching and global placement and before tie sharing and
+detailed placement. The clusters are legalized with the rest and then fixed
+(``FIRM``). The non-sequential spares are ``dont_touch``; the flip-flops are
+left free of it, since a ``dont_touch`` flip-flop stops the clock tree
+builder, and every later stage instead checks every spare against the record
+written at placement (``check_spares`` in ``flow/stage_reports.tcl``): a spare
+removed, moved or resized stops the flow. ``make spare-report`` reads the
+final database and gives the spares by kind and region, the largest distance
+from any standard cell to the nearest spare of each kind, and fails on a spare
+missing, moved, resized, off its ties or driving a net, or on a count or mix
+other than the plan's.
+
+*Metal-only ECO.* A change made with spares rewires them in the metal and via
+layers: the base layers (wells, implants, poly, contacts) stay as they are.
+The ECO stage is not in the flow yet.

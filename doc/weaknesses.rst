@@ -3,7 +3,7 @@ Known weaknesses
 
 These are the known weaknesses of the block, its checks and its flow, as of
 the release that the README names. None of them breaks a target of the
-specification or a check of the release 1.3 sign-off runs. Each entry gives
+specification or a check of that release's sign-off runs. Each entry gives
 the reason it stands and what would close it, and each figure names the run
 that made it or says that no run record gives it. An entry is removed only
 by the change that closes it. The 7.2 ns grade's own entries are listed last.

@@ -391,4 +391,5 @@ report_design_area
 utl::teeFileEnd
 puts "Clock tree: wrote $report"
 
+check_spares
 finish_stage cts

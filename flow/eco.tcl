@@ -178,6 +178,7 @@ if {$antenna_nets > 0} {
     error "ECO: $antenna_nets nets still break antenna rules, see $build_dir/reports/eco_antennas.rpt"
 }
 puts "ECO: 0 nets break antenna rules"
+check_spares
 finish_stage eco
 
 # Time the repaired block on extracted parasitics

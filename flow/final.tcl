@@ -3,6 +3,7 @@
 source flow/settings.tcl
 source flow/views.tcl
 source flow/layout_settings.tcl
+source flow/stage_reports.tcl
 set_thread_count $threads
 
 read_db $build_dir/eco.odb
@@ -12,6 +13,8 @@ read_db $build_dir/eco.odb
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
+
+check_spares
 
 # Write the database, DEF and netlist
 finish_stage final

@@ -101,4 +101,5 @@ global_connect
 estimate_parasitics -global_routing
 print_corner_timing "Global route after antenna repair"
 
+check_spares
 finish_stage grt

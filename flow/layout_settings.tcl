@@ -57,6 +57,50 @@ proc read_repair_corners {} {
     }
 }
 
+# Spare cells
+# Clusters of the cells that a late change of the function most often needs, so that it can be made in the metal alone.
+# The gates take the smallest drive of each function, the buffer a long net, and the flops are the registers' own type.
+set spare_prefix spare_
+set spare_cluster {
+    sg13g2_sdfrbpq_1 2
+    sg13g2_nand2_1 4
+    sg13g2_nor2_1 2
+    sg13g2_inv_1 2
+    sg13g2_a21oi_1 1
+    sg13g2_o21ai_1 1
+    sg13g2_xor2_1 1
+    sg13g2_mux2_1 2
+    sg13g2_buf_4 1
+}
+# Four abutting rows of about 19 um hold a cluster, two for the flops and two for the gates.
+set spare_row_width 19.7
+# A grid of 9 by 5 points over the band between the macro rows gives a pitch of 263 by 228 um, so that every cell lies
+# within about 200 um of a cluster. Points on a macro, the channel mouths or within the keep-out are left out.
+set spare_grid_columns 9
+set spare_grid_rows 5
+set spare_keepout 15.0
+# Two points fell in 50 um tiles where the global router used 70% or more of the adjusted Metal2 or Metal3 capacity on
+# release 1.4's layout of either grade, and move to the nearest point outside them.
+# The centre point lies on the clock tap, where the last trunk buffer and the macro branch root are placed at the
+# clock tree stage, and moves 40 um east, clear of them, to a tile below the usage threshold.
+set spare_moves {
+    "4 1" {1205.2 573.3}
+    "0 4" {141.8 1247.6}
+    "4 2" {1235.2 801.4}
+}
+# The south-west corner is cut off from the grid by the decision macro. The register file and the bridge hold the
+# control set, where a change of the function is likeliest, so they get a cluster more each.
+set spare_extra_points {
+    south_west {147.0 121.0}
+    bridge {150.0 1490.0}
+    register_file {470.0 1330.0}
+}
+# Inputs are tied low but for the flops' reset, which is held inactive. The flops' clock pins are tied low.
+set spare_tied_high {RESET_B 1}
+# The plan's count: 45 grid points less the 5 on the decision and east macros, and the 3 extra points.
+# The spare report fails on any other number of clusters or any other mix.
+set spare_planned_clusters 43
+
 # Clock trunk
 set trunk_cell sg13g2_buf_16
 set trunk_max_spacing 500

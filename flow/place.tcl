@@ -14,6 +14,9 @@ set block [ord::get_db_block]
 # Stitch the chains by placement
 source flow/stitch.tcl
 
+# Insert the spare clusters on their grid
+source flow/spares.tcl
+
 # Share the constant drivers among nearby loads
 source flow/share_ties.tcl
 
@@ -38,6 +41,21 @@ check_placement -verbose
 
 # Connect the supplies of the new cells
 global_connect
+
+# Fix the spares where they were legalized
+# The gates are kept from every repair step. The flops stay free of dont_touch, which stops the clock tree builder,
+# and every later stage checks them against this record instead.
+set spare_record [open $build_dir/reports/spares_placed.rpt w]
+foreach inst [$block getInsts] {
+    if {![string match ${spare_prefix}* [$inst getName]]} continue
+    $inst setPlacementStatus FIRM
+    if {![[$inst getMaster] isSequential]} {
+        $inst setDoNotTouch 1
+    }
+    puts $spare_record "[$inst getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
+}
+close $spare_record
+check_spares
 
 # Report timing on the legal placement, ideal clocks, under the mode's own constraints
 read_sdc [dict get $sdc_files func]

@@ -52,6 +52,7 @@ if {![design_is_routed -verbose]} {
     error "Route: some nets are not routed"
 }
 
+check_spares
 finish_stage routed
 
 # Time the routed block on extracted parasitics

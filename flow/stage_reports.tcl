@@ -157,3 +157,45 @@ proc print_corner_timing {prefix {corners ""}} {
             $prefix $corner {*}$figures $worst]
     }
 }
+
+# Check the spares against the record written at placement
+proc check_spares {} {
+    global build_dir spare_prefix
+    set block [ord::get_db_block]
+    set record $build_dir/reports/spares_placed.rpt
+    if {![file exists $record]} {
+        error "Spares: no record $record"
+    }
+    set handle [open $record]
+    set expected [dict create]
+    foreach line [split [string trim [read $handle]] \n] {
+        if {[llength $line] != 5} {
+            error "Spares: unparsed line in $record: $line"
+        }
+        dict set expected [lindex $line 0] [lrange $line 1 end]
+    }
+    close $handle
+    set problems {}
+    set found 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![string match ${spare_prefix}* $name]} continue
+        incr found
+        set state [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+        if {![dict exists $expected $name]} {
+            lappend problems "$name is not in the record"
+        } elseif {$state ne [dict get $expected $name]} {
+            lappend problems "$name is $state, placed as [dict get $expected $name]"
+        }
+    }
+    dict for {name state} $expected {
+        if {[$block findInst $name] eq "NULL"} { lappend problems "$name ([lindex $state 0]) was removed" }
+    }
+    foreach problem [lrange $problems 0 19] {
+        puts "Spares: FAIL $problem"
+    }
+    if {[llength $problems]} {
+        error "Spares: [llength $problems] spare cells differ from $record"
+    }
+    puts "Spares: $found cells unmoved and unresized since placement"
+}

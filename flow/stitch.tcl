@@ -41,7 +41,7 @@ proc data_successor {inst} {
 set flops_by_clock [dict create]
 set unclocked {}
 foreach inst [$block getInsts] {
-    if {[$inst findITerm SCD] eq "NULL"} continue
+    if {[$inst findITerm SCD] eq "NULL" || [string match ${spare_prefix}* [$inst getName]]} continue
     set clock [clock_source [$inst findITerm CLK]]
     if {$clock eq ""} {
         lappend unclocked [$inst getName]

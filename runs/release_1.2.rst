@@ -13,7 +13,7 @@ grade's make reached its own sign-off run.
 .. code-block:: text
 
    125 MHz grade, make signoff:
-   compare_release_netlist: PASS /work/release/build/condor_ce/synth.v is identical to c98013d
+   compare_release_netlist: PASS build/condor_ce/synth.v is identical to c98013d
    scan_shift: PASS, all 8 chains shift exactly their length (4703 flops)
    four_state: PASS on the synthesized netlist
    start_state: PASS silent from an all-ones start, fires on a restart without the squash

@@ -16,7 +16,7 @@ this release's.
 .. code-block:: text
 
    125 MHz grade, make signoff:
-   compare_release_netlist: PASS /work/release/build/condor_ce/synth.v is identical to c98013d
+   compare_release_netlist: PASS build/condor_ce/synth.v is identical to c98013d
    scan_shift: PASS, all 8 chains shift exactly their length (4703 flops)
    four_state: PASS on the synthesized netlist
    start_state: PASS silent from an all-ones start, fires on a restart without the squash
@@ -37,7 +37,7 @@ this release's.
    SIGNOFF PASS condor_ce: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
    7.2 ns grade, make signoff:
-   compare_release_netlist: PASS /work/release/build/condor_ce_7p2/synth.v is identical to 377d71a
+   compare_release_netlist: PASS build/condor_ce_7p2/synth.v is identical to 377d71a
    scan_shift: PASS, all 8 chains shift exactly their length (4760 flops)
    four_state: PASS on the synthesized netlist
    start_state: PASS silent from an all-ones start, fires on a restart without the squash

@@ -17,7 +17,7 @@ of each grade are byte-identical to those of trial c, whose sign-off runs with
 .. code-block:: text
 
    125 MHz grade, make signoff:
-   compare_release_netlist: PASS /work/release/build/condor_ce/synth.v is identical to b642ddd
+   compare_release_netlist: PASS build/condor_ce/synth.v is identical to b642ddd
    equivalence: FAIL partition condor_ce.u_update.g_term.8.g_part.1.shifted not equivalent   (self-test, shift in stage 7)
    equivalence: PASS grade 125 MHz, 1206 of 1206 partitions proven equivalent to d018ade, 42 s
    scan_shift: PASS, all 8 chains shift exactly their length (4703 flops)
@@ -39,7 +39,7 @@ of each grade are byte-identical to those of trial c, whose sign-off runs with
    SIGNOFF PASS condor_ce: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
    7.2 ns grade, make signoff:
-   compare_release_netlist: PASS /work/release/build/condor_ce_7p2/synth.v is identical to b642ddd
+   compare_release_netlist: PASS build/condor_ce_7p2/synth.v is identical to b642ddd
    equivalence: FAIL partition condor_ce.u_update.g_term.8.g_part.1.shifted not equivalent   (self-test, shift in stage 6)
    equivalence: PASS grade 7.2 ns, 1218 of 1218 partitions proven equivalent to d018ade, 38 s
    scan_shift: PASS, all 8 chains shift exactly their length (4760 flops)

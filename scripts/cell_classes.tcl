@@ -2,6 +2,7 @@
 
 source flow/settings.tcl
 source flow/views.tcl
+source flow/layout_settings.tcl
 set_thread_count $threads
 
 proc fail {message} {
@@ -32,7 +33,8 @@ set class_labels [dict create \
     repair_buffers "timing-repair buffers" \
     hold_buffers "hold buffers" \
     antenna_diodes "antenna diodes" \
-    ties "ties"]
+    ties "ties" \
+    spares "spare cells"]
 set physical_labels [dict create fill "fill and decap" taps "taps and end caps"]
 
 # Buffer and inverter names by the step that inserts them
@@ -67,10 +69,14 @@ set synthesized_names {
 
 # Give the class and rule of one standard cell, or an empty class and the reason
 proc classify {inst} {
-    global buffer_names synthesized_names
+    global buffer_names synthesized_names spare_prefix
     set master [$inst getMaster]
     set name [$inst getName]
     set type [$master getType]
+    # Spare cells are a class of their own, whatever their function
+    if {[string match ${spare_prefix}* $name] && $type eq "CORE"} {
+        return [list spares "spare [string map {sg13g2_ {}} [$master getName]]"]
+    }
     switch -glob -- $type {
         CORE_SPACER { return [list fill $type] }
         CORE_WELLTAP - ENDCAP* { return [list taps $type] }

@@ -1,5 +1,8 @@
 # Condor-CE floorplan and scan target check
 
+# The spare-cell prefix, to keep the spares out of the design's counts
+source flow/settings.tcl
+source flow/layout_settings.tcl
 source $::env(SETTINGS)
 set database [expr {[info exists ::env(ODB)] ? $::env(ODB) : "$build_dir/placed.odb"}]
 puts "Floorplan check: $database against $::env(SETTINGS)"
@@ -316,9 +319,15 @@ if {$scan_chains ne $target_chains} {
     lappend problems "settings ask for chains $scan_chains, the plan for $target_chains"
 }
 set scan_flops 0
+set spare_flops 0
 set first_stages 0
 foreach inst [$block getInsts] {
     if {[$inst findITerm SCD] eq "NULL"} continue
+    # Spare flip-flops are on no chain and are counted on their own.
+    if {[string match ${spare_prefix}* [$inst getName]]} {
+        incr spare_flops
+        continue
+    }
     incr scan_flops
     if {[is_first_stage $inst]} {
         incr first_stages
@@ -397,6 +406,7 @@ foreach {clock values} $lengths {
         lappend problems "$clock chains are unbalanced ($values)"
     }
 }
+puts "Floorplan check: $scan_flops scan flops of the design, $spare_flops spare flip-flops on no chain"
 verdict scan_chains $problems
 
 if {$failures} {

@@ -1,5 +1,7 @@
 # Scan shift netlist export
 
+source flow/settings.tcl
+source flow/layout_settings.tcl
 read_db $::env(SCAN_DATABASE)
 set block [ord::get_db_block]
 
@@ -16,16 +18,23 @@ foreach library [[ord::get_db] getLibs] {
 set kept 0
 set left_out 0
 set scan_flops 0
+set spares 0
+set spare_flops 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master getName] in $physical_masters} {
         incr left_out
+    } elseif {[string match ${spare_prefix}* [$inst getName]]} {
+        # Spares stay in the netlist, tied off, but are not the design's cells
+        incr spares
+        if {[$master findMTerm SCD] ne "NULL"} { incr spare_flops }
     } else {
         incr kept
         if {[$master findMTerm SCD] ne "NULL"} { incr scan_flops }
     }
 }
 puts "Scan netlist: $kept instances, $scan_flops scan flops, $left_out physical-only cells left out"
+puts "Scan netlist: $spares spare cells ($spare_flops spare flip-flops on no chain) kept apart from the design's counts"
 
 write_verilog -remove_cells $physical_masters $::env(SCAN_NETLIST)
 puts "Scan netlist: wrote $::env(SCAN_NETLIST)"

@@ -83,6 +83,16 @@ would close it, in `doc/weaknesses.rst`.
 
 ![Layout of the 7.2 ns grade](runs/layout_7p2.png)
 
+## Work toward release 1.5
+
+The flow now inserts spare cells in the placement stage (`flow/spares.tcl`,
+plan in `doc/floorplan.rst`, section Spare cells): 43 clusters of 16 cells,
+688 cells, every name starting with `spare_`. Release 1.4 above is the signed-off
+state; the layouts with spares have not yet been closed or signed off, the
+metal-only ECO stage is not written yet, and the figures of the status table
+are release 1.4's, made at 3ff6794. What was run on the layouts with spares is
+in `runs/spares.rst`.
+
 ## Release 1.4
 
 Release 1.4 merges the grades' sources, maps both grades with one Liberty,
@@ -279,8 +289,8 @@ checks the SRAM macros as black boxes, the kit's own layouts.
 
 The project needs the IHP SG13G2 kit in `$PDK_ROOT`, Yosys with
 `read_slang`, the equivalence checker eqy, OpenROAD, Verilator, Icarus
-Verilog, KLayout and the sign-off tool `signoff`, which judges what the flow
-builds. Make `build` a link to a
+Verilog, KLayout, Python 3 with NumPy (the spare report's distance table) and
+the sign-off tool `signoff`, which judges what the flow builds. Make `build` a link to a
 folder outside the checkout if you want results to survive a clean clone.
 
 | Command | What it does |
@@ -296,7 +306,9 @@ folder outside the checkout if you want results to survive a clean clone.
 | `make insertion` | the flow's estimate of clock insertion at every flop and macro pin, against the 2.7 ns limit |
 | `make insertion-signoff` | clock insertion on the sign-off run's database and slow and fast parasitics |
 | `make macro-paths` | worst setup and hold by macro pin group at both corners on the sign-off run's database and parasitics, with each macro's clock lead, against +0.40 ns setup and +0.05 ns hold (`make macro-paths-selftest` shows it failing first) |
-| `make cell-classes` | placed cells and area by class, failing on a cell that fits no class |
+| `make cell-classes` | placed cells and area by class, the spare cells a class of their own, failing on a cell that fits no class |
+| `make spare-report` | the spare cells of the final database by kind and region and the largest distance from any standard cell to the nearest spare of each kind; fails on a spare missing, moved, resized, off its ties or driving a net, or on a count or mix other than the plan's (`make spare-report-selftest` shows it failing on four bad inputs first) |
+| `scripts/route_usage.tcl`, `scripts/route_usage.py` | the global router's usage per 50 um tile by layer on a database, and whether given spare grid points lie in a tile at or above the usage threshold |
 | `make clock-tree-report` | the clock network by level and cell from the final database, with slew, insertion, each gate subtree's latency, macro lead, capacitance and the clock power from the sign-off run |
 | `make compare-netlists REV=...` | synthesizes the working tree and a revision and requires identical netlists |
 | `make signoff` | both grades from a clean checkout, side by side (`THREADS` for the 125 MHz grade, `GRADE_THREADS` for the 7.2 ns grade): the netlist comparison with each grade's release, the RTL equivalence, the own checks, `signoff run` of each configuration, the latency check, insertion and macro paths on its parasitics, the view read-back, the cell classes, the clock tree report, the grade's mutants and `make records` |
