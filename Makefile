@@ -149,7 +149,8 @@ scan-shift: $(SCAN_DATABASE)
 
 scan-shift-selftest: $(SCAN_DATABASE)
 	@echo "scan-shift-selftest: a scan flop with its scan input on scan_en must fail"
-	@if SCAN_WORK=$(BUILD)/scan_shift_broken SCAN_NETLIST_EDIT='0,/\.SCD(/s/\.SCD([^)]*)/.SCD(scan_en)/' \
+	@# The edit takes the first scan input that is not on a tie net, since the spare flip-flops' are tied and on no chain.
+	@if SCAN_WORK=$(BUILD)/scan_shift_broken SCAN_NETLIST_EDIT='0,/\.SCD([^t]/s/\.SCD([^t][^)]*)/.SCD(scan_en)/' \
 	    scripts/scan_shift.sh $(SCAN_DATABASE) > $(LOGS)/scan_shift_broken.log 2>&1; then \
 	    cat $(LOGS)/scan_shift_broken.log; echo "scan-shift-selftest: the broken chain passed"; exit 1; \
 	fi

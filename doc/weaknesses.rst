@@ -184,6 +184,22 @@ Layout and power
        (``flow/share_ties.tcl``), which the cell-class table and the sign-off
        fanout check cover.
      - None needed.
+   * - The flow carries spare cells (43 clusters, 688 cells), but the layouts
+       with spares are not signed off, and the block has no metal-only ECO
+       stage yet.
+     - The spares were placed and both grades taken through global route at
+       af2064f, the 125 MHz grade on to its final database
+       (``runs/spares.rst``); no sign-off run, no ECO trial and no release
+       run has been made on them. The signed-off state is release 1.4.
+     - Both grades closed and signed off with spares, the ECO stage and its
+       trial, and release 1.5 from a clean checkout.
+   * - A spare flip-flop used by a later change is on no scan chain.
+     - Spares are kept off the chains so that the design's chains and counts
+       stay as signed off; a spare taken into the function by an ECO would
+       leave its own faults and those of the logic that only it observes
+       untested, unless the patch stitches it.
+     - The ECO's patch stitches a used spare flip-flop into the nearest
+       chain, or its record lists the faults left untested.
 
 Hand-off views
 --------------

@@ -339,3 +339,33 @@ standard-cell area.
      - 0
      - 615,573 / 602,375
      - :doc:`release_1.4`
+   * - spares trial a, both grades
+     - before af2064f
+     - clock tree, stopped at its placement check
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`spares`: the centre cluster sat on the clock tap
+   * - spares trial b, 125 MHz
+     - before af2064f
+     - detailed placement; ``signoff --early``
+     - +0.101 (ideal clocks)
+     - 0
+     - -0.667
+     -
+     -
+     -
+     - :doc:`spares`: ``constrained`` failed on 86 untied spare clock pins
+   * - spares trial c, 125 MHz / 7.2 ns
+     - af2064f
+     - global route (both); the 125 MHz grade on to its final database
+     - +0.166 / +0.167 (after repair, global route)
+     - 0
+     - +0.077 / +0.064 (fast, global route)
+     - 0 / 0
+     -
+     -
+     - :doc:`spares`

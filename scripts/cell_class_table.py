@@ -16,7 +16,9 @@ parser.add_argument("--out", default="doc/cell_class_table.rst")
 args = parser.parse_args()
 
 CLASSES = ["logic", "flops", "clock gates", "clock-tree buffers", "port buffers", "timing-repair buffers",
-           "hold buffers", "antenna diodes", "ties"]
+           "hold buffers", "antenna diodes", "ties", "spare cells"]
+# Reports of releases before the spare cells have no row for them: it counts as none.
+OPTIONAL = ["spare cells"]
 OTHERS = ["fill and decap", "taps and end caps", "placed standard cells", "macros"]
 ROW = re.compile(r"^(?P<label>\S.*?)\s+(?P<cells>\d+)\s+(?P<area>\d+\.\d+)(?:\s+(?P<share>\d+\.\d)%)?$")
 
@@ -46,6 +48,8 @@ def read_report(path):
         if not match or match["label"] in rows:
             fail(f"unparsed line in {path}: {line!r}")
         rows[match["label"]] = (int(match["cells"]), float(match["area"]))
+    for label in OPTIONAL:
+        rows.setdefault(label, (0, 0.0))
     missing = [label for label in CLASSES + ["total"] + OTHERS if label not in rows]
     extra = [label for label in rows if label not in CLASSES + ["total"] + OTHERS]
     if missing or extra:

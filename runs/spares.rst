@@ -1,0 +1,218 @@
+Spare cells
+===========
+
+This record follows the spare cells of ``doc/floorplan.rst`` (section Spare
+cells) from the usage survey that placed them to the layouts that carry them.
+Every figure names the commit and the run that made it. The layouts with
+spares have not been signed off yet; figures from the flow's own stage
+reports are the flow's estimates, not sign-off's.
+
+Usage survey on release 1.4's layouts
+-------------------------------------
+
+``scripts/route_usage.tcl`` ran the flow's global router again on release
+1.4's global-route databases of both grades (built from 3ff6794) and wrote its
+segments; ``scripts/route_usage.py`` summed each layer's routed length per
+50 um tile over the tracks less the flow's adjustment (Metal2 0.65, Metal3
+0.5, Metal4 and Metal5 0.15).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - 125 MHz p95 / p99 / max
+     - 7.2 ns p95 / p99 / max
+   * - Metal2
+     - 0.61 / 0.69 / 0.71
+     - 0.62 / 0.68 / 0.74
+   * - Metal3
+     - 0.69 / 0.73 / 0.78
+     - 0.68 / 0.74 / 0.78
+   * - Metal4
+     - 0.24 / 0.34 / 0.46
+     - 0.23 / 0.40 / 0.54
+   * - Metal5
+     - 0.23 / 0.31 / 0.43
+     - 0.20 / 0.32 / 0.43
+
+The hottest tiles lie around the register file (x 150 to 450, y 1100 to
+1250), in the central band south of the middle (x 1150 to 1300, y 300 to 550)
+and east of the middle (x 1650 to 1850, y 600 to 700). The threshold is 0.70
+of the adjusted Metal2 or Metal3 capacity on either grade, about the 99th
+percentile, so that it marks the few tiles where a cluster's pins would add to
+the worst demand. Two grid points lay in such tiles and moved to the nearest
+point below it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid point
+     - Planned at (um)
+     - Usage there
+     - Moved to (um)
+     - Usage there
+   * - column 4, row 1
+     - 1195.2, 573.3
+     - 0.77
+     - 1205.2, 573.3
+     - 0.67
+   * - column 0, row 4
+     - 141.8, 1257.6
+     - 0.77
+     - 141.8, 1247.6
+     - 0.68
+
+Both moved points stand just below the threshold; a point further off would
+have moved away from the cells that it serves. The first trial showed a third
+point to move (below): the centre point, column 4 row 2 at 1195.2, 801.4
+(usage 0.54), lies on the clock tap, and moved to 1235.2, 801.4 (usage 0.57).
+
+Trials
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Commit
+     - What it showed
+   * - a, both grades
+     - working tree before af2064f
+     - The clock tree stage stopped in both grades at its detailed placement
+       check: the last trunk buffer and the macro branch root are placed at
+       the clock tap (1189.0, 801.4 and 1189.0, 790.0), inside the fixed
+       centre cluster (125 MHz: one flip-flop over ``clock_macro_root``;
+       7.2 ns: two gates over ``clock_trunk_3``). The centre point moved 40 um
+       east.
+   * - b, both grades
+     - working tree before af2064f
+     - ``signoff run --early`` on the 125 MHz placement failed
+       ``constrained``: the 86 spare flip-flops' clock pins were on no net,
+       since the insertion tied only pins of type SIGNAL and a clock pin is
+       of type CLOCK. The spare report had passed it for the same reason.
+       Both now take SIGNAL and CLOCK pins; the spare report fails on the
+       floating clock pins of trial b's placement.
+   * - c, both grades
+     - af2064f
+     - Placement and clock tree in both grades, global route in both, the
+       125 MHz grade on to its final database (below).
+
+Placed spares, trial c (af2064f)
+--------------------------------
+
+Both grades: 43 clusters of 16 cells, 688 spare cells, 86 of them
+flip-flops, every spare inside the plan's places, unmoved and unresized from
+placement through global route (``check_spares`` in every stage). The chain
+check counts 4,703 (125 MHz) and 4,760 (7.2 ns) scan flops of the design, all
+on the chains, and 86 spare flip-flops on no chain. ``signoff run --early``
+on the 125 MHz placement: SIGNOFF PARTIAL with lock, constrained, exceptions
+and sdc passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Count
+     - Area (um2)
+   * - ``sdfrbpq_1``
+     - 86
+     - 5,461.34
+   * - ``nand2_1``
+     - 172
+     - 1,248.31
+   * - ``nor2_1``
+     - 86
+     - 624.15
+   * - ``inv_1``
+     - 86
+     - 468.12
+   * - ``a21oi_1``
+     - 43
+     - 390.10
+   * - ``o21ai_1``
+     - 43
+     - 390.10
+   * - ``xor2_1``
+     - 43
+     - 624.15
+   * - ``mux2_1``
+     - 86
+     - 1,560.38
+   * - ``buf_4``
+     - 43
+     - 624.15
+   * - all (264.9 um2 a cluster)
+     - 688
+     - 11,390.80
+
+Master width by height, from ``scripts/cell_classes.tcl`` on the 125 MHz
+placement of trial c (1.9% of the 591,963 um2 of placed standard cells). The
+ties that serve the spares are the design's shared tie cells and are counted
+with the ties: 1,219 at that placement against 972 at release 1.4's (3ff6794),
+so the spares take 247 more tie cells (1,792.6 um2). With them the price is
+13,183.4 um2, the whole difference of placed standard-cell area (591,962.5
+against 578,779.1 um2), 2.3% of release 1.4's; the floorplan check gives a
+utilization of 46.3% with macros. Leakage has not been measured yet.
+
+Stage figures against release 1.4, trial c (af2064f)
+-----------------------------------------------------
+
+The flow's own stage reports (placement parasitics at the clock tree stage,
+global-route parasitics at global route), each grade at its release thread
+count (8 and 7), against the same reports of release 1.4's build of 3ff6794.
+These are the flow's estimates; sign-off's figures come from its own
+extraction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 125 MHz, 1.4
+     - 125 MHz, trial c
+     - 7.2 ns, 1.4
+     - 7.2 ns, trial c
+   * - detailed placement, slow setup WNS (ideal clocks)
+     - +0.101
+     - +0.101
+     - -0.287
+     - -0.287
+   * - clock tree, flop insertion max (ns, bar 2.45 / 2.50)
+     - 2.408
+     - 2.414
+     - 2.351
+     - 2.351
+   * - clock tree after repair, slow setup WNS
+     - +0.003
+     - +0.001
+     - +0.119
+     - +0.117
+   * - hold buffers, clock tree stage
+     - 404
+     - 395
+     - 297
+     - 295
+   * - global route overflow
+     - 0
+     - 0
+     - 0
+     - 0
+   * - hold buffers, global route stage
+     - 127
+     - 133
+     - 55
+     - 45
+   * - global route after antenna repair, slow setup WNS
+     - +0.109
+     - +0.166
+     - +0.138
+     - +0.167
+   * - global route after antenna repair, fast hold WNS
+     - +0.079
+     - +0.077
+     - +0.067
+     - +0.064
+
+The spares changed no figure at placement: they were inserted after global
+placement and kept off the cells' places, so detailed placement moved the
+design's cells little. Hold buffers up to global route are 528 and 340
+(release 1.4: 531 and 352).
