@@ -369,3 +369,13 @@ standard-cell area.
      -
      -
      - :doc:`spares`
+   * - spares trial c, 125 MHz, final database
+     - af2064f
+     - final database; sign-off of nine groups (partial)
+     - +0.560 (sign-off)
+     - 0
+     - +0.078 (fast, sign-off)
+     - 0
+     - 0
+     - 628,911
+     - :doc:`spares`

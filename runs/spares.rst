@@ -216,3 +216,130 @@ The spares changed no figure at placement: they were inserted after global
 placement and kept off the cells' places, so detailed placement moved the
 design's cells little. Hold buffers up to global route are 528 and 340
 (release 1.4: 531 and 352).
+
+The 125 MHz grade to its final database, trial c (af2064f)
+------------------------------------------------------------
+
+``make final THREADS=8`` on af2064f, then a partial sign-off run of the final
+layout (``signoff run signoff/condor_ce.toml --only
+placement,parasitics,electrical,corners,slack,clocks,power,routing,antenna``):
+SIGNOFF PARTIAL with all nine groups passed. That is not a sign-off: bench,
+gate-level simulation, DRC, LVS, equivalence, crossings, faults and the rest
+were not run on this layout, and neither were ``make insertion-signoff`` and
+``make macro-paths``. The 7.2 ns grade was taken to global route only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.4 (3ff6794)
+     - Trial c (af2064f)
+     - Bar
+   * - setup, ``func``, slow (sign-off, ns)
+     - +0.469
+     - +0.560
+     - at least +0.40
+   * - hold, fast, every mode (sign-off, ns)
+     - +0.070
+     - +0.078
+     - at least +0.05
+   * - hold buffers (cell classes)
+     - 536
+     - 532
+     - at most 550
+   * - clock network power, typical (sign-off, mW)
+     - 10.78
+     - 10.80
+     - at most 11.5
+   * - clock-tree buffer area (cell classes, um2)
+     - 24,928
+     - 25,543
+     - at most 32,000
+   * - clock-pin slew, typical (sign-off, ps)
+     - 112.4
+     - 113.2
+     - at most 125
+   * - clock skew / port skew (sign-off, ns)
+     - 0.278 / 0.160
+     - 0.288 / 0.154
+     - listed
+   * - flop insertion, clock tree stage (flow, ns)
+     - 2.408
+     - 2.414
+     - at most 2.45
+   * - total power (sign-off, mW)
+     - 79.51
+     - 79.54
+     -
+   * - antenna diodes (cell classes)
+     - 110
+     - 141
+     -
+   * - standard-cell area without fill (um2)
+     - 615,573
+     - 628,911
+     -
+   * - detailed route violations, antenna faults
+     - 0, 0
+     - 0, 0
+     - 0
+
+The flow's post-route ECO stage reports slow setup +0.562 ns and fast hold
++0.075 ns on its own extraction. The spare report on the final database
+(``make spare-report-selftest``, which fails on a spare tied to a signal,
+removed or resized and on an unparsed positions file before the report
+itself): 688 spares in 43 clusters, each unmoved and unresized since
+insertion, every input on a tie of its value, every output open.
+
+Largest distance from any of the 37,792 other standard cells to the nearest
+spare of each kind (centre to centre):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Spares
+     - Distance (um)
+     - At cell (x, y)
+   * - ``a21oi_1``
+     - 43
+     - 202.6
+     - 238.3, 455.5
+   * - ``buf_4``
+     - 43
+     - 202.5
+     - 242.6, 463.1
+   * - ``inv_1``
+     - 86
+     - 197.2
+     - 11.0, 663.4
+   * - ``mux2_1``
+     - 86
+     - 202.7
+     - 2154.2, 693.6
+   * - ``nand2_1``
+     - 172
+     - 194.0
+     - 2153.0, 916.6
+   * - ``nor2_1``
+     - 86
+     - 201.7
+     - 2153.0, 697.4
+   * - ``o21ai_1``
+     - 43
+     - 204.6
+     - 238.3, 455.5
+   * - ``sdfrbpq_1``
+     - 86
+     - 201.8
+     - 2153.0, 686.1
+   * - ``xor2_1``
+     - 43
+     - 210.3
+     - 2154.2, 693.6
+
+The plan asks for about 200 um. Seven kinds are up to 10.3 um beyond it. The
+worst cells stand in two pockets: just north-east of the decision macro
+(x about 240, y about 460), and along the west edge of the east macro (x about
+2154, y 690 to 920), where the grid's column 8 points fell on the macro and
+were left out. This is listed, not yet acted on.
