@@ -33,15 +33,27 @@ foreach line [split $sdc_log \n] {
 utl::teeStringBegin
 check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
 set setup_log [string trim [utl::teeStringEnd]]
+# A register clock pin tied to a constant, as the spare flip-flops' are, is unclocked by intent, as sign-off counts it.
 set unconstrained {}
+set unclocked {}
+set tied 0
 set listing 0
 foreach line [split $setup_log \n] {
     if {[regexp {^Warning: There are \d+ unconstrained endpoints} $line]} {
         set listing 1
+    } elseif {[regexp {^Warning: There are \d+ unclocked register/latch pins} $line]} {
+        set listing 2
     } elseif {[regexp {^Warning: (.*)} $line -> message]} {
         set listing 0
         fail "check_setup: $message"
-    } elseif {$listing && [regexp {^\s+(\S+)$} $line -> endpoint]} {
+    } elseif {$listing == 2 && [regexp {^\s+(\S+)$} $line -> pin_name]} {
+        set pin [get_pins $pin_name]
+        if {[sta::pin_sim_logic_value $pin] in {0 1}} {
+            incr tied
+        } else {
+            lappend unclocked $pin_name
+        }
+    } elseif {$listing == 1 && [regexp {^\s+(\S+)$} $line -> endpoint]} {
         set object [expr {[string first / $endpoint] >= 0 ? [get_pins $endpoint] : [get_ports $endpoint]}]
         sta::redirect_string_begin
         report_checks -through $object -format end
@@ -50,6 +62,11 @@ foreach line [split $setup_log \n] {
             lappend unconstrained $endpoint
         }
     }
+}
+if {[llength $unclocked]} {
+    fail "check_setup: [llength $unclocked] unclocked register/latch pins not tied to a constant, first [lindex $unclocked 0]"
+} else {
+    puts "Check: every register clock pin is clocked, $tied tied to a constant"
 }
 if {[llength $unconstrained]} {
     fail "[llength $unconstrained] unconstrained endpoints, first [lindex $unconstrained 0]"
