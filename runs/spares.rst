@@ -92,8 +92,8 @@ Trials
        of type CLOCK. The spare report had passed it for the same reason.
        Both now take SIGNAL and CLOCK pins; the spare report fails on the
        floating clock pins of trial b's placement. The flow's own check
-       (``flow/check_flow.tcl``) failed the 7.2 ns grade's placement at
-       af2064f in CI on the 86 tied clock pins, which OpenSTA's
+       (``flow/check_flow.tcl``) failed both grades' placements at af2064f
+       in CI on the 86 tied clock pins, which OpenSTA's
        ``check_setup`` lists as unclocked; it now passes a register clock
        pin tied to a constant and fails any other, and fails trial b's
        placement on its 86 floating clock pins.
