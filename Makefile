@@ -243,7 +243,7 @@ $(BUILD)/eco.stamp: $(BUILD)/routed.odb flow/eco.tcl $(LAYOUT_SETTINGS) $(FLOW_S
 $(BUILD)/eco.odb: $(BUILD)/eco.stamp
 	$(call run_openroad,eco)
 
-$(BUILD)/final.stamp: $(BUILD)/eco.odb flow/final.tcl flow/stream_gds.py flow/layout_picture.py $(LAYOUT_SETTINGS) $(FLOW_SETTINGS) FORCE
+$(BUILD)/final.stamp: $(BUILD)/eco.odb flow/final.tcl flow/stream_layout.tcl flow/stream_gds.py flow/layout_picture.py $(LAYOUT_SETTINGS) $(FLOW_SETTINGS) FORCE
 	$(stamp)
 
 $(BUILD)/final.gds: $(BUILD)/final.stamp
@@ -300,11 +300,68 @@ signoff:
 signoff-125mhz:
 	@mkdir -p build
 	$(MAKE) -j1 signoff-grade GRADE= BUILD=build/$(DESIGN) DESIGN_JSON=design.json 2>&1 | tee build/signoff_125mhz.log
+	$(MAKE) -j1 eco-metal-selftest eco-trial GRADE= DESIGN_JSON=design.json 2>&1 | tee build/eco_trial.log
 
 signoff-7p2:
 	@mkdir -p build
 	$(MAKE) -j1 signoff-grade GRADE=7p2 BUILD=build/$(DESIGN)_7p2 DESIGN_JSON=design_7p2.json THREADS=$(GRADE_THREADS) \
 	    2>&1 | tee build/signoff_7p2.log
+
+# Metal-only ECO trial on the 125 MHz layout
+# The patch keeps the function. The stage reads the grade's final database and its sign-off parasitics, and sign-off
+# judges the result with [frozen] against that database (signoff/condor_ce_eco_trial.toml).
+.PHONY: eco-trial eco-metal-selftest
+ECO_BASE = build/$(DESIGN)
+ECO_BUILD = build/$(DESIGN)_eco
+ECO_PATCH = tests/cases/eco_trial_125mhz.patch
+ECO_PARASITICS = build/signoff/$(DESIGN)/parasitics
+# A later ECO names the release's checksums of its base here, and stops on a base that differs from them
+ECO_BASE_SHA256 ?=
+ECO_METAL = BUILD=$(ECO_BASE) SIGNOFF_PARASITICS=$(ECO_PARASITICS) $(OPENROAD) -exit -no_init -threads $(THREADS) \
+    flow/eco_metal.tcl
+
+eco-trial:
+	@test -s $(ECO_BASE)/final.odb -a -s $(ECO_PARASITICS)/slow_1p08V_125C.spef || \
+	    { echo "eco-trial: FAIL $(ECO_BASE)/final.odb or its sign-off parasitics are missing"; exit 1; }
+	rm -rf $(ECO_BUILD)
+	@mkdir -p $(ECO_BUILD)/logs
+	cd $(ECO_BASE) && sha256sum final.def final.gds final.v | tee $(CURDIR)/$(ECO_BUILD)/base.sha256
+	$(if $(ECO_BASE_SHA256),cd $(ECO_BASE) && sha256sum --check $(CURDIR)/$(ECO_BASE_SHA256))
+	@start=$$(date +%s); for step in edit route final; do \
+	    echo "eco-trial: step $$step"; \
+	    ECO_DIR=$(ECO_BUILD) ECO_STEP=$$step PATCH=$(ECO_PATCH) $(ECO_METAL) > $(ECO_BUILD)/logs/eco_$$step.log 2>&1 || \
+	        { tail -30 $(ECO_BUILD)/logs/eco_$$step.log; echo "eco-trial: FAIL in step $$step"; exit 1; }; \
+	    grep '^ECO metal' $(ECO_BUILD)/logs/eco_$$step.log; \
+	done; echo "eco-trial: the ECO stage took $$(( $$(date +%s) - start )) s"
+	signoff run signoff/$(DESIGN)_eco_trial.toml --out build/signoff/$(DESIGN)_eco_trial 2>&1 | tee $(ECO_BUILD)/logs/signoff.log
+
+# Each bad patch must stop the stage with its own failure
+eco-metal-selftest:
+	@test -s $(ECO_BASE)/final.odb -a -s $(ECO_PARASITICS)/slow_1p08V_125C.spef || \
+	    { echo "eco-metal-selftest: FAIL $(ECO_BASE)/final.odb or its sign-off parasitics are missing"; exit 1; }
+	@mkdir -p $(ECO_BUILD)_selftest
+	@for case in "untaken:spare spare_c00_08_inv_1 was not taken" "metal5:has wiring on Metal5" \
+	    "syntax:unknown edit 'insert'"; do \
+	    name=$${case%%:*}; expect=$${case#*:}; \
+	    if ECO_DIR=$(ECO_BUILD)_selftest/$$name ECO_STEP=edit PATCH=tests/cases/eco_bad_$$name.patch $(ECO_METAL) \
+	        > $(ECO_BUILD)_selftest/$$name.log 2>&1; then \
+	        tail -20 $(ECO_BUILD)_selftest/$$name.log; echo "eco-metal-selftest: the $$name patch passed"; exit 1; \
+	    fi; \
+	    grep -m1 "ECO metal: FAIL .*$$expect" $(ECO_BUILD)_selftest/$$name.log || \
+	        { tail -20 $(ECO_BUILD)_selftest/$$name.log; echo "eco-metal-selftest: no failure for the $$name patch"; exit 1; }; \
+	done
+	@for case in "no_room:routing violations" "held:came back with other wiring"; do \
+	    name=$${case%%:*}; expect=$${case#*:}; \
+	    ECO_DIR=$(ECO_BUILD)_selftest/$$name ECO_STEP=edit ECO_TEST=$$name PATCH=$(ECO_PATCH) $(ECO_METAL) \
+	        > $(ECO_BUILD)_selftest/$${name}_edit.log 2>&1 || \
+	        { tail -20 $(ECO_BUILD)_selftest/$${name}_edit.log; echo "eco-metal-selftest: the $$name edit failed"; exit 1; }; \
+	    if ECO_DIR=$(ECO_BUILD)_selftest/$$name ECO_STEP=route ECO_TEST=$$name $(ECO_METAL) \
+	        > $(ECO_BUILD)_selftest/$$name.log 2>&1; then \
+	        tail -20 $(ECO_BUILD)_selftest/$$name.log; echo "eco-metal-selftest: the $$name route passed"; exit 1; \
+	    fi; \
+	    grep -m1 "ECO metal: FAIL .*$$expect" $(ECO_BUILD)_selftest/$$name.log || \
+	        { tail -20 $(ECO_BUILD)_selftest/$$name.log; echo "eco-metal-selftest: no failure for the $$name route"; exit 1; }; \
+	done
 
 # Whole sign-off of one grade
 signoff-grade: $(BUILD)/final.gds power-sources views
@@ -516,6 +573,8 @@ records-grade:
 	CLOSURE_RECORD=runs/closure_paths_$(GRADE).rst CLOSURE_WORK=$(BUILD)/closure_paths \
 	    scripts/closure_paths.sh $(SIGNOFF_DIR) 2>&1 | tee $(LOGS)/closure_paths.log
 	cp $(BUILD)/reports/cell_classes.rpt runs/cell_classes_$(GRADE).rpt
+	python3 scripts/cell_class_table.py --run "$(RUN)" --labels "release 1.4, 3ff6794" "this run" \
+	    --out runs/cell_class_$(GRADE)_1.5.rst runs/cell_classes_$(GRADE)_1.4.rpt $(BUILD)/reports/cell_classes.rpt
 
 records-125mhz:
 	CLOSURE_WORK=$(BUILD)/closure_paths scripts/closure_paths.sh $(SIGNOFF_DIR) 2>&1 | tee $(LOGS)/closure_paths.log
@@ -526,6 +585,8 @@ records-125mhz:
 	    REPORT=$(BUILD)/reports/arrival_fast.rpt $(OPENROAD) -exit -no_init -threads $(THREADS) scripts/report_arrival.tcl
 	python3 scripts/cell_class_table.py --run "$(RUN)" --labels "release 1.0, c7485b9" "this run" \
 	    --out doc/cell_class_table.rst runs/cell_classes_1.0.rpt $(BUILD)/reports/cell_classes.rpt
+	python3 scripts/cell_class_table.py --run "$(RUN)" --labels "release 1.4, 3ff6794" "this run" \
+	    --out runs/cell_class_125mhz_1.5.rst runs/cell_classes_1.4.rpt $(BUILD)/reports/cell_classes.rpt
 	python3 scripts/integration_tables.py --run "$(RUN)" \
 	    --arrival $(BUILD)/reports/arrival_slow.rpt $(BUILD)/reports/arrival_fast.rpt \
 	    --scan-chains $(BUILD)/reports/scan_chains.rpt --signoff-report $(SIGNOFF_DIR)/report.json

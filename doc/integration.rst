@@ -354,6 +354,34 @@ corners in both grades. ``make views`` writes no timing model or constraint
 view of ``capture``, and the port timing table above covers ``func`` and
 ``shift`` only.
 
+Spare cells and late changes
+----------------------------
+
+From release 1.5 on, each grade carries 688 spare cells in 43 clusters of
+16 (four ``nand2_1``, two ``nor2_1``, two ``inv_1``, ``a21oi_1``,
+``o21ai_1``, ``xor2_1``, two ``mux2_1``, ``buf_4`` and two ``sdfrbpq_1``):
+40 on a grid of 9 by 5 points over the standard-cell band between the macro
+rows, with the points on the decision and east macros left out, and three
+more at the south-west corner, beside the bridge and beside the register
+file (``doc/floorplan.rst``, section Spare cells, which gives every point).
+Every spare's name starts with ``spare_``. Their inputs are tied through the
+shared tie cells, a spare flip-flop's clock is tied low and its reset held
+inactive, and their outputs are open. They are on no scan chain, no clock net
+and no reset tree. They are in the netlist, the GDS and the parasitics like
+any cell, and do nothing.
+
+The base layers of release 1.5 are frozen. A late change of the block's
+function is made by rewiring spares in the metal and via layers alone, with
+the stage of ``doc/eco.rst``, starting from release 1.5's layout of the grade
+and held to its checksums (``runs/release_1.5.rst``). Such a change reroutes
+only the changed nets, on Metal1 to Metal4 with their vias (Via1 to Via3),
+so it changes the masks of Metal1, Via1, Metal2, Via2, Metal3, Via3 and
+Metal4 and no other: Metal5, Via4, TopVia1 and TopMetal1 (the grid), the
+pins, the outline and every layer below Metal1 stay as released, and sign-off
+checks that with ``[frozen]``. The block's views change with such a change
+(netlist, parasitics, timing models); its LEF abstract does not, since pins,
+outline and obstructions stay.
+
 Generated tables
 ----------------
 

@@ -4,6 +4,7 @@ source flow/settings.tcl
 source flow/views.tcl
 source flow/layout_settings.tcl
 source flow/stage_reports.tcl
+source flow/stream_layout.tcl
 set_thread_count $threads
 
 read_db $build_dir/eco.odb
@@ -23,16 +24,7 @@ write_verilog -remove_cells $fill_cells $build_dir/final.v
 puts "Stage final: wrote $build_dir/final.def and $build_dir/final.v"
 
 # Stream the GDS with the kit's layouts
-set stream_args [list --def $build_dir/final.def --top $design --technology $stream_technology \
-    --layer-map $stream_layer_map --allow-empty $empty_cells_allowed --out $build_dir/final.gds.tmp]
-foreach lef [concat [list $tech_lef $cell_lef] $macro_lefs] {
-    lappend stream_args --lef [file normalize $lef]
-}
-foreach gds [concat [list $cell_gds] $macro_gds] {
-    lappend stream_args --gds $gds
-}
-exec $::env(PYTHON_EXE) flow/stream_gds.py {*}$stream_args >@ stdout 2>@ stderr
-file rename -force $build_dir/final.gds.tmp $build_dir/final.gds
+stream_layout $build_dir/final.def $build_dir/final.gds
 puts "Stage final: wrote $build_dir/final.gds"
 
 # Draw a small picture of the layout

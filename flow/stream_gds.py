@@ -74,5 +74,7 @@ if pins == 0 or labels == 0:
 
 save_options = db.SaveLayoutOptions()
 save_options.format = "GDS2"
+# No time stamps, so that the same layout gives the same file and its checksum can stand for it
+save_options.gds2_write_timestamps = False
 output.write(args.out, save_options)
 print(f"stream: wrote {args.out} with {output.cells()} cells")

@@ -102,6 +102,8 @@ foreach net [$block getNets] {
     if {[$net getSigType] eq "CLOCK"} { dict set clock_set [$net getName] 1 }
 }
 lassign [clock_sinks] flop_pins macro_pins
+# A spare flip-flop's clock pin is tied low and is no sink; the spare report checks its tie
+set flop_pins [dict filter $flop_pins script {name pin} {expr {![string match ${spare_prefix}* $name]}}]
 set traced [dict create]
 set untraced {}
 dict for {name pin} [dict merge $flop_pins $macro_pins] {

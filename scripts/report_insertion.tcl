@@ -69,6 +69,8 @@ proc clock_nets {} {
         if {[$net getSigType] eq "CLOCK"} { dict set nets [$net getName] 1 }
     }
     lassign [clock_sinks] flops macros
+    # A spare flip-flop's clock pin is tied low and is no sink; the spare report checks its tie
+    set flops [dict filter $flops script {name pin} {expr {![string match ${::spare_prefix}* $name]}}]
     set traced [dict create]
     set untraced {}
     dict for {name pin} [dict merge $flops $macros] {
@@ -215,9 +217,16 @@ if {[dict get $measured flop_count] == 0} {
 if {[dict get $measured macro_count] == 0} {
     fail "no macro clock pins found"
 }
+# A spare flip-flop's clock pin is tied low, so it has no arrival; the spare report checks its tie
+set spare_pins 0
 foreach name [dict get $measured missing] {
+    if {[string match ${spare_prefix}* $name]} {
+        incr spare_pins
+        continue
+    }
     fail "no clock arrival at $name"
 }
+puts "Insertion: $spare_pins spare flip-flop clock pins, tied low, left out"
 
 # Compare every pin with the limit and list them all
 file mkdir [file dirname $report]
