@@ -540,22 +540,31 @@ last column says so.
      - keep = base layers, pins and outline; layers = TopMetal1 and TopVia1
        (the grid), and Metal5 and Via4, since the patch routes on Metal1 to
        Metal4 alone.
-     - Sign-off's ``frozen`` check on the trial ECO, with the layers changed
-       listed in ``runs/eco_trial.rst``. Not run yet: the ECO stage and its
-       trial are open.
+     - Sign-off's ``frozen`` check on the trial ECO
+       (``signoff/condor_ce_eco_trial.toml``, run by ``make eco-trial`` in
+       the release 1.5 run): base layers, pins, outline, TopMetal1, TopVia1,
+       Metal5 and Via4 with 0 changes each, while the patch's nets were
+       rerouted on Metal1 to Metal4 and Via1 to Via3
+       (``runs/eco_trial.rst``).
    * - SP-2
      - The router moves neighbouring wires and clock trunks whatever their
        wire type: new cells routed on a routed database left Metal2 spacing
        faults beside the double-spaced clock root nets. The flow repairs
        antennas with diodes, and a new diode is a new base-layer cell.
      - high
-     - The changed nets are routed in a session of their own from the base
-       DEF with every other net held as special wiring, and their wiring is
-       copied back; antennas are repaired by moving segments to a higher
-       layer only. The trial wires a spare pair beside a clock root net.
-     - The trial ECO's sign-off (frozen, routing, DRC, antenna) and its
-       record of the nets rerouted and cells added. Not run yet: the ECO
-       stage and its trial are open.
+     - The changed nets are routed in a session of their own, read from the
+       edit session's database, with every other routed net held as fixed
+       special wiring (widened by the non-default rule's extra spacing for
+       the clock nets) and its own wire put back unchanged after; antennas
+       are repaired by jumpers to a higher layer only
+       (``flow/eco_metal.tcl``, ``doc/eco.rst``). The trial puts a spare
+       inverter pair on ``_12002_``, which ran 77 um beside the clock root
+       net ``clknet_0_core_clk_macro``.
+     - The trial ECO's sign-off in the release 1.5 run (frozen, routing,
+       DRC, antenna all passed) and its record of the nets rerouted and
+       cells added (``runs/eco_trial.rst``); ``make eco-metal-selftest``,
+       in which a spare pin under another net's wire ended in routing
+       violations and a changed held wire was caught.
    * - SP-3
      - Spares of the registers' type have a scan data pin. Stitching takes
        every such cell, and a spare with a tied clock has no traceable clock;
@@ -571,8 +580,8 @@ last column says so.
      - The chain check on each grade's placement with spares: 4,703 and
        4,760 scan flops of the design on the chains, 86 spare flip-flops on
        no chain in each (``scripts/check_floorplan.tcl`` on the placements
-       of the commit that adds the spares); the spare report. The release
-       run's chain and scan-shift checks are not run yet.
+       of the commit that adds the spares); the spare report; the chain and
+       scan-shift checks of the release 1.5 run.
    * - SP-4
      - An ECO stage and its ``[frozen]`` start that read the base which make
        rebuilds from the current checkout pass a later ECO against a base
@@ -582,8 +591,10 @@ last column says so.
      - A later ECO's base is built from release 1.5's commit, read from git,
        and held to the SHA-256 of each grade's final DEF, GDS and netlist
        given in release 1.5's record.
-     - The checksums in ``runs/release_1.5.rst``. Not run yet: release 1.5
-       is open.
+     - The checksums in ``runs/release_1.5.rst``; ``make eco-trial
+       ECO_BASE_SHA256=FILE`` stops on a base that differs from them. The GDS
+       is written without time stamps, so that a rebuild of the same layout
+       gives the same checksum.
    * - SP-5
      - The spares were priced too low (a cluster is about 265 um2; about 43
        clusters come to about 11,500 um2 of cells besides their ties), and a
@@ -598,5 +609,5 @@ last column says so.
        the nearest point below it; both grades are closed again against
        every release 1.4 bar.
      - The usage and the points moved in ``runs/spares.rst``, the spare
-       report, and each grade's layout against release 1.4's bars (the
-       release run is not made yet).
+       report, and each grade's layout against release 1.4's bars in the
+       release 1.5 run (``runs/release_1.5.rst``).

@@ -288,4 +288,6 @@ other than the plan's.
 
 *Metal-only ECO.* A change made with spares rewires them in the metal and via
 layers: the base layers (wells, implants, poly, contacts) stay as they are.
-The ECO stage is not in the flow yet.
+``flow/eco_metal.tcl`` makes such a change from a patch of edits by name and
+routes only the changed nets, on Metal1 to Metal4 (``doc/eco.rst``); its
+trial on the 125 MHz layout is in ``runs/eco_trial.rst``.

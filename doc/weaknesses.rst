@@ -158,8 +158,9 @@ Layout and power
      - A placer release that models turned macros.
    * - The register clock tree misses the port skew target of 0.10 ns in
        both grades and the clock skew target of 0.30 ns in the 7.2 ns grade
-       (port skew 0.160 and 0.201 ns, clock skew 0.278 and 0.372 ns, release
-       1.4, ``make signoff`` on 3ff6794, ``runs/release_1.4.rst``).
+       (port skew 0.154 and 0.211 ns, clock skew 0.288 and 0.394 ns, release
+       1.5, ``make signoff`` on 313857d, ``runs/release_1.5.rst``; release
+       1.4: 0.160 and 0.201 ns, 0.278 and 0.372 ns).
      - The flow balances the tree on placement parasitics. The routed wires
        above the gates move each group by 0.107 ns on average with 0.036 ns
        of scatter, which no estimate tried matched. A clock trim on the
@@ -169,10 +170,12 @@ Layout and power
        spares beside each gate at the clock tree stage and switched in by the
        trim, or a second pass of the tree stage with each group's routed
        offset.
-   * - Three clock gates of the 125 MHz grade see 129.8 ps of slew at
+   * - Three clock gates of the 125 MHz grade see up to 134.8 ps of slew at
        their clock pins at the typical corner, over the target of 125 ps
-       (release 1.4, ``make clock-tree-report`` in ``make signoff`` on
-       3ff6794). The flop pins, which sign-off checks, read 112.4 ps.
+       (release 1.5, ``make clock-tree-report`` in ``make signoff`` on
+       313857d; the three, 134.0 to 134.8 ps, from a query of the typical
+       SPEF of the same layout; release 1.4: 129.8 ps). The flop pins, which
+       sign-off checks, read 113.2 ps.
      - They share one register-tree leaf (``clkbuf_leaf_39_core_clk_tap``,
        ``sg13g2_buf_4``), which the placement estimate kept under the leaf
        slew limit.
@@ -184,15 +187,48 @@ Layout and power
        (``flow/share_ties.tcl``), which the cell-class table and the sign-off
        fanout check cover.
      - None needed.
-   * - The flow carries spare cells (43 clusters, 688 cells), but the layouts
-       with spares are not signed off, and the block has no metal-only ECO
-       stage yet.
-     - The spares were placed and both grades taken through global route at
-       af2064f, the 125 MHz grade on to its final database
-       (``runs/spares.rst``); no sign-off run, no ECO trial and no release
-       run has been made on them. The signed-off state is release 1.4.
-     - Both grades closed and signed off with spares, the ECO stage and its
-       trial, and release 1.5 from a clean checkout.
+   * - Seven kinds of spare are up to 10.3 um beyond the plan's distance of
+       about 200 um from some cells (worst ``xor2_1``, 210.3 um; release 1.5,
+       ``make spare-report`` in ``make signoff`` on 313857d, 125 MHz grade).
+     - The worst cells stand in two pockets: north-east of the decision macro
+       (x about 240, y about 460 um) and along the west edge of the east
+       macro (x about 2154, y 690 to 920 um), where the grid's column 8
+       points fell on the macro and were left out.
+     - A cluster more in each pocket, at the next placement of the base
+       layers.
+   * - The ECO stage passes over a free spare whose signal pins have another
+       net's Metal1 or Metal2 wiring within 0.2 um, so the spare taken can be
+       farther than the nearest one (the trial's second inverter: 165.4 um
+       against 86.6 um, ``runs/eco_trial.rst``).
+     - The changed nets are routed with every other net held fixed, and only
+       moving the wire over the pin would free it.
+     - A route session that may reroute a named neighbour net on Metal1 to
+       Metal4 as well, with the neighbour's slack checked.
+   * - In the ECO stage's route session the held nets are copied to one
+       special net and their cell pins are taken off them, rather than made
+       special themselves.
+     - With the held nets special, this OpenROAD build's detailed router
+       crashed writing its pin access back (``dbITerm::setAccessPoint``),
+       and with a port off its net it crashed reading the design. The held
+       wiring is checked unchanged after the session.
+     - A router release that writes the pin access of special nets.
+   * - The ECO stage's antenna check after the route session has not been
+       seen failing.
+     - Neither the trial nor its self-tests made an antenna fault; the
+       stage stops on any fault that ``check_antennas`` reports.
+     - A self-test patch with a long new net on one layer.
+   * - The ECO stage's timing is on the flow's own extraction, not
+       sign-off's.
+     - The stage prints the slack through the patch's nets for the edit's
+       review; sign-off times the result with its own extraction.
+     - None needed while each ECO is signed off.
+   * - The ECO trial did not put a new wire at a clock root net's double
+       spacing.
+     - The rerouted nets of the inverter pair kept 4.42 um or more from the
+       clock root nets (``runs/eco_trial.rst``); the held clock nets'
+       widened copies keep new wires at the rule's spacing at least, which
+       the trial did not reach.
+     - A trial net routed in a channel beside a clock root net.
    * - A spare flip-flop used by a later change is on no scan chain.
      - Spares are kept off the chains so that the design's chains and counts
        stay as signed off; a spare taken into the function by an ECO would
@@ -244,7 +280,8 @@ Hand-off views
    The 7.2 ns grade's layout figures are in ``runs/speed_grade_7p2.rst`` and
    ``runs/release_1.2.rst``, since release 1.3 in ``runs/clock_power.rst``
    and ``runs/release_1.3.rst``, and since release 1.4 in
-   ``runs/clock_balance.rst`` and ``runs/release_1.4.rst``. Since release 1.4
+   ``runs/clock_balance.rst`` and ``runs/release_1.4.rst``, and since release
+   1.5 in ``runs/spares.rst`` and ``runs/release_1.5.rst``. Since release 1.4
    the grade has no weakness of its own: its top and update are the 125 MHz
    grade's files with the grade's parameters, and both grades are mapped with
    the Liberty that sign-off times with.

@@ -379,3 +379,57 @@ standard-cell area.
      - 0
      - 628,911
      - :doc:`spares`
+   * - spares trial c, 7.2 ns, final database
+     - 77f4aff (flow of af2064f)
+     - final database
+     - +0.459 (flow's ECO stage, extracted)
+     - 0
+     - +0.076 (fast, flow's ECO stage)
+     - 0
+     - 0
+     - 615,314
+     - :doc:`spares`
+   * - spares trial c, whole sign-off of both grades
+     - 313857d's tree before commit
+     - ``make signoff-125mhz``, ``make signoff-7p2``
+     - +0.560 / +0.459 (sign-off)
+     - 0
+     - +0.078 / +0.082 (fast, sign-off)
+     - 0
+     - 0
+     - 628,911 / 615,314
+     - :doc:`spares`: every check passed but ``record`` (cell area 2.2% over
+       release 1.4's record); ``make insertion`` and
+       ``insertion-signoff`` first failed on the spares' tied clock pins
+   * - ECO trial, pre-release, first route session
+     - 313857d's tree before commit
+     - ECO route session
+     -
+     -
+     -
+     -
+     - 2
+     -
+     - :doc:`eco_trial`: held nets made special; 2 Metal2 shorts at a
+       spare's pin, then a router crash writing pin access
+   * - ECO trial, pre-release
+     - 313857d's tree before commit
+     - ECO final; sign-off of the trial
+     - +0.560 (sign-off)
+     - 0
+     - +0.078 (fast, sign-off)
+     - 0
+     - 0
+     - 628,911
+     - :doc:`eco_trial`: every check passed but ``record`` (no row yet);
+       frozen 7 of 7, 8 nets rerouted
+   * - release 1.5, make signoff and --release of both grades from a clean checkout
+     - 313857d
+     - final, views, sign-off of both grades and of the ECO trial
+     - +0.560 / +0.459 (sign-off)
+     - 0
+     - +0.078 / +0.082 (fast, sign-off)
+     - 0
+     - 0
+     - 628,911 / 615,314
+     - :doc:`release_1.5`

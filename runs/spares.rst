@@ -2,9 +2,9 @@ Spare cells
 ===========
 
 This record follows the spare cells of ``doc/floorplan.rst`` (section Spare
-cells) from the usage survey that placed them to the layouts that carry them.
-Every figure names the commit and the run that made it. The layouts with
-spares have not been signed off yet; figures from the flow's own stage
+cells) from the usage survey that placed them to the layouts that carry them
+and release 1.5, which signed both grades off with them. Every figure names
+the commit and the run that made it; figures from the flow's own stage
 reports are the flow's estimates, not sign-off's.
 
 Usage survey on release 1.4's layouts
@@ -256,9 +256,9 @@ were not run on this layout, and neither were ``make insertion-signoff`` and
      - 10.78
      - 10.80
      - at most 11.5
-   * - clock-tree buffer area (cell classes, um2)
+   * - clock-tree buffer area, ``core_clk`` (clock tree report, um2)
      - 24,928
-     - 25,543
+     - 24,964
      - at most 32,000
    * - clock-pin slew, typical (sign-off, ps)
      - 112.4
@@ -348,3 +348,145 @@ worst cells stand in two pockets: just north-east of the decision macro
 (x about 240, y about 460), and along the west edge of the east macro (x about
 2154, y 690 to 920), where the grid's column 8 points fell on the macro and
 were left out. This is listed, not yet acted on.
+
+Both grades with spares, release 1.5 (313857d)
+----------------------------------------------
+
+The release 1.5 run (``runs/release_1.5.rst``) rebuilt both grades from a
+clean checkout of 313857d and signed them off. Its placed and final DEF and
+its netlists are byte-identical to those of the layouts that the figures
+below were first read from (the 125 MHz layout of trial c above and the
+7.2 ns layout built the same way), so each figure is the release run's. All
+figures are sign-off's or come from the project's reports on sign-off's
+layout and SPEF: ``make insertion-signoff`` (insertion), ``make
+macro-paths`` (macro groups), ``make clock-tree-report`` (tree area,
+clock-pin slew) and ``make cell-classes`` (hold buffers, diodes, area).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 125 MHz, release 1.4
+     - 125 MHz, release 1.5
+     - 7.2 ns, release 1.4
+     - 7.2 ns, release 1.5
+     - Bar
+   * - setup, ``func``, slow (ns)
+     - +0.469
+     - +0.560
+     - +0.447
+     - +0.459
+     - at least +0.40
+   * - hold, fast, every mode (ns)
+     - +0.070
+     - +0.078
+     - +0.078
+     - +0.082
+     - at least +0.05
+   * - clock insertion, worst flop, sign-off SPEF, slow (ns)
+     - 2.559
+     - 2.575
+     - 2.547
+     - 2.577
+     - at most 2.60
+   * - clock insertion at the clock tree stage (flow, ns)
+     - 2.408
+     - 2.414
+     - 2.351
+     - 2.351
+     - at most 2.45 / 2.50
+   * - hold buffers
+     - 536
+     - 532
+     - 456
+     - 446
+     - at most 550
+   * - clock network power, typical (mW)
+     - 10.78
+     - 10.80
+     - 11.97
+     - 11.98
+     - at most 11.5 / 12.9
+   * - clock-tree buffer area, ``core_clk`` (um2)
+     - 24,928
+     - 24,964
+     - 24,349
+     - 24,349
+     - at most 32,000
+   * - clock-pin slew, typical, flops / gates / macros (ps)
+     - 112.4 / 129.8 / 109.0
+     - 113.2 / 134.8 / 108.5
+     - 99.1 / 94.4 / 98.1
+     - 95.5 / 100.1 / 98.5
+     - at most 125 (gates listed)
+   * - clock skew / port skew (ns)
+     - 0.278 / 0.160
+     - 0.288 / 0.154
+     - 0.372 / 0.201
+     - 0.394 / 0.211
+     - listed
+   * - macro groups, worst setup: read data / port-B address (ns)
+     - +1.335 / +0.846
+     - +1.351 / +0.828
+     - +0.582 / +1.487
+     - +0.604 / +1.543
+     - at least +0.40
+   * - macro groups, worst hold (port-A write data, fast, ns)
+     - +0.084
+     - +0.088
+     - +0.140
+     - +0.145
+     - at least +0.05
+   * - total power, sustained workload, typical (mW)
+     - 79.51
+     - 79.54
+     - 88.07
+     - 88.10
+     -
+   * - antenna diodes
+     - 110
+     - 141
+     - 99
+     - 91
+     -
+   * - standard-cell area without fill (um2)
+     - 615,573
+     - 628,911
+     - 602,375
+     - 615,314
+     -
+
+Every bar is met in both grades. The clock-pin slew at the gates of the
+125 MHz grade (134.8 ps, one leaf) and the clock and port skew stay listed,
+as in release 1.4 (``doc/weaknesses.rst``). In the 7.2 ns grade the clock
+tree has the same number and area of buffers and inverters as in release 1.4
+(1,577, 24,349 um2, the same count in each name class of the cell-class
+table), and the tree stage's insertion reads 2.351 ns as in release 1.4;
+whether the tree is the same cell for cell was not compared.
+
+The clock-tree area row of trial c above first gave the clock-tree class of
+the cell-class table (25,543 um2, ``cfg_clk``'s 578.8 um2 included) against
+release 1.4's ``core_clk`` figure; it now gives the ``core_clk`` figure of the
+clock tree report on the same layout.
+
+*Antenna diodes.* The 125 MHz grade has 31 more diodes than release 1.4 and
+the 7.2 ns grade 8 fewer. The number of nets that break the rule did not
+grow: at the first global-route repair 120 nets against 121 in release 1.4
+(7.2 ns: 147 against 149), and after detailed routing 21 against 21 (15
+against 17), in each grade's ``global_route`` and ``route`` stage logs. The
+repair put more diodes on the nets it found in the new 125 MHz placement (77
+at global route against 60, 64 in the detailed-route rounds against 50).
+
+*Price.* 688 spare cells of 11,390.8 um2 in each grade, 1.8% and 1.9% of the
+standard-cell area of the 125 MHz and 7.2 ns grade, and 247 more tie cells of
+1,792.6 um2 (125 MHz placement at af2064f against release 1.4's), 13,183.4 um2
+in all. Against the core of 3,745,074 um2 the spares and their ties take 0.35
+points of utilization; sign-off's utilization is 47.31% and 46.95% (release
+1.4: 46.96% and 46.60%, from the recorded cell areas). The spares leak
+0.127 uW of the 125 MHz grade's 10.51 uW at the typical corner (1.21%,
+``scripts/spare_leakage.py`` on the sign-off power table), and 0.127 uW of
+the 7.2 ns grade's 10.32 uW (1.24%). No timing cost shows in the figures:
+setup rose in both grades (+0.091 and +0.012 ns) and the hold buffers fell by
+4 and 10. A new placement moves these figures by itself (release 1.3 to 1.4
+moved the worst setup by up to 0.13 ns on a new tree alone), so the rise is
+not a gain of the spares; the paths were not searched for clusters on them.

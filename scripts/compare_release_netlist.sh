@@ -29,14 +29,14 @@ done
 [ -s "$netlist" ] || fail "missing netlist $netlist"
 netlist=$(cd "$(dirname "$netlist")" && pwd)/$(basename "$netlist")
 # Messages name the netlist relative to the checkout, not the machine's absolute path
-shown=$(realpath -m --relative-to="$PWD" "$netlist")
+shown=$(realpath -m -s --relative-to="$PWD" "$netlist")
 commit=$(git rev-parse --verify --quiet "$revision^{commit}") || fail "unknown revision $revision"
 mkdir -p "$work" || fail "cannot create $work"
 work=$(cd "$work" && pwd)
 tree=$work/tree
 rm -rf "$tree"
 mkdir -p "$tree"
-echo "compare_release_netlist: $shown against $revision (${commit:0:12}), ${grade:+grade $grade, }work in $(realpath -m --relative-to="$PWD" "$work")"
+echo "compare_release_netlist: $shown against $revision (${commit:0:12}), ${grade:+grade $grade, }work in $(realpath -m -s --relative-to="$PWD" "$work")"
 
 # Export the revision's design, RTL and flow
 git archive "$commit" "$design_json" rtl flow | tar -x -C "$tree" || fail "cannot export $revision"
@@ -91,4 +91,4 @@ cmp "$release" "$netlist" 2>&1 | head -1 | sed 's/^/compare_release_netlist:   /
 diff "$release" "$netlist" > "$work/netlist.diff"
 echo "compare_release_netlist: netlists differ in $(grep -c '^[<>]' "$work/netlist.diff") lines, first lines ($revision <, given >):"
 head -8 "$work/netlist.diff" | sed 's/^/compare_release_netlist:   /'
-fail "$shown differs from the netlist of $revision, see $(realpath -m --relative-to="$PWD" "$work")/netlist.diff"
+fail "$shown differs from the netlist of $revision, see $(realpath -m -s --relative-to="$PWD" "$work")/netlist.diff"

@@ -13,17 +13,19 @@ with seven 512x32 coefficient macros and one 512x16 decision macro.
 
 ## Status
 
-Release 1.4 holds both speed grades from one source per module, each signed
-off by its own configuration. From a clean checkout of commit 3ff6794, with
-`build/` empty, `make signoff` rebuilt both grades side by side to GDS, wrote
-their views, passed the own checks and gave SIGNOFF PASS for each, and
+Release 1.5 holds both speed grades with spare cells in their base layers,
+each signed off by its own configuration, and a metal-only ECO stage with its
+trial. From a clean checkout of commit 313857d, with `build/` empty, `make
+signoff` rebuilt both grades side by side to GDS, wrote their views, passed
+the own checks and gave SIGNOFF PASS for each and for the ECO trial, and
 `signoff run ... --release` gave SIGNOFF PASS with nothing open for each
-(`runs/release_1.4.rst`).
+(`runs/release_1.5.rst`).
 
 | Grade | Configuration | `core_clk` | Latency | Verdict |
 |---|---|---|---|---|
-| 125 MHz | `signoff/condor_ce.toml` | 8.0 ns | 10 cycles | SIGNOFF PASS, release 1.4, 3ff6794 |
-| 7.2 ns | `signoff/condor_ce_7p2.toml` | 7.2 ns (138.9 MHz) | 11 cycles | SIGNOFF PASS, release 1.4, 3ff6794 |
+| 125 MHz | `signoff/condor_ce.toml` | 8.0 ns | 10 cycles | SIGNOFF PASS, release 1.5, 313857d |
+| 7.2 ns | `signoff/condor_ce_7p2.toml` | 7.2 ns (138.9 MHz) | 11 cycles | SIGNOFF PASS, release 1.5, 313857d |
+| 125 MHz, metal-only ECO trial | `signoff/condor_ce_eco_trial.toml` | 8.0 ns | 10 cycles | SIGNOFF PASS, release 1.5, 313857d, `[frozen]` against the 125 MHz layout |
 
 Each grade's RTL is proven equivalent to its release 1.3 RTL (`make
 equivalence`), and each grade's synthesized netlist equals release 1.4's,
@@ -34,64 +36,104 @@ at most 3,831,500 um2) for both grades (`doc/floorplan.rst`).
 
 | Target (specification) | Limit | 125 MHz grade | 7.2 ns grade |
 |---|---|---|---|
-| Clock period, `core_clk`, slow corner, 5% OCV, 0.25 ns uncertainty | 8.0 ns / 7.2 ns, TNS 0 | setup +0.469 ns | setup +0.447 ns |
-| Clock period, `cfg_clk`; scan shift and capture | 20 ns; 40 ns | met; shift and capture setup +2.442 ns | met; shift and capture setup +1.361 ns |
-| Hold, 50 ps uncertainty, fast corner, every mode | slack >= 0 | +0.070 ns | +0.078 ns |
-| West input delay | 3.6 ns | worst +0.469 ns, port skew 0.160 ns | worst +1.725 ns, port skew 0.201 ns |
-| East output delay | 4.4 ns | worst +1.901 ns | worst +1.067 ns |
+| Clock period, `core_clk`, slow corner, 5% OCV, 0.25 ns uncertainty | 8.0 ns / 7.2 ns, TNS 0 | setup +0.560 ns | setup +0.459 ns |
+| Clock period, `cfg_clk`; scan shift and capture | 20 ns; 40 ns | met; shift and capture setup +2.317 ns | met; shift and capture setup +1.336 ns |
+| Hold, 50 ps uncertainty, fast corner, every mode | slack >= 0 | +0.078 ns | +0.082 ns |
+| West input delay | 3.6 ns | worst +0.560 ns, port skew 0.154 ns | worst +1.731 ns, port skew 0.211 ns |
+| East output delay | 4.4 ns | worst +2.029 ns | worst +1.026 ns |
 | Register port on `cfg_clk` | 8 ns | met | met |
 | Crossing bound | one `core_clk` period | 8.0 ns | 7.2 ns |
-| Clock insertion at every flop and macro pin, sign-off extraction, slow corner | <= 2.7 ns | 2.559 ns worst flop, macro lead 1.10 to 1.16 ns | 2.547 ns worst flop, macro lead 1.08 to 1.23 ns |
+| Clock insertion at every flop and macro pin, sign-off extraction, slow corner | <= 2.7 ns | 2.575 ns worst flop, macro lead 1.11 to 1.20 ns | 2.577 ns worst flop, macro lead 1.09 to 1.23 ns |
 | Decision in to coefficients out | <= 13 cycles, fixed; 11 in the 7.2 ns grade | 10 cycles for every subband | 11 cycles for every subband |
 | Throughput | 512 beats in 512 cycles | 512 | 512 |
-| Static IR drop per rail | <= 3% | 0.05% (0.55 mV) at 79.5 mW | 0.05% (0.64 mV) at 88.1 mW |
+| Static IR drop per rail | <= 3% | 0.06% (0.67 mV) at 79.5 mW | 0.05% (0.64 mV) at 88.1 mW |
 | Power on the sustained workload (estimate) | | 79.5 mW, of which 10.8 mW in the clock network | 88.1 mW, of which 12.0 mW in the clock network |
-| Cells | about 31,000 plus the grade's stages | 29,775 logic cells, 37,654 placed | 28,224 logic cells, 35,412 placed |
-| Cell area | | 615,573 um2 | 602,375 um2 |
+| Cells | about 31,000 plus the grade's stages | 29,775 logic cells, 38,621 placed, 688 of them spares | 28,224 logic cells, 36,325 placed, 688 of them spares |
+| Cell area | | 628,911 um2, of which 11,391 um2 spares | 615,314 um2, of which 11,391 um2 spares |
 | Coverage | 90% lines and branches | 97.6% and 96.1% | 97.7% and 96.2% |
 | Mutants | 26 of 30, 14 of 20, one in every added stage | 30 of 30, 20 of 20 | 30 of 30, 20 of 20; `make grade-mutants` 7 of 7 |
 | DRC, LVS | clean | 0 markers with the full deck, LVS clean | 0 markers with the full deck, LVS clean |
 
-The targets of release 1.4 are met except the port skew in both grades, the
+The targets of release 1.5 are met except the port skew in both grades, the
 clock skew in the 7.2 ns grade and the clock-pin slew at three gates of the
-125 MHz grade, each missed after three trials (`runs/clock_balance.rst`,
-`doc/weaknesses.rst`).
+125 MHz grade, which release 1.4 missed after three trials and for which no
+new trial was asked (`doc/weaknesses.rst`).
 
-| Release 1.4 target | Limit | 125 MHz grade (release 1.3) | 7.2 ns grade (release 1.3) |
+| Release 1.5 target | Limit | 125 MHz grade (release 1.4) | 7.2 ns grade (release 1.4) |
 |---|---|---|---|
-| Clock skew, sign-off's figure | <= 0.30 ns | 0.278 ns (0.545) | **0.372 ns, missed** (0.468) |
-| Port skew, slow | <= 0.10 ns | **0.160 ns, missed** (0.177) | **0.201 ns, missed** (0.201) |
-| Hold buffers | <= 550 | 536 (682) | 456 (691) |
-| Clock insertion, worst flop, sign-off, slow; at the clock tree stage | <= 2.60 ns; 2.45 / 2.50 ns | 2.559 ns; 2.408 ns (2.621) | 2.547 ns; 2.351 ns (2.520) |
-| Clock-pin slew, typical, flops / gates / macros | <= 125 ps | 112.4 / **129.8, missed** / 109.0 ps (111.6 / 109.8 / 150.4) | 99.1 / 94.4 / 98.1 ps (113.6 / 123.4 / 141.4) |
-| Clock network power, sustained workload, typical | <= 11.5 / 12.9 mW | 10.78 mW (10.29) | 11.97 mW (11.53) |
-| Clock-tree buffer area, `core_clk` | <= 32,000 um2 | 24,928 um2 (23,377) | 24,349 um2 (23,460) |
-| Setup, `func`, slow | >= +0.40 ns | +0.469 ns (+0.601) | +0.447 ns (+0.461) |
-| Hold, fast, every mode | >= +0.05 ns | +0.070 ns (+0.071) | +0.078 ns (+0.090) |
-| Macro groups, setup slow (read data, port-A address, write data, enables, port-B address, enables) | >= +0.40 ns | +1.335, +5.681, +5.700, +4.790, +0.846, +3.358 ns | +0.582, +5.104, +4.984, +4.509, +1.487, +2.891 ns |
-| Macro groups, hold, worst of both corners | >= +0.05 ns | +0.084 ns (port-A write data, fast) | +0.140 ns (port-A write data, fast) |
-| Scan capture | timed by sign-off, both corners | `capture`, clean | `capture`, clean |
+| Spare cells | about 42 clusters of 16, about 670 cells, about 12,900 um2 with ties | 43 clusters, 688 cells, 11,391 um2 and 1,793 um2 of added ties | 43 clusters, 688 cells, 11,391 um2 |
+| Spare distance, any cell to the nearest spare of each kind | about 200 um | 210.3 um worst (`xor2_1`), seven kinds 1.7 to 10.3 um over | 210.3 um worst (`xor2_1`), six kinds 1.1 to 10.3 um over |
+| Spare connections | tied, on no chain, clock or reset tree; unchanged after insertion | `make spare-report` PASS | `make spare-report` PASS |
+| Synthesized netlist | b642ddd's | byte-identical | byte-identical |
+| Setup, `func`, slow | >= +0.40 ns | +0.560 ns (+0.469) | +0.459 ns (+0.447) |
+| Hold, fast, every mode | >= +0.05 ns | +0.078 ns (+0.070) | +0.082 ns (+0.078) |
+| Clock insertion, worst flop, sign-off, slow; at the clock tree stage | <= 2.60 ns; 2.45 / 2.50 ns | 2.575 ns; 2.414 ns (2.559; 2.408) | 2.577 ns; 2.351 ns (2.547; 2.351) |
+| Hold buffers | <= 550 | 532 (536) | 446 (456) |
+| Clock network power, sustained workload, typical | <= 11.5 / 12.9 mW | 10.80 mW (10.78) | 11.98 mW (11.97) |
+| Clock-tree buffer area, `core_clk` | <= 32,000 um2 | 24,964 um2 (24,928) | 24,349 um2 (24,349) |
+| Clock-pin slew, typical, flops / gates / macros | <= 125 ps | 113.2 / **134.8, listed** / 108.5 ps (112.4 / 129.8 / 109.0) | 95.5 / 100.1 / 98.5 ps (99.1 / 94.4 / 98.1) |
+| Macro groups, setup slow (read data, port-A address, write data, enables, port-B address, enables) | >= +0.40 ns | +1.351, +5.674, +5.655, +4.804, +0.828, +3.319 ns | +0.604, +5.100, +4.970, +4.446, +1.543, +2.892 ns |
+| Macro groups, hold, worst of both corners | >= +0.05 ns | +0.088 ns (port-A write data, fast; +0.084) | +0.145 ns (port-A write data, fast; +0.140) |
+| Clock skew, port skew (listed) | 0.30 ns, 0.10 ns | 0.288 ns, **0.154 ns** (0.278, 0.160) | **0.394 ns, 0.211 ns** (0.372, 0.201) |
+| Metal-only ECO trial, 125 MHz | SIGNOFF PASS with `[frozen]`, no cell added, moved or resized, base layers, pins, outline, TopMetal1, TopVia1, Metal5 and Via4 unchanged | SIGNOFF PASS; 0 cells added, removed, resized or moved; 8 nets rerouted on Metal1 to Metal4; every kept item 0 changes; stage 196 s | |
 
-Every figure in the tables is from the release 1.4 run on 3ff6794: the
+Every figure in the tables is from the release 1.5 run on 313857d: the
 sign-off runs, `make insertion-signoff`, `make macro-paths`, `make
-clock-tree-report` and `make cell-classes` of `make signoff`. Figures
-marked "estimate" rest on the kit's SRAM Liberty, whose macro power is a
-typical table, and on activity from a simulation without cell delays. No
-check is open, so there is no `signoff/pending`. The known weaknesses of the
-block, its checks and its flow are listed, each with its reason and what
-would close it, in `doc/weaknesses.rst`.
+clock-tree-report`, `make cell-classes`, `make spare-report` and `make
+eco-trial` of `make signoff`; release 1.4's figures in brackets are from its
+run on 3ff6794. Figures marked "estimate" rest on the kit's SRAM Liberty,
+whose macro power is a typical table, and on activity from a simulation
+without cell delays. No check is open, so there is no `signoff/pending`. The
+known weaknesses of the block, its checks and its flow are listed, each with
+its reason and what would close it, in `doc/weaknesses.rst`.
 
 ![Layout of the 7.2 ns grade](runs/layout_7p2.png)
 
-## Work toward release 1.5
+## Release 1.5
 
-The flow now inserts spare cells in the placement stage (`flow/spares.tcl`,
-plan in `doc/floorplan.rst`, section Spare cells): 43 clusters of 16 cells,
-688 cells, every name starting with `spare_`. Release 1.4 above is the signed-off
-state; the layouts with spares have not yet been closed or signed off, the
-metal-only ECO stage is not written yet, and the figures of the status table
-are release 1.4's, made at 3ff6794. What was run on the layouts with spares is
-in `runs/spares.rst`.
+Release 1.5 puts spare cells into the base layers of both grades and adds a
+metal-only ECO stage, tried once on the 125 MHz layout with a patch that keeps
+the function. The function, the synthesized netlists (byte-identical to
+b642ddd's), the outline, pins, macro places, grid, trunk and clock tree plan
+are those of release 1.4; the spares need a new placement, so both grades were
+closed again against every release 1.4 bar. `runs/spares.rst` has the usage
+survey, the trials and the figures against release 1.4, `runs/eco_trial.rst`
+the ECO trial and `runs/release_1.5.rst` the release run. Review cases SP-1 to
+SP-5 are in `doc/design_review.rst`.
+
+- 43 clusters of 16 cells (four `nand2_1`, two `nor2_1`, two `inv_1`,
+  `a21oi_1`, `o21ai_1`, `xor2_1`, two `mux2_1`, `buf_4`, two `sdfrbpq_1`),
+  688 cells of 11,390.8 um2 and 247 more ties (1,792.6 um2) in each grade:
+  40 on a grid of 9 x 5 points over the band between the macro rows, three
+  beside the south-west corner, the bridge and the register file
+  (`doc/floorplan.rst`, section Spare cells). Two grid points moved out of
+  tiles where the global router used 70% or more of the adjusted Metal2 or
+  Metal3 capacity on release 1.4's layouts, and the centre point off the
+  clock tap.
+- `flow/spares.tcl` inserts them in the placement stage, after stitching and
+  global placement and before tie sharing and detailed placement, with every
+  input tied, the flops' clocks tied low and their resets inactive, and every
+  output open. Every later stage checks them, and `make spare-report` (in
+  `make signoff`) lists them by kind and region, the largest distance from
+  any cell to a spare of each kind, and fails on a spare moved, resized,
+  removed or tied to a signal. Stitching, the chain check, `make scan-shift`
+  and the cell-class table count them apart.
+- `flow/eco_metal.tcl` applies a patch of edits by name with free spares,
+  routes only the changed nets with every other net held as fixed wiring,
+  repairs antennas with jumpers alone, and writes the ECO database, GDS and
+  netlist (`doc/eco.rst`). `make eco-trial` applies
+  `tests/cases/eco_trial_125mhz.patch` (a spare `buf_4` on a long net of the
+  east output bus, a spare inverter pair on a net beside a clock root net) to
+  the 125 MHz layout and signs it off with `[frozen]` against it
+  (`signoff/condor_ce_eco_trial.toml`): no cell added, moved or resized,
+  eight nets rerouted, base layers, pins, outline, TopMetal1, TopVia1, Metal5
+  and Via4 unchanged.
+- The GDS is written without time stamps, so that a rebuild of a layout gives
+  the same file; `runs/release_1.5.rst` gives the SHA-256 of each grade's
+  final DEF, GDS and netlist, which a later ECO's base is held to
+  (`make eco-trial ECO_BASE_SHA256=FILE`).
+- The release records and generated tables name paths relative to the
+  checkout.
 
 ## Release 1.4
 
@@ -310,14 +352,17 @@ folder outside the checkout if you want results to survive a clean clone.
 | `make spare-report` | the spare cells of the final database by kind and region and the largest distance from any standard cell to the nearest spare of each kind; fails on a spare missing, moved, resized, off its ties or driving a net, or on a count or mix other than the plan's (`make spare-report-selftest` shows it failing on four bad inputs first) |
 | `scripts/route_usage.tcl`, `scripts/route_usage.py` | the global router's usage per 50 um tile by layer on a database, and whether given spare grid points lie in a tile at or above the usage threshold |
 | `make clock-tree-report` | the clock network by level and cell from the final database, with slew, insertion, each gate subtree's latency, macro lead, capacitance and the clock power from the sign-off run |
+| `make eco-trial` | applies the trial patch to the 125 MHz final database with the metal-only ECO stage (`flow/eco_metal.tcl`) and signs the result off with `signoff/condor_ce_eco_trial.toml`, whose `[frozen]` names that database; `ECO_PATCH`, `ECO_BASE` and `ECO_BASE_SHA256` select another patch, base and the checksums it must match |
+| `make eco-metal-selftest` | shows the ECO stage stopping on five bad inputs: a spare not taken, a net with Metal5 wiring, an unknown edit, a spare pin without room (routing violations) and held wiring changed |
 | `make compare-netlists REV=...` | synthesizes the working tree and a revision and requires identical netlists |
-| `make signoff` | both grades from a clean checkout, side by side (`THREADS` for the 125 MHz grade, `GRADE_THREADS` for the 7.2 ns grade): the netlist comparison with each grade's release, the RTL equivalence, the own checks, `signoff run` of each configuration, the latency check, insertion and macro paths on its parasitics, the view read-back, the cell classes, the clock tree report, the grade's mutants and `make records` |
+| `make signoff` | both grades from a clean checkout, side by side (`THREADS` for the 125 MHz grade, `GRADE_THREADS` for the 7.2 ns grade): the netlist comparison with each grade's release, the RTL equivalence, the own checks, `signoff run` of each configuration, the latency check, insertion and macro paths on its parasitics, the view read-back, the cell classes, the spare report, the clock tree report, the grade's mutants and `make records`; then the ECO self-test and trial on the 125 MHz grade |
 | `make compare-release` | synthesizes the grade's release 1.4 netlist (first built at b642ddd) with that revision's own flow files and requires the netlist to equal it byte for byte |
 | `make equivalence` | proves with eqy that the grade's RTL equals release 1.3's RTL of that grade (d018ade, read from git), the SRAMs as black boxes; `make equivalence-selftest` shows it failing on a copy with the update's shift a stage off first |
 | `make latency-table` | compares the latency that the grade's sign-off run measured with the specification's Latency by grade table |
 | `make grade-mutants` | seven mutants in the 7.2 ns grade's added stages, each of which the locked testbench must fail |
 | `make grade-trial` | times a 125 MHz sign-off layout with the 7.2 ns grade's constraints and counts the endpoints by group |
-| `make records` | regenerates `runs/closure_paths.rst`, `doc/cell_class_table.rst` and the generated tables of `doc/integration.rst` from a whole run |
+| `make records` | regenerates `runs/closure_paths.rst`, `doc/cell_class_table.rst`, the cell classes against release 1.4 (`runs/cell_class_*_1.5.rst`) and the generated tables of `doc/integration.rst` from a whole run |
+| `scripts/spare_leakage.py` | the spare cells' leakage against the block's from a sign-off run's power table |
 
 `GRADE=7p2` on any `make` command selects the 7.2 ns grade: its design file
 `design_7p2.json`, its constraints, `flow/grade_7p2.tcl` and the build folder
@@ -341,6 +386,6 @@ redone only when the content of its inputs changes.
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configuration, locked limits, pending list |
-| `doc/` | specification, interface, floorplan and clocking, integration notes, design review, known weaknesses |
+| `doc/` | specification, interface, floorplan and clocking, spare cells and the metal-only ECO stage, integration notes, design review, known weaknesses |
 | `runs/` | table of runs and a record of each run that decided something |
-| `tests/` | inputs of the own checks, including the bad inputs that they must reject |
+| `tests/` | inputs of the own checks, including the bad inputs that they must reject, and the ECO trial's patch |
