@@ -28,6 +28,20 @@ FUNC_SDC = constraints/condor_ce_func.sdc $(if $(GRADE),constraints/$(CONFIG_NAM
 SDC_FILES = $(FUNC_SDC) constraints/condor_ce_shift.sdc $(if $(GRADE),constraints/$(CONFIG_NAME)_shift.sdc)
 LOGS = $(BUILD)/logs
 
+# Reports of a metal-only ECO's database
+# REPORT_ODB names the database that the insertion, spare and cell class reports read in place of the flow's, and no
+# flow stage is then run for it. USED_SPARES names the ECO stage's used_spares.txt (doc/eco.rst), so that the reports
+# take the spares that the patch uses as the design's cells. Both empty give the reports of the base layout.
+REPORT_ODB ?=
+USED_SPARES ?=
+export USED_SPARES
+ROUTED_ODB = $(or $(REPORT_ODB),$(BUILD)/routed.odb)
+FINAL_ODB = $(or $(REPORT_ODB),$(BUILD)/final.odb)
+ROUTED_STAGE = $(if $(REPORT_ODB),,$(BUILD)/routed.odb)
+FINAL_STAGE = $(if $(REPORT_ODB),,$(BUILD)/final.gds)
+SPARE_RECORD ?= $(BUILD)/reports/spares_placed.rpt
+SCAN_CHAINS ?= $(BUILD)/reports/scan_chains.rpt
+
 .PHONY: synth floorplan scan pdn global_place place timing check-flow ci-flow
 .PHONY: check-floorplan check-floorplan-selftest clean-flow FORCE
 
@@ -145,12 +159,14 @@ clean-flow:
 SCAN_DATABASE ?= $(BUILD)/placed.odb
 
 scan-shift: $(SCAN_DATABASE)
-	scripts/scan_shift.sh $(SCAN_DATABASE) 2>&1 | tee $(LOGS)/scan_shift.log
+	@mkdir -p $(LOGS)
+	SCAN_REPORT=$(SCAN_CHAINS) scripts/scan_shift.sh $(SCAN_DATABASE) 2>&1 | tee $(LOGS)/scan_shift.log
 
 scan-shift-selftest: $(SCAN_DATABASE)
+	@mkdir -p $(LOGS)
 	@echo "scan-shift-selftest: a scan flop with its scan input on scan_en must fail"
 	@# The edit takes the first scan input that is not on a tie net, since the spare flip-flops' are tied and on no chain.
-	@if SCAN_WORK=$(BUILD)/scan_shift_broken SCAN_NETLIST_EDIT='0,/\.SCD([^t]/s/\.SCD([^t][^)]*)/.SCD(scan_en)/' \
+	@if SCAN_WORK=$(BUILD)/scan_shift_broken SCAN_REPORT=$(SCAN_CHAINS) SCAN_NETLIST_EDIT='0,/\.SCD([^t]/s/\.SCD([^t][^)]*)/.SCD(scan_en)/' \
 	    scripts/scan_shift.sh $(SCAN_DATABASE) > $(LOGS)/scan_shift_broken.log 2>&1; then \
 	    cat $(LOGS)/scan_shift_broken.log; echo "scan-shift-selftest: the broken chain passed"; exit 1; \
 	fi
@@ -158,7 +174,7 @@ scan-shift-selftest: $(SCAN_DATABASE)
 	    { tail -20 $(LOGS)/scan_shift_broken.log; echo "scan-shift-selftest: no chain failure"; exit 1; }
 	@echo "scan-shift-selftest: a report with one flop moved from chain 4 to chain 3 must fail"
 	@mkdir -p $(BUILD)/scan_shift_moved
-	@awk '$$2 == 3 { $$6 += 1 } $$2 == 4 { $$6 -= 1 } { print }' $(BUILD)/reports/scan_chains.rpt \
+	@awk '$$2 == 3 { $$6 += 1 } $$2 == 4 { $$6 -= 1 } { print }' $(SCAN_CHAINS) \
 	    > $(BUILD)/scan_shift_moved/scan_chains.rpt
 	@if SCAN_WORK=$(BUILD)/scan_shift_moved SCAN_REPORT=$(BUILD)/scan_shift_moved/scan_chains.rpt \
 	    scripts/scan_shift.sh $(SCAN_DATABASE) > $(LOGS)/scan_shift_moved.log 2>&1; then \
@@ -169,12 +185,19 @@ scan-shift-selftest: $(SCAN_DATABASE)
 	    { tail -20 $(LOGS)/scan_shift_moved.log; echo "scan-shift-selftest: no failure of chain $$chain"; exit 1; }; \
 	done
 	@echo "scan-shift-selftest: a missing database must fail"
-	@if SCAN_WORK=$(BUILD)/scan_shift_missing scripts/scan_shift.sh $(BUILD)/missing.odb \
+	@if SCAN_WORK=$(BUILD)/scan_shift_missing SCAN_REPORT=$(SCAN_CHAINS) scripts/scan_shift.sh $(BUILD)/missing.odb \
 	    > $(LOGS)/scan_shift_missing.log 2>&1; then \
 	    cat $(LOGS)/scan_shift_missing.log; echo "scan-shift-selftest: the missing database passed"; exit 1; \
 	fi
 	@grep -m1 '^scan_shift: FAIL missing input' $(LOGS)/scan_shift_missing.log || \
 	    { tail -20 $(LOGS)/scan_shift_missing.log; echo "scan-shift-selftest: no failure to read"; exit 1; }
+	@echo "scan-shift-selftest: a missing list of used spares must fail"
+	@if SCAN_WORK=$(BUILD)/scan_shift_no_list SCAN_REPORT=$(SCAN_CHAINS) USED_SPARES=$(BUILD)/missing_used_spares.txt \
+	    scripts/scan_shift.sh $(SCAN_DATABASE) > $(LOGS)/scan_shift_no_list.log 2>&1; then \
+	    cat $(LOGS)/scan_shift_no_list.log; echo "scan-shift-selftest: the missing list passed"; exit 1; \
+	fi
+	@grep -m1 '^Scan netlist: FAIL cannot read used spares' $(LOGS)/scan_shift_no_list.log || \
+	    { tail -20 $(LOGS)/scan_shift_no_list.log; echo "scan-shift-selftest: no failure to read the list"; exit 1; }
 
 four-state: $(BUILD)/synth.v
 	scripts/four_state.sh 2>&1 | tee $(LOGS)/four_state.log
@@ -252,12 +275,14 @@ $(BUILD)/final.gds: $(BUILD)/final.stamp
 $(BUILD)/final.odb: $(BUILD)/final.gds
 
 # Clock insertion at every flop and macro
-insertion: $(BUILD)/routed.odb
-	ODB=$(BUILD)/routed.odb $(OPENROAD) -exit -no_init -threads $(THREADS) scripts/report_insertion.tcl 2>&1 | tee $(LOGS)/insertion.log
+insertion: $(ROUTED_STAGE)
+	@mkdir -p $(LOGS)
+	ODB=$(ROUTED_ODB) $(OPENROAD) -exit -no_init -threads $(THREADS) scripts/report_insertion.tcl 2>&1 | tee $(LOGS)/insertion.log
 
-insertion-selftest: $(BUILD)/routed.odb
+insertion-selftest: $(ROUTED_STAGE)
+	@mkdir -p $(LOGS)
 	@echo "insertion-selftest: a limit of 1.0 ns must fail"
-	@if ODB=$(BUILD)/routed.odb LIMIT=1.0 $(OPENROAD) -exit -no_init -threads $(THREADS) scripts/report_insertion.tcl \
+	@if ODB=$(ROUTED_ODB) LIMIT=1.0 $(OPENROAD) -exit -no_init -threads $(THREADS) scripts/report_insertion.tcl \
 	    > $(LOGS)/insertion_tight.log 2>&1; then \
 	    cat $(LOGS)/insertion_tight.log; echo "insertion-selftest: the tight limit passed"; exit 1; \
 	fi
@@ -270,8 +295,15 @@ insertion-selftest: $(BUILD)/routed.odb
 	fi
 	@grep -m1 '^Insertion: FAIL cannot read' $(LOGS)/insertion_missing.log || \
 	    { tail -20 $(LOGS)/insertion_missing.log; echo "insertion-selftest: no failure to read"; exit 1; }
+	@echo "insertion-selftest: a missing list of used spares must fail"
+	@if ODB=$(ROUTED_ODB) USED_SPARES=$(BUILD)/missing_used_spares.txt $(OPENROAD) -exit -no_init -threads $(THREADS) \
+	    scripts/report_insertion.tcl > $(LOGS)/insertion_no_list.log 2>&1; then \
+	    cat $(LOGS)/insertion_no_list.log; echo "insertion-selftest: the missing list passed"; exit 1; \
+	fi
+	@grep -m1 '^Insertion: FAIL cannot read used spares' $(LOGS)/insertion_no_list.log || \
+	    { tail -20 $(LOGS)/insertion_no_list.log; echo "insertion-selftest: no failure to read the list"; exit 1; }
 	@echo "insertion-selftest: the routed database must pass"
-	ODB=$(BUILD)/routed.odb $(OPENROAD) -exit -no_init -threads $(THREADS) scripts/report_insertion.tcl 2>&1 | tee $(LOGS)/insertion.log
+	ODB=$(ROUTED_ODB) $(OPENROAD) -exit -no_init -threads $(THREADS) scripts/report_insertion.tcl 2>&1 | tee $(LOGS)/insertion.log
 
 # Supply feed points for the static drop, from the final database
 power-sources: $(BUILD)/final.gds
@@ -286,6 +318,93 @@ power-sources: $(BUILD)/final.gds
 ci:
 	scripts/ci.sh
 
+# Gain hold (release 1.6)
+# The change of function lives in eco/ as patches that are applied to a copy of the RTL, model and benches under
+# build/gain_hold, so that the working tree keeps building release 1.5's base. A file of the copy is replaced only
+# when its content changes, so that the stages that read it keep their stamps.
+GAIN_HOLD = build/gain_hold
+GAIN_HOLD_PATCHES = $(filter-out eco/gain_hold_edits_%,$(sort $(wildcard eco/gain_hold_*.patch)))
+.PHONY: gain-hold-sources
+
+gain-hold-sources:
+	@rm -rf $(GAIN_HOLD)/patched.new
+	@mkdir -p $(GAIN_HOLD)/patched.new
+	cp -r rtl model tb design.json design_7p2.json $(GAIN_HOLD)/patched.new/
+	@for patch in $(GAIN_HOLD_PATCHES); do \
+	    echo "gain-hold-sources: applying $$patch"; \
+	    patch -p1 -s --no-backup-if-mismatch -d $(GAIN_HOLD)/patched.new < $$patch || \
+	        { echo "gain-hold-sources: FAIL $$patch does not apply"; exit 1; }; \
+	done
+	@cd $(GAIN_HOLD)/patched.new && find . -type f | sort | while read -r file; do \
+	    if ! cmp -s "$$file" "../$$file"; then mkdir -p "$$(dirname "../$$file")"; cp "$$file" "../$$file"; echo "gain-hold-sources: $${file#./} changed"; fi; \
+	done
+	@rm -rf $(GAIN_HOLD)/patched.new
+
+# Gain hold ECO of one grade on its release 1.5 base
+# The base must match release 1.5's checksums. The patched copy is synthesized with the flow's settings as the
+# reference of equiv, the edits of the grade are applied by the metal-only stage, and the result is signed off with
+# the grade's own limits and [frozen] against the base.
+GAIN_HOLD_TAG = $(if $(GRADE),$(GRADE),125mhz)
+GAIN_HOLD_BASE = build/$(DESIGN)$(if $(GRADE),_$(GRADE))
+GAIN_HOLD_NAME = $(DESIGN)$(if $(GRADE),_$(GRADE))_gain_hold
+GAIN_HOLD_BUILD = build/$(GAIN_HOLD_NAME)
+GAIN_HOLD_SYNTH = $(GAIN_HOLD)/synth_$(GAIN_HOLD_TAG)
+GAIN_HOLD_DESIGN = eco/design$(if $(GRADE),_$(GRADE))_gain_hold.json
+GAIN_HOLD_EDITS = eco/gain_hold_edits_$(GAIN_HOLD_TAG).patch
+GAIN_HOLD_PARASITICS = build/signoff/$(DESIGN)$(if $(GRADE),_$(GRADE))/parasitics
+GAIN_HOLD_METAL = BUILD=$(GAIN_HOLD_BASE) SIGNOFF_PARASITICS=$(GAIN_HOLD_PARASITICS) $(OPENROAD) -exit -no_init \
+    -threads $(THREADS) flow/eco_metal.tcl
+.PHONY: base-checksums gain-hold-synth gain-hold-eco gain-hold-signoff
+
+base-checksums:
+	@echo "base-checksums: $(GAIN_HOLD_BASE) against runs/release_1.5_$(GAIN_HOLD_TAG).sha256"
+	cd $(GAIN_HOLD_BASE) && sha256sum --check $(CURDIR)/runs/release_1.5_$(GAIN_HOLD_TAG).sha256
+
+gain-hold-synth: gain-hold-sources
+	$(MAKE) $(GAIN_HOLD_SYNTH)/synth.v BUILD=$(GAIN_HOLD_SYNTH) DESIGN_JSON=$(GAIN_HOLD_DESIGN)
+
+gain-hold-eco: base-checksums
+	@test -s $(GAIN_HOLD_BASE)/final.odb -a -s $(GAIN_HOLD_PARASITICS)/slow_1p08V_125C.spef || \
+	    { echo "gain-hold-eco: FAIL $(GAIN_HOLD_BASE)/final.odb or its sign-off parasitics are missing"; exit 1; }
+	rm -rf $(GAIN_HOLD_BUILD)
+	@mkdir -p $(GAIN_HOLD_BUILD)/logs
+	@start=$$(date +%s); for step in edit route final; do \
+	    echo "gain-hold-eco: step $$step"; \
+	    ECO_DIR=$(GAIN_HOLD_BUILD) ECO_STEP=$$step PATCH=$(GAIN_HOLD_EDITS) $(GAIN_HOLD_METAL) \
+	        > $(GAIN_HOLD_BUILD)/logs/eco_$$step.log 2>&1 || \
+	        { tail -30 $(GAIN_HOLD_BUILD)/logs/eco_$$step.log; echo "gain-hold-eco: FAIL in step $$step"; exit 1; }; \
+	    grep '^ECO metal' $(GAIN_HOLD_BUILD)/logs/eco_$$step.log; \
+	done; echo "gain-hold-eco: the ECO stage took $$(( $$(date +%s) - start )) s"
+	cp $(GAIN_HOLD_BUILD)/eco.odb $(GAIN_HOLD_BUILD)/final.odb
+	cp $(GAIN_HOLD_BUILD)/eco.gds $(GAIN_HOLD_BUILD)/final.gds
+
+gain-hold-signoff: gain-hold-synth gain-hold-eco
+	signoff run signoff/$(GAIN_HOLD_NAME).toml --out build/signoff/$(GAIN_HOLD_NAME) 2>&1 | \
+	    tee $(GAIN_HOLD_BUILD)/logs/signoff.log
+	$(MAKE) gain-hold-reports
+
+# Project reports of the ECO layout, with the spares that the edits took as their own class
+# The hand-off views are written from the ECO database, which the stage also leaves as final.odb and final.gds.
+GAIN_HOLD_USED = $(GAIN_HOLD_BUILD)/used_spares.txt
+GAIN_HOLD_REPORTS = BUILD=$(GAIN_HOLD_BUILD) CONFIG_NAME=$(GAIN_HOLD_NAME) USED_SPARES=$(GAIN_HOLD_USED)
+.PHONY: gain-hold-reports gain-hold-views
+
+gain-hold-reports:
+	$(MAKE) insertion-signoff-selftest insertion-signoff macro-paths-selftest $(GAIN_HOLD_REPORTS)
+	$(MAKE) spare-report-selftest cell-classes-selftest $(GAIN_HOLD_REPORTS) REPORT_ODB=$(GAIN_HOLD_BUILD)/eco.odb \
+	    SPARE_RECORD=$(GAIN_HOLD_BASE)/reports/spares_placed.rpt
+	$(MAKE) scan-shift-selftest scan-shift $(GAIN_HOLD_REPORTS) SCAN_DATABASE=$(GAIN_HOLD_BUILD)/eco.odb \
+	    SCAN_CHAINS=$(GAIN_HOLD_BASE)/reports/scan_chains.rpt
+	ODB=$(GAIN_HOLD_BUILD)/eco.odb SIGNOFF_DIR=build/signoff/$(GAIN_HOLD_NAME) \
+	    REPORT=$(GAIN_HOLD_BUILD)/reports/clock_tree.rpt $(OPENROAD) -exit -no_init -threads $(THREADS) \
+	    scripts/clock_tree_report.tcl 2>&1 | tee $(GAIN_HOLD_BUILD)/logs/clock_tree_report.log
+	$(MAKE) gain-hold-views
+
+gain-hold-views:
+	$(call write_views,$(GAIN_HOLD_BUILD))
+	READBACK_WORK=$(GAIN_HOLD_BUILD)/views_readback scripts/views_readback.sh $(GAIN_HOLD_BUILD)/views 2>&1 | \
+	    tee $(GAIN_HOLD_BUILD)/logs/views_readback.log
+
 # Whole sign-off of both grades from the sources, side by side
 # The 7.2 ns grade runs at its own thread count, so that each grade's layout repeats exactly. Each grade's own
 # make runs one job at a time.
@@ -294,18 +413,22 @@ GRADE_THREADS ?= 7
 
 signoff:
 	$(MAKE) -j2 signoff-125mhz signoff-7p2
+	$(MAKE) gain-hold-equivalence-selftest GRADE= BUILD=build/$(DESIGN) DESIGN_JSON=design.json
+	$(MAKE) gain-hold-equivalence-selftest GRADE=7p2 BUILD=build/$(DESIGN)_7p2 DESIGN_JSON=design_7p2.json
 	python3 scripts/grade_latency_table.py --run "$(RUN)" --out doc/grade_latency_table.rst \
 	    build/signoff/$(DESIGN)/report.json build/signoff/$(DESIGN)_7p2/report.json
 
 signoff-125mhz:
 	@mkdir -p build
 	$(MAKE) -j1 signoff-grade GRADE= BUILD=build/$(DESIGN) DESIGN_JSON=design.json 2>&1 | tee build/signoff_125mhz.log
-	$(MAKE) -j1 eco-metal-selftest eco-trial GRADE= DESIGN_JSON=design.json 2>&1 | tee build/eco_trial.log
+	$(MAKE) -j1 eco-metal-selftest gain-hold-signoff GRADE= DESIGN_JSON=design.json 2>&1 | tee build/gain_hold_125mhz.log
 
 signoff-7p2:
 	@mkdir -p build
 	$(MAKE) -j1 signoff-grade GRADE=7p2 BUILD=build/$(DESIGN)_7p2 DESIGN_JSON=design_7p2.json THREADS=$(GRADE_THREADS) \
 	    2>&1 | tee build/signoff_7p2.log
+	$(MAKE) -j1 gain-hold-signoff GRADE=7p2 DESIGN_JSON=design_7p2.json THREADS=$(GRADE_THREADS) \
+	    2>&1 | tee build/gain_hold_7p2.log
 
 # Metal-only ECO trial on the 125 MHz layout
 # The patch keeps the function. The stage reads the grade's final database and its sign-off parasitics, and sign-off
@@ -341,7 +464,9 @@ eco-metal-selftest:
 	    { echo "eco-metal-selftest: FAIL $(ECO_BASE)/final.odb or its sign-off parasitics are missing"; exit 1; }
 	@mkdir -p $(ECO_BUILD)_selftest
 	@for case in "untaken:spare spare_c00_08_inv_1 was not taken" "metal5:has wiring on Metal5" \
-	    "syntax:unknown edit 'insert'"; do \
+	    "syntax:unknown edit 'insert'" "clock_gate:is a clock net, which takes only a taken spare flip-flop's clock pin" \
+	    "clock_design:is a clock net, which takes only a taken spare flip-flop's clock pin" \
+	    "clock_signal:must join a clock net"; do \
 	    name=$${case%%:*}; expect=$${case#*:}; \
 	    if ECO_DIR=$(ECO_BUILD)_selftest/$$name ECO_STEP=edit PATCH=tests/cases/eco_bad_$$name.patch $(ECO_METAL) \
 	        > $(ECO_BUILD)_selftest/$$name.log 2>&1; then \
@@ -365,6 +490,7 @@ eco-metal-selftest:
 
 # Whole sign-off of one grade
 signoff-grade: $(BUILD)/final.gds power-sources views
+	$(MAKE) base-checksums
 	$(MAKE) compare-release-selftest
 	$(MAKE) equivalence-selftest
 	$(MAKE) own-checks SCAN_DATABASE=$(BUILD)/final.odb
@@ -384,18 +510,21 @@ signoff-grade: $(BUILD)/final.gds power-sources views
 # place, size and ties against the record of insertion
 .PHONY: spare-report spare-report-selftest
 
-spare-report: $(BUILD)/final.gds
-	ODB=$(BUILD)/final.odb DUMP=$(BUILD)/reports/spare_positions.txt \
+spare-report: $(FINAL_STAGE)
+	@mkdir -p $(LOGS) $(BUILD)/reports
+	ODB=$(FINAL_ODB) RECORD=$(SPARE_RECORD) DUMP=$(BUILD)/reports/spare_positions.txt \
 	    $(OPENROAD) -exit -no_init -threads $(THREADS) scripts/spare_report.tcl 2>&1 | tee $(LOGS)/spare_report.log
 	@grep -q '^Spare report: checks PASS' $(LOGS)/spare_report.log
 	python3 scripts/spare_report.py --positions $(BUILD)/reports/spare_positions.txt \
-	    --out $(BUILD)/reports/spare_report.rpt --title "Spare cells of $(BUILD)/final.odb" 2>&1 | tee -a $(LOGS)/spare_report.log
+	    --out $(BUILD)/reports/spare_report.rpt --title "Spare cells of $(FINAL_ODB)" 2>&1 | tee -a $(LOGS)/spare_report.log
 	@grep -q '^Spare report: PASS' $(LOGS)/spare_report.log
 
-# Each bad input must fail: a spare on a signal, a spare removed, a spare resized, an unparsed positions file
-spare-report-selftest: $(BUILD)/final.gds
+# Each bad input must fail: a spare on a signal, a spare removed, a spare resized, an unparsed positions file, a
+# missing list of used spares, and with a list given, the list less one of its spares
+spare-report-selftest: $(FINAL_STAGE)
+	@mkdir -p $(LOGS) $(BUILD)/reports
 	@for test in signal removed resized; do \
-	    if SPARE_TEST=$$test ODB=$(BUILD)/final.odb DUMP=$(BUILD)/reports/spare_positions_$$test.txt \
+	    if SPARE_TEST=$$test ODB=$(FINAL_ODB) RECORD=$(SPARE_RECORD) DUMP=$(BUILD)/reports/spare_positions_$$test.txt \
 	        $(OPENROAD) -exit -no_init -threads $(THREADS) scripts/spare_report.tcl > $(LOGS)/spare_report_$$test.log 2>&1; then \
 	        cat $(LOGS)/spare_report_$$test.log; echo "spare-report-selftest: the $$test spare passed"; exit 1; \
 	    fi; \
@@ -408,18 +537,45 @@ spare-report-selftest: $(BUILD)/final.gds
 	    cat $(LOGS)/spare_report_bad.log; echo "spare-report-selftest: the unparsed positions passed"; exit 1; \
 	fi
 	@grep -m1 '^Spare report: FAIL unparsed' $(LOGS)/spare_report_bad.log
+	@if USED_SPARES=$(BUILD)/missing_used_spares.txt ODB=$(FINAL_ODB) RECORD=$(SPARE_RECORD) \
+	    DUMP=$(BUILD)/reports/spare_positions_no_list.txt $(OPENROAD) -exit -no_init -threads $(THREADS) \
+	    scripts/spare_report.tcl > $(LOGS)/spare_report_no_list.log 2>&1; then \
+	    cat $(LOGS)/spare_report_no_list.log; echo "spare-report-selftest: the missing list passed"; exit 1; \
+	fi
+	@grep -m1 '^Spare report: FAIL cannot read used spares' $(LOGS)/spare_report_no_list.log
+	$(if $(USED_SPARES),@$(MAKE) --no-print-directory spare-report-short-list)
 	$(MAKE) spare-report
+
+# A spare that the patch connects but the list leaves out must fail as a spare on a signal
+.PHONY: spare-report-short-list
+SHORT_LIST = $(BUILD)/reports/used_spares_short.txt
+
+spare-report-short-list:
+	@mkdir -p $(LOGS) $(BUILD)/reports
+	@omitted=$$(awk '{ sub(/#.*/, "") } NF { name = $$2 } END { print name }' $(USED_SPARES)); \
+	test -n "$$omitted" || { echo "spare-report-selftest: no spare in $(USED_SPARES)"; exit 1; }; \
+	awk -v name=$$omitted '{ line = $$0; sub(/#.*/, "", line); split(line, field) } field[2] != name { print }' \
+	    $(USED_SPARES) > $(SHORT_LIST); \
+	echo "spare-report-selftest: the list less $$omitted must fail"; \
+	if USED_SPARES=$(SHORT_LIST) ODB=$(FINAL_ODB) RECORD=$(SPARE_RECORD) DUMP=$(BUILD)/reports/spare_positions_short.txt \
+	    $(OPENROAD) -exit -no_init -threads $(THREADS) scripts/spare_report.tcl > $(LOGS)/spare_report_short.log 2>&1; then \
+	    cat $(LOGS)/spare_report_short.log; echo "spare-report-selftest: the list less $$omitted passed"; exit 1; \
+	fi; \
+	grep -m1 "^Spare report: FAIL $$omitted/" $(LOGS)/spare_report_short.log || \
+	    { tail -20 $(LOGS)/spare_report_short.log; echo "spare-report-selftest: no failure of $$omitted"; exit 1; }
 
 # Placed cells by class
 .PHONY: cell-classes cell-classes-selftest
 
-cell-classes: $(BUILD)/final.gds
-	ODB=$(BUILD)/final.odb REPORT=$(BUILD)/reports/cell_classes.rpt \
+cell-classes: $(FINAL_STAGE)
+	@mkdir -p $(LOGS)
+	ODB=$(FINAL_ODB) REPORT=$(BUILD)/reports/cell_classes.rpt \
 	    $(OPENROAD) -exit -no_init -threads $(THREADS) scripts/cell_classes.tcl 2>&1 | tee $(LOGS)/cell_classes.log
 
-cell-classes-selftest: $(BUILD)/final.gds
+cell-classes-selftest: $(FINAL_STAGE)
+	@mkdir -p $(LOGS)
 	@echo "cell-classes-selftest: a gate and a buffer with unknown names must fail"
-	@if UNKNOWN_TEST=unknown_cell ODB=$(BUILD)/final.odb REPORT=$(BUILD)/reports/cell_classes_unknown.rpt \
+	@if UNKNOWN_TEST=unknown_cell ODB=$(FINAL_ODB) REPORT=$(BUILD)/reports/cell_classes_unknown.rpt \
 	    $(OPENROAD) -exit -no_init -threads $(THREADS) scripts/cell_classes.tcl > $(LOGS)/cell_classes_unknown.log 2>&1; then \
 	    cat $(LOGS)/cell_classes_unknown.log; echo "cell-classes-selftest: the unknown names passed"; exit 1; \
 	fi
@@ -434,8 +590,17 @@ cell-classes-selftest: $(BUILD)/final.gds
 	fi
 	@grep -m1 '^Cell classes: FAIL cannot read' $(LOGS)/cell_classes_missing.log || \
 	    { tail -20 $(LOGS)/cell_classes_missing.log; echo "cell-classes-selftest: no failure to read"; exit 1; }
+	@echo "cell-classes-selftest: a list of used spares that names a cell twice must fail"
+	@mkdir -p $(BUILD)/reports
+	@printf 'first spare_c00_08_inv_1 sg13g2_inv_1\nsecond spare_c00_08_inv_1 sg13g2_inv_1\n' > $(BUILD)/reports/used_spares_twice.txt
+	@if USED_SPARES=$(BUILD)/reports/used_spares_twice.txt ODB=$(FINAL_ODB) REPORT=$(BUILD)/reports/cell_classes_twice.rpt \
+	    $(OPENROAD) -exit -no_init -threads $(THREADS) scripts/cell_classes.tcl > $(LOGS)/cell_classes_twice.log 2>&1; then \
+	    cat $(LOGS)/cell_classes_twice.log; echo "cell-classes-selftest: the list with a cell twice passed"; exit 1; \
+	fi
+	@grep -m1 '^Cell classes: FAIL line 2 of .* names spare_c00_08_inv_1 again' $(LOGS)/cell_classes_twice.log || \
+	    { tail -20 $(LOGS)/cell_classes_twice.log; echo "cell-classes-selftest: no failure of the list"; exit 1; }
 	@echo "cell-classes-selftest: the final database must pass"
-	ODB=$(BUILD)/final.odb REPORT=$(BUILD)/reports/cell_classes.rpt \
+	ODB=$(FINAL_ODB) REPORT=$(BUILD)/reports/cell_classes.rpt \
 	    $(OPENROAD) -exit -no_init -threads $(THREADS) scripts/cell_classes.tcl 2>&1 | tee $(LOGS)/cell_classes.log
 
 # Clock tree by level, with sign-off's parasitics and power
@@ -601,15 +766,19 @@ views: $(VIEWS)/$(DESIGN).lef
 $(BUILD)/views.stamp: $(BUILD)/final.gds $(BUILD)/final.odb flow/handoff.tcl flow/spef_strip.py flow/lef_pin_cutouts.py $(LAYOUT_SETTINGS) $(FLOW_SETTINGS) $(SDC_FILES) FORCE
 	$(stamp)
 
+define write_views
+@rm -rf $(1)/views
+@mkdir -p $(1)/views $(1)/logs
+cp $(1)/final.gds $(1)/views/$(DESIGN).gds
+@for view in abstract slow slow_shift fast fast_shift func shift; do \
+    echo "views: writing the $$view view"; \
+    BUILD=$(1) VIEW=$$view $(OPENROAD) -exit -no_init -threads $(THREADS) flow/handoff.tcl 2>&1 | tee $(1)/logs/handoff_$$view.log | grep -E '^(Hand-off|spef_strip|worst|Error)' || exit 1; \
+done
+@ls -l $(1)/views
+endef
+
 $(VIEWS)/$(DESIGN).lef: $(BUILD)/views.stamp
-	@rm -rf $(VIEWS)
-	@mkdir -p $(VIEWS)
-	cp $(BUILD)/final.gds $(VIEWS)/$(DESIGN).gds
-	@for view in abstract slow slow_shift fast fast_shift func shift; do \
-	    echo "views: writing the $$view view"; \
-	    VIEW=$$view $(OPENROAD) -exit -no_init -threads $(THREADS) flow/handoff.tcl 2>&1 | tee $(LOGS)/handoff_$$view.log | grep -E '^(Hand-off|spef_strip|worst|Error)' || exit 1; \
-	done
-	@ls -l $(VIEWS)
+	$(call write_views,$(BUILD))
 
 # Read-back of the hand-off views as chip integration reads them
 .PHONY: views-readback
@@ -705,6 +874,57 @@ equivalence-selftest:
 	    { tail -20 $(LOGS)/equivalence_altered.log; echo "equivalence-selftest: no failure at the shift"; exit 1; }
 	@echo "equivalence-selftest: the working tree's RTL must pass"
 	scripts/equivalence.sh $(EQUIVALENCE_REVISION) 2>&1 | tee $(LOGS)/equivalence.log
+
+# Gain hold RTL of each grade against the grade's RTL of release 1.5, proven with eqy with the new mode bit cut to 0
+# The release names its blocks as the patched copy does, so the rules for the renames since release 1.3 are off.
+.PHONY: gain-hold-equivalence gain-hold-equivalence-selftest
+GAIN_HOLD_REVISION ?= 313857d
+GAIN_HOLD_BIT = u_regfile.shadow_mode[2]
+GAIN_HOLD_WORK = $(BUILD)/gain_hold_equivalence
+GAIN_HOLD_EQUIVALENCE = EQUIVALENCE_RTL=$(GAIN_HOLD)/rtl EQUIVALENCE_RENAMES=0 scripts/equivalence.sh $(GAIN_HOLD_REVISION)
+
+gain-hold-equivalence: gain-hold-sources
+	@mkdir -p $(LOGS)
+	EQUIVALENCE_WORK=$(GAIN_HOLD_WORK) EQUIVALENCE_CUT='$(GAIN_HOLD_BIT)=0' $(GAIN_HOLD_EQUIVALENCE) 2>&1 \
+	    | tee $(LOGS)/gain_hold_equivalence.log
+
+gain-hold-equivalence-selftest: gain-hold-sources
+	@mkdir -p $(LOGS)
+	@echo "gain-hold-equivalence-selftest: the patched RTL without the cut must fail at the mode readback and the hold"
+	@if EQUIVALENCE_WORK=$(GAIN_HOLD_WORK)_uncut $(GAIN_HOLD_EQUIVALENCE) \
+	    > $(LOGS)/gain_hold_equivalence_uncut.log 2>&1; then \
+	    cat $(LOGS)/gain_hold_equivalence_uncut.log; echo "gain-hold-equivalence-selftest: the uncut RTL passed"; exit 1; \
+	fi
+	@grep -m1 '^equivalence: FAIL partition condor_ce\.u_regfile\.read_data not equivalent' \
+	    $(LOGS)/gain_hold_equivalence_uncut.log && \
+	    grep -m1 '^equivalence: FAIL unmatched gate u_aligner\.hold_s1$$' $(LOGS)/gain_hold_equivalence_uncut.log || \
+	    { tail -20 $(LOGS)/gain_hold_equivalence_uncut.log; echo "gain-hold-equivalence-selftest: no failure at the mode readback and the hold"; exit 1; }
+	@echo "gain-hold-equivalence-selftest: the mode bit cut to 1 must fail at the active mode"
+	@if EQUIVALENCE_WORK=$(GAIN_HOLD_WORK)_one EQUIVALENCE_CUT='$(GAIN_HOLD_BIT)=1' $(GAIN_HOLD_EQUIVALENCE) \
+	    > $(LOGS)/gain_hold_equivalence_one.log 2>&1; then \
+	    cat $(LOGS)/gain_hold_equivalence_one.log; echo "gain-hold-equivalence-selftest: the bit cut to 1 passed"; exit 1; \
+	fi
+	@grep -m1 '^equivalence: FAIL alias u_regfile\.active_mode has 2 bits, u_regfile\.active_mode 3$$' \
+	    $(LOGS)/gain_hold_equivalence_one.log || \
+	    { tail -20 $(LOGS)/gain_hold_equivalence_one.log; echo "gain-hold-equivalence-selftest: no failure at the active mode"; exit 1; }
+	@echo "gain-hold-equivalence-selftest: a cut of a register that is not there must fail"
+	@if EQUIVALENCE_WORK=$(GAIN_HOLD_WORK)_absent EQUIVALENCE_CUT='u_regfile.shadow_hold[2]=0' $(GAIN_HOLD_EQUIVALENCE) \
+	    > $(LOGS)/gain_hold_equivalence_absent.log 2>&1; then \
+	    cat $(LOGS)/gain_hold_equivalence_absent.log; echo "gain-hold-equivalence-selftest: the absent register passed"; exit 1; \
+	fi
+	@grep -m1 'Assertion failed: selection contains 0 elements .*: w:u_regfile\.shadow_hold$$' \
+	    $(LOGS)/gain_hold_equivalence_absent.log || \
+	    { tail -20 $(LOGS)/gain_hold_equivalence_absent.log; echo "gain-hold-equivalence-selftest: no failure of the cut"; exit 1; }
+	@echo "gain-hold-equivalence-selftest: a missing RTL folder must fail"
+	@if EQUIVALENCE_WORK=$(GAIN_HOLD_WORK)_missing EQUIVALENCE_CUT='$(GAIN_HOLD_BIT)=0' EQUIVALENCE_RTL=$(GAIN_HOLD)/missing \
+	    EQUIVALENCE_RENAMES=0 scripts/equivalence.sh $(GAIN_HOLD_REVISION) > $(LOGS)/gain_hold_equivalence_missing.log 2>&1; then \
+	    cat $(LOGS)/gain_hold_equivalence_missing.log; echo "gain-hold-equivalence-selftest: the missing folder passed"; exit 1; \
+	fi
+	@grep -m1 '^equivalence: FAIL missing RTL folder $(GAIN_HOLD)/missing$$' $(LOGS)/gain_hold_equivalence_missing.log || \
+	    { tail -20 $(LOGS)/gain_hold_equivalence_missing.log; echo "gain-hold-equivalence-selftest: no failure to read"; exit 1; }
+	@echo "gain-hold-equivalence-selftest: the patched RTL with the cut must pass"
+	EQUIVALENCE_WORK=$(GAIN_HOLD_WORK) EQUIVALENCE_CUT='$(GAIN_HOLD_BIT)=0' $(GAIN_HOLD_EQUIVALENCE) 2>&1 \
+	    | tee $(LOGS)/gain_hold_equivalence.log
 
 # Endpoint count of a 125 MHz sign-off layout timed with the 7.2 ns grade's constraints
 .PHONY: grade-trial

@@ -611,3 +611,70 @@ last column says so.
      - The usage and the points moved in ``runs/spares.rst``, the spare
        report, and each grade's layout against release 1.4's bars in the
        release 1.5 run (``runs/release_1.5.rst``).
+
+Findings of the gain hold review
+--------------------------------
+
+The plan of release 1.6, which adds the gain hold to both grades as a
+metal-only ECO on each grade's release 1.5 base, was reviewed in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - GH-1
+     - With the revised RTL, model and benches in the working tree, ``make``
+       no longer rebuilds release 1.5's base that the ECO starts from, and
+       CI and ``make signoff`` break with it.
+     - high
+     - Release 1.5's sources stay in the working tree. The change lives as
+       patches in ``eco/`` that ``make gain-hold-sources`` applies to a copy
+       under ``build/gain_hold``, and each grade's ECO has a sign-off
+       configuration of its own.
+     - The base checksums in the release run (``make base-checksums``
+       against ``runs/release_1.5_125mhz.sha256`` and
+       ``runs/release_1.5_7p2.sha256``), and the ECO sign-off of both grades
+       (``make gain-hold-signoff``).
+   * - GH-2
+     - The ECO stage took no clock net, so a spare flip-flop could not be
+       clocked, and nothing budgeted the load that it adds to its clock
+       leaf.
+     - high
+     - ``connect`` accepts a clock net only for the clock pin of a spare
+       flip-flop that the patch has taken, and that pin only on a clock
+       net. Each leaf that takes a spare flip-flop is measured in the
+       ``edit`` session.
+     - ``make eco-metal-selftest`` with its three clock cases, and the
+       insertion and clock-pin slew figures of both ECO layouts.
+   * - GH-3
+     - Clearing the gain's delta under the hold, as the freeze does, puts
+       the hold on more loads than one buffer can drive.
+     - medium
+     - The hold clears the gain lane's five decision bits that enter stage
+       5, with one ``nand2_1`` and one ``inv_1`` per bit, each net within a
+       fanout of 8.
+     - Sign-off's electrical, ``equiv`` and ``frozen`` checks of both ECO
+       layouts, and the pin counts in ``runs/gain_hold.rst``.
+   * - GH-4
+     - The chain check fails on used spare flip-flops that are left off the
+       chains, since it knows only design flops and free spares.
+     - medium
+     - The reports take the used spares as a third class, read from the
+       stage's ``used_spares.txt`` through ``USED_SPARES``. A spare that is
+       connected but not named in the list fails.
+     - The chain, scan-shift and spare reports of both ECO layouts, and the
+       short list case of ``make spare-report-selftest``.
+   * - GH-5
+     - A hold register beside stage 0 samples the active set before the
+       commit of a boundary beat 0 has copied it, so subband 0 of the new
+       symbol runs with the previous symbol's bit.
+     - medium
+     - The bit is taken from the active set at the launch into stage 1,
+       with the freeze, and carried beside it to stage 4.
+     - The directed testbench's commit-boundary case (``test=hold_boundary``)
+       on the patched RTL and on the netlists of both ECO layouts.

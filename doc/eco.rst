@@ -27,7 +27,9 @@ starts a comment. Names are those of the grade's final database.
      - a new net
    * - ``connect PIN NET``
      - ``PIN`` (``ALIAS/PIN``, ``INSTANCE/PIN`` or a port) leaves its net,
-       the spare's tie included, and joins ``NET``
+       the spare's tie included, and joins ``NET``. A clock net takes only
+       the clock pin of a spare flip-flop that the patch has taken, and that
+       pin joins only a clock net.
 
 A spare is free when each of its inputs is on a tie net and its outputs
 drive nothing. A free spare with another net's Metal1 or Metal2 wiring within
@@ -93,20 +95,171 @@ kept, and TopMetal1, TopVia1, Metal5 and Via4 unchanged. A functional ECO
 also needs its specification change, its RTL, and its own configuration whose
 ``files.synth`` holds the changed function.
 
-A spare flip-flop used by an ECO must be connected to the nearest leaf net of
-its subtree's clock gate; it is on no scan chain unless the patch stitches
-it, and its faults are then untested (``doc/weaknesses.rst``).
+A spare flip-flop used by an ECO must be clocked from a leaf net of the clock
+gate of the register that it runs beside, the nearest leaf whose wiring stays
+on Metal1 to Metal4. It is on no scan chain unless the patch stitches it, and
+its faults are then untested (``doc/weaknesses.rst``).
 
 Self-test
 ---------
 
-``make eco-metal-selftest`` runs the ``edit`` session on three bad patches
-in ``tests/cases/`` and expects each to stop with its own failure: a spare
-connected that the patch did not take (``eco_bad_untaken.patch``), a net with
-Metal5 wiring (``eco_bad_metal5.patch``) and an unknown edit
-(``eco_bad_syntax.patch``). The ``route`` session's checks (routing
-violations, antenna faults, held wiring changed) have no self-test of their
-own; the first route session of the trial, before spares with blocked pins
-were passed over, ended with two Metal2 shorts at a spare's output pin, which
-is the failure that the violation check is for, but that session crashed
-before the check ran.
+``make eco-metal-selftest`` runs the ``edit`` session on six bad patches in
+``tests/cases/`` and expects each to stop with its own failure:
+
+* a spare connected that the patch did not take (``eco_bad_untaken.patch``)
+* a net with Metal5 wiring (``eco_bad_metal5.patch``)
+* an unknown edit (``eco_bad_syntax.patch``)
+* a clock leaf connected to a taken spare gate's input
+  (``eco_bad_clock_gate.patch``)
+* a clock leaf connected to a design flip-flop's clock pin
+  (``eco_bad_clock_design.patch``)
+* a taken spare flip-flop's clock pin connected to a signal net
+  (``eco_bad_clock_signal.patch``)
+
+The ``route`` session's checks (routing violations, antenna faults, held
+wiring changed) have no self-test of their own; the first route session of the
+trial, before spares with blocked pins were passed over, ended with two Metal2
+shorts at a spare's output pin, which is the failure that the violation check
+is for, but that session crashed before the check ran.
+
+Gain hold (release 1.6)
+-----------------------
+
+Release 1.6 adds the gain hold, bit 2 of ``MODE`` (:doc:`interface`,
+:doc:`specification`), to both grades as a metal-only ECO on each grade's
+release 1.5 base.
+
+Sources and base
+~~~~~~~~~~~~~~~~
+
+Release 1.5's RTL, model and benches, and the flow stages that build the base,
+stay in the working tree unchanged, so ``make`` still builds each grade's
+release 1.5 base, and ``make base-checksums`` holds it to
+``runs/release_1.5_125mhz.sha256`` or ``runs/release_1.5_7p2.sha256``
+(``GRADE=7p2``). The change of function lives in three patches,
+``eco/gain_hold_rtl.patch``, ``eco/gain_hold_model.patch`` and
+``eco/gain_hold_bench.patch``. ``make gain-hold-sources`` applies them to a
+copy under ``build/gain_hold``, and ``make gain-hold-synth`` synthesizes the
+copy with the flow's settings. The edits by name are one file per grade,
+``eco/gain_hold_edits_125mhz.patch`` and ``eco/gain_hold_edits_7p2.patch``,
+with a comment above each group of edits.
+
+``make gain-hold-signoff`` checks the base, runs the three sessions of the
+stage with the grade's edits, and signs the result off with the grade's own
+configuration (``signoff/condor_ce_gain_hold.toml`` or
+``signoff/condor_ce_7p2_gain_hold.toml``). Each configuration takes the
+grade's locked limits, the patched copy as the design and its synthesis as
+the reference of ``equiv``. Its ``[frozen]`` compares the result with that
+grade's release 1.5 ``final.odb``, keeping the base layers, the pins and the
+outline, with TopMetal1, TopVia1, Metal5 and Via4 unchanged.
+
+In the RTL, the register file holds bit 2 in its shadow and active sets. The
+symbol's bit is taken from the active set at the subband's launch into stage
+1, as the freeze is, and carried through ``hold_s1`` to ``hold_s4`` beside the
+freeze under the aligner's stage clock gates. At the gain lane, the decision
+that enters stage 5 is cleared to 0 while the hold is set. A zero decision
+gives a delta of exactly 0 with either rounding offset, so the gain keeps its
+value.
+
+Derivation of the edits
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The edits were derived by comparing the synthesis of the patched copy with
+the base netlist of each grade. The difference is the six new registers
+(shadow, active and ``hold_s1`` to ``hold_s4``) with their fan-in, the
+read-back of bit 2 at ``MODE``, and the clear of the gain lane's decision.
+Before an edit was written, the pins of each net that it touches were counted
+and the net's wiring layers were read from the base database, because the
+stage stops on a changed net with wiring on Metal5 or above. The following
+nets have Metal5 wiring and were avoided:
+
+* the stage-4 input nets of the gain lane, so the clear sits on the five
+  decision bits that enter stage 5
+* a reset buffer net, so each new flop with a reset takes another net of the
+  same reset
+* a leaf of the commit gate's clock net, so the active bit takes another
+  leaf of that gate
+* in the 7.2 ns grade, the ``MODE`` address decode net, so the read-back
+  rebuilds it from the inputs of the gate that drives it
+
+The clear point was chosen by its load. Clearing the gain's delta, as the
+freeze does, puts the hold on 42 pins at 125 MHz, more than one buffer can
+drive within the fanout limit of 8. Clearing the decision that enters stage 5
+takes one ``nand2_1`` with the inverted hold and one ``inv_1`` per bit, so the
+inverted hold drives five pins.
+
+Each new flip-flop is clocked from a leaf of the gated clock net of the
+register that it runs beside (the mode write gate for the shadow bit, the
+commit gate for the active bit, the aligner's stage 1 to 4 gates for
+``hold_s1`` to ``hold_s4``). The shadow and active bits are reset from the
+core pipeline reset, as the registers of their sets are, and the stage flops
+have no reset, as the freeze has none. Every new flop keeps its scan enable
+and scan input on their low ties, so that it is on no chain.
+
+The read-back differs by grade. At 125 MHz an ``a21oi_1`` and an ``inv_1``
+add the shadow bit, gated by the ``MODE`` decode net, to the input of the
+read data register's bit 2. At 7.2 ns, where part of that decode has Metal5
+wiring, a ``nand2_1`` rebuilds that part from the inputs of its gate, a
+``nor2_1`` completes the decode, and a ``mux2_1`` selects the shadow bit at
+``MODE`` ahead of the buffer of the read data's bit 2.
+
+Spare survey
+~~~~~~~~~~~~
+
+Each ``take`` names the place of a spare that has room at its pins. Spares
+whose signal pins lie under another net's Metal1 or Metal2 wiring were passed
+over, which leaves out about half of the spare flip-flops and muxes. The spare
+taken can then lie farther from its clock leaf or its loads than the nearest
+one (``doc/weaknesses.rst``).
+
+Clock connections
+~~~~~~~~~~~~~~~~~
+
+The stage lets a clock net take a taken spare flip-flop's clock pin and
+nothing else, and it fails a taken spare flip-flop's clock pin that joins a
+signal net. The three clock cases of the self-test show each failing. In the
+``edit`` session the stage measures each clock leaf that takes a spare
+flip-flop, before routing, with the leaf's wiring estimated from placement.
+It prints the insertion and slew of the spare's clock pin and of the leaf's
+other sinks at the slow corner, next to the leaf's figures on sign-off's
+parasitics before the edit, and writes them to
+``reports/eco_clock_leaves.rpt``. A spare with an estimated insertion over
+2.60 ns stops the stage. These figures serve the choice of leaf. The
+insertion and slew of the result are those of the reports on the ECO layout.
+
+Reports of the ECO layout
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``edit`` session writes ``used_spares.txt`` in the ECO folder, one taken
+spare a line (alias, instance, master). The insertion, macro path, scan chain,
+scan-shift, cell class and spare reports read it through ``USED_SPARES`` and
+take the used spares as a third class beside the design's cells and the free
+spares. ``REPORT_ODB`` points the insertion, cell class and spare reports at
+the ECO's database. A used spare
+flip-flop must keep its scan pins on the low ties, and a spare that is
+connected but not named in the list fails as a spare on a signal.
+
+.. list-table:: Spares used
+   :header-rows: 1
+
+   * - Grade
+     - Flip-flops
+     - Gates
+     - Passed over in the survey
+     - Farthest from its clock leaf or loads (um)
+     - Clock-pin insertion, worst (ns)
+     - Clock-pin slew, worst (ps)
+   * - 125 MHz
+     - 6 ``sdfrbpq_1``
+     - 13 (5 ``nand2_1``, 7 ``inv_1``, ``a21oi_1``)
+     - TBD
+     - TBD
+     - TBD
+     - TBD
+   * - 7.2 ns
+     - 6 ``sdfrbpq_1``
+     - 14 (6 ``nand2_1``, 6 ``inv_1``, ``nor2_1``, ``mux2_1``)
+     - TBD
+     - TBD
+     - TBD
+     - TBD

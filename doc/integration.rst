@@ -382,6 +382,60 @@ checks that with ``[frozen]``. The block's views change with such a change
 (netlist, parasitics, timing models); its LEF abstract does not, since pins,
 outline and obstructions stay.
 
+Gain hold (release 1.6)
+-----------------------
+
+Release 1.6 adds the gain hold, bit 2 of ``MODE``. While it is set in the
+active set, every adapting subband keeps its gain and its leakage terms go on
+tracking, so the modem can load calibrated gains and keep them. The bit is
+described in the mode bits of :doc:`interface`, and its update rule in
+:doc:`specification`. Write it together with bits 0 and 1 in one write of
+``MODE`` and commit it like any other change of the control set. With bit 2
+at 0 the block behaves exactly as release 1.5. The latency, the throughput,
+the ports, the other registers, the resets and every timing target of each
+grade are those of release 1.5.
+
+The change is made in the metal and via layers of each grade's release 1.5
+layout, with the spare cells of its base layers (:doc:`eco`). Release 1.6
+changes the masks of Metal1 to Metal4 and Via1 to Via3 only. The base layers
+(front end and contacts), Metal5, Via4, TopVia1, TopMetal1 and every layer
+above are release 1.5's, and so are the pins and the outline. Release 1.6 of
+a grade therefore needs wafers with release 1.5's base layers of the same
+grade. The grades have base layers of their own, so the metal masks of one
+grade do not fit the base of the other.
+
+The base is the layout that ``make`` builds from release 1.5's sources, which
+stay in the working tree. ``make base-checksums`` checks the base's
+``final.def``, ``final.gds`` and ``final.v`` against the grade's checksum
+file and fails on any difference, and ``make gain-hold-signoff`` runs it
+before the ECO stage. Add ``GRADE=7p2`` for the 7.2 ns grade.
+
+.. list-table:: Release 1.6 by grade
+   :header-rows: 1
+
+   * - Grade
+     - Base checksums
+     - Edits
+     - Sign-off configuration
+     - Build folder
+   * - 125 MHz
+     - ``runs/release_1.5_125mhz.sha256``
+     - ``eco/gain_hold_edits_125mhz.patch``
+     - ``signoff/condor_ce_gain_hold.toml``
+     - ``build/condor_ce_gain_hold``
+   * - 7.2 ns
+     - ``runs/release_1.5_7p2.sha256``
+     - ``eco/gain_hold_edits_7p2.patch``
+     - ``signoff/condor_ce_7p2_gain_hold.toml``
+     - ``build/condor_ce_7p2_gain_hold``
+
+The ECO stage writes ``eco.odb``, ``eco.def``, ``eco.v`` and ``eco.gds`` in
+the build folder of the table. ``make views`` writes its views from a flow
+build's ``final.odb`` only, so the views and the generated tables on this page
+are those of release 1.5. The spare flip-flops that release 1.6 uses are on no
+scan chain (:doc:`weaknesses`), so the chains and the scan table are those of
+release 1.5.
+
 Generated tables
 ----------------
 

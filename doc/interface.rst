@@ -250,10 +250,10 @@ writes. Every access is acknowledged.
      - Meaning
    * - 0x0000
      - ``MODE``
-     - 0 adapt enable, 1 leakage enable
+     - 0 adapt enable, 1 leakage enable, 2 gain hold
      - read, write (shadow)
      - 0x3
-     - 0 in bit 0 freezes every coefficient; 0 in bit 1 removes the leakage terms
+     - the control bits of `Mode bits`_
    * - 0x0001
      - ``STEP``
      - 3:0 class 0, 7:4 class 1, 11:8 class 2, 15:12 class 3
@@ -281,6 +281,42 @@ writes. Every access is acknowledged.
 
 Unused bits read as zero. Reads of the shadow registers return the shadow
 copy.
+
+Mode bits
+---------
+
+Each bit of ``MODE`` is written to the shadow copy, copied to the active set by
+a commit taken at a beat 0 and read back from the shadow copy at ``MODE``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 18 8 66
+
+   * - Bit
+     - Name
+     - Reset
+     - Effect of the active bit
+   * - 0
+     - adapt enable
+     - 1
+     - 1 lets the coefficients adapt. With 0 every coefficient of every
+       subband is frozen, whatever bits 1 and 2.
+   * - 1
+     - leakage enable
+     - 1
+     - 1 lets the leakage terms predict and adapt. With 0 they are left out of
+       the prediction and keep their values.
+   * - 2
+     - gain hold
+     - 0
+     - 1 holds the gain of every adapting subband at its value, both parts,
+       while its leakage terms adapt as bits 0 and 1 and the notch mask allow.
+       The set is still written back and sent on ``out_coef``.
+
+A notched subband is frozen whatever the mode bits. With bit 2 at 0 the block
+behaves exactly as release 1.5, in which bit 2 does not exist (it reads 0 and
+ignores writes). The exact rule is in the update section of
+:doc:`specification`.
 
 Register port
 -------------
@@ -389,6 +425,16 @@ Requests that meet
      - the commit stays pending for the next beat 0. A commit that was already
        pending is taken by this beat 0 with the shadow set as it was before
        that cycle's write.
+   * - a commit that changes ``MODE`` bit 2, taken by a beat 0
+     - subband 0 of the new symbol and every later subband of it run with the
+       new bit 2. The previous symbol's subbands that are still in the
+       pipeline keep the bit of their own symbol, as they keep bits 0 and 1.
+   * - ``MODE`` written while a commit is pending
+     - the commit copies bit 2, like bits 0 and 1, as the shadow copy holds it
+       in the cycle of the beat 0 that takes the commit, so the last write
+       performed before that cycle decides. A write performed in that very
+       cycle is not part of the copy. It stays in the shadow copy and reaches
+       the active set with the next commit.
    * - a beat 0 that takes a commit, in a symbol that is later aborted
      - the commit is used up, and the new set stays active for the following
        symbols

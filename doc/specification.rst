@@ -163,6 +163,67 @@ where d is the decision that multiplies this coefficient in the prediction
 The exponent s is 0 to 15. The refined set is written back to the
 coefficient store at the subband's address and sent on ``out_coef``.
 
+When the gain hold (bit 2 of the active mode register) is 1, the gain's update
+takes d as zero. Then u is 0, the rounding gives a delta of 0 for every s, and
+both parts of the gain keep their values. The hold changes nothing else. The
+prediction still uses the gain with d(t,k), so the error is unchanged and the
+leakage terms take their steps with it. The decision store is written with the
+decision that the subband used. A subband takes the hold of its own symbol's
+active set, like the other enables. Which terms of a subband change follows
+from the three mode bits and its notch bit:
+
+.. list-table:: Terms that adapt
+   :header-rows: 1
+
+   * - Adapt enable (bit 0)
+     - Notch bit
+     - Leakage enable (bit 1)
+     - Gain hold (bit 2)
+     - Gain
+     - Leakage terms
+   * - 0
+     - any
+     - any
+     - any
+     - kept
+     - kept
+   * - 1
+     - 1
+     - any
+     - any
+     - kept
+     - kept
+   * - 1
+     - 0
+     - 0
+     - 0
+     - adapts
+     - kept
+   * - 1
+     - 0
+     - 0
+     - 1
+     - kept
+     - kept
+   * - 1
+     - 0
+     - 1
+     - 0
+     - adapts
+     - adapt
+   * - 1
+     - 0
+     - 1
+     - 1
+     - kept
+     - adapt
+
+A term that adapts can still keep its value in a given subband, for example
+when its decision is zero at a band edge. With the hold at 0 the update is
+exactly that of release 1.5. Release 1.5's base layers, and every layout
+built from release 1.5's sources, have no gain hold, so the hold needs
+release 1.6's metal layers on that base (:doc:`integration`).
+
 Coefficient word layout
 -----------------------
 

@@ -272,6 +272,42 @@ Hand-off views
        the path (5.046) enables them.
      - A flags key in the sign-off configuration.
 
+Gain hold ECO (release 1.6)
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Weakness
+     - Reason
+     - What would close it
+   * - The six spare flip-flops of the gain hold are on no scan chain in
+       either grade. Their stuck-at faults are not tested by scan, and
+       neither are those of the clear gates that they drive, as far as no
+       chain flop observes them.
+     - The patch leaves their scan enable and scan input on the low ties, so
+       that the chains, their lengths and the scan table stay as in release
+       1.5.
+     - A later patch that stitches them into the nearest chains, with the
+       scan table and the patterns updated, or a list of the untested faults
+       in the ECO's record.
+   * - Some taken spares lie 150 to 270 um from their clock leaf or their
+       loads (spare survey of the derivation, no run record gives this
+       figure).
+     - Spares whose pins lie under other nets' Metal1 or Metal2 wiring were
+       passed over, about half of the flip-flops and muxes, so a nearer
+       spare was often not usable.
+     - A route session that may reroute a named neighbour net on Metal1 to
+       Metal4 as well, with the neighbour's slack checked.
+   * - The stage chooses the clock leaf of a spare flip-flop on a placement
+       estimate of the leaf.
+     - The leaf's new wiring does not exist until the ``route`` session, and
+       the leaf must be judged in the ``edit`` session, before routing. The
+       ECO layout's insertion and slew reports measure the routed result.
+     - The same measurement repeated on the ``final`` session's extraction,
+       with the same limit.
+
 7.2 ns grade
 ------------
 
@@ -281,7 +317,24 @@ Hand-off views
    ``runs/release_1.2.rst``, since release 1.3 in ``runs/clock_power.rst``
    and ``runs/release_1.3.rst``, and since release 1.4 in
    ``runs/clock_balance.rst`` and ``runs/release_1.4.rst``, and since release
-   1.5 in ``runs/spares.rst`` and ``runs/release_1.5.rst``. Since release 1.4
-   the grade has no weakness of its own: its top and update are the 125 MHz
-   grade's files with the grade's parameters, and both grades are mapped with
-   the Liberty that sign-off times with.
+   1.5 in ``runs/spares.rst`` and ``runs/release_1.5.rst``. From release 1.4
+   to release 1.5 the grade had no weakness of its own: its top and update
+   are the 125 MHz grade's files with the grade's parameters, and both grades
+   are mapped with the Liberty that sign-off times with. Release 1.6 adds the
+   entry below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Weakness
+     - Reason
+     - What would close it
+   * - The read-back of ``MODE`` bit 2 in the gain hold ECO rebuilds part of
+       the address decode from the inputs of its gate, so that decode exists
+       twice.
+     - The decode's own net has Metal5 wiring, and a metal-only change may
+       not touch Metal5. The copy costs a ``nand2_1`` and one more load on
+       each of the gate's two input nets.
+     - None needed while the ECO passes sign-off. A later base whose decode
+       net stays on Metal1 to Metal4 would let the read-back use it.

@@ -14,7 +14,8 @@
 #   take ALIAS MASTER near X Y          the same, nearest to a point in um
 #   net NAME                            a new net
 #   connect PIN NET                     PIN (ALIAS/PIN, INSTANCE/PIN or a port) leaves its net, a spare's tie
-#                                       included, and joins NET
+#                                       included, and joins NET; a clock net takes only a taken spare
+#                                       flip-flop's clock pin
 # A spare is free when each input is on a tie net and its outputs are open. The names are those of the database.
 
 source flow/settings.tcl
@@ -39,6 +40,9 @@ file mkdir $eco_dir $eco_dir/reports
 # Cell pins are on Metal1; wires go on Metal2 to Metal4, so Metal5, Via4 and the grid above stay as in the base.
 set eco_route_layers {Metal2 Metal4}
 set eco_allowed_layers {Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4}
+
+# Clock insertion that a spare flip-flop's leaf may reach before routing, the specification's cap at the slow corner
+set eco_insertion_limit 2.60
 
 # Sign-off's parasitics of the base, by flow corner
 set signoff_spef_names [dict create slow slow_1p08V_125C.spef fast fast_1p32V_m40C.spef]
@@ -167,7 +171,24 @@ proc net_slacks {name} {
     return $figures
 }
 
+# Extra spacing of a net's non-default rule over the layer's own, by routing layer, in database units
+proc rule_extras {net} {
+    set extras [dict create]
+    set rule [$net getNonDefaultRule]
+    if {$rule eq "NULL"} {
+        return $extras
+    }
+    foreach layer [[[ord::get_db] getTech] getLayers] {
+        if {[$layer getType] ne "ROUTING"} continue
+        set layer_rule [$rule getLayerRule $layer]
+        if {$layer_rule eq "NULL"} continue
+        dict set extras [$layer getName] [expr {max(0, [$layer_rule getSpacing] - [$layer getSpacing])}]
+    }
+    return $extras
+}
+
 # Metal1 and Metal2 wiring of every net but the tie nets, in 20 um bins
+# A net with a non-default rule counts with its shapes widened by the rule's extra spacing.
 # A spare pin that another net's wiring passes over or beside has no room for a via, and only moving that wiring
 # would free it, so such a spare is passed over. The tie nets are rerouted with the spares' inputs, so they do not
 # count.
@@ -176,6 +197,7 @@ proc pin_layer_bins {block} {
     set pin_layers {Metal1 Metal2}
     foreach net [$block getNets] {
         if {[$net isSpecial] || [tie_net $net]} continue
+        set extras [rule_extras $net]
         foreach shape [wire_shapes $net] {
             set boxes {}
             if {[lindex $shape 0] eq "via"} {
@@ -189,8 +211,14 @@ proc pin_layer_bins {block} {
             } elseif {[[lindex $shape 0] getName] in $pin_layers} {
                 lappend boxes [lrange $shape 1 4]
             }
+            set layer [expr {[lindex $shape 0] eq "via" ? "Metal2" : [[lindex $shape 0] getName]}]
+            set extra [expr {[dict exists $extras $layer] ? [dict get $extras $layer] : 0}]
             foreach box $boxes {
                 lassign $box x0 y0 x1 y1
+                set x0 [expr {$x0 - $extra}]
+                set y0 [expr {$y0 - $extra}]
+                set x1 [expr {$x1 + $extra}]
+                set y1 [expr {$y1 + $extra}]
                 for {set i [expr {$x0 / 20000}]} {$i <= $x1 / 20000} {incr i} {
                     for {set j [expr {$y0 / 20000}]} {$j <= $y1 / 20000} {incr j} {
                         dict lappend bins "$i $j" [list $x0 $y0 $x1 $y1 [$net getName]]
@@ -226,6 +254,20 @@ proc pins_blocked_by {inst bins} {
         }
     }
     return [lsort -unique $blockers]
+}
+
+# Late slew at a timer pin, worse of rise and fall, at the slow corner, in ns
+proc slow_slew {pin} {
+    set vertex [lindex [$pin vertices] 0]
+    set worst 0.0
+    foreach edge {rise fall} {
+        set value [$vertex slew_scenes_string $edge [list [sta::find_scene slow]] max 0 6]
+        if {![string is double -strict $value]} {
+            eco_fail "unparsed slew '$value' at [get_full_name $pin]"
+        }
+        set worst [expr {max($worst, $value)}]
+    }
+    return $worst
 }
 
 proc read_func_timing {} {
@@ -320,9 +362,31 @@ switch -- $step {
             puts [format "ECO metal: base net %s setup/hold slow %s %s, fast %s %s ns" $name {*}[net_slacks $name]]
         }
 
+        # Latest insertion and slew of the sinks of each clock leaf that the patch names, before any edit
+        set leaf_before [dict create]
+        set sink_pins [lindex [clock_sinks] 0]
+        foreach name $patch_nets {
+            set net [$block findNet $name]
+            if {[$net getSigType] ne "CLOCK"} continue
+            set arrivals {}
+            set slews {}
+            foreach iterm [$net getITerms] {
+                set sink_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+                if {[$iterm isOutputSignal] || ![dict exists $sink_pins $sink_name]} continue
+                set sink [dict get $sink_pins $sink_name]
+                lappend arrivals [get_property $sink arrival_max_rise]
+                lappend slews [slow_slew $sink]
+            }
+            dict set leaf_before $name [list [tcl::mathfunc::max {*}$arrivals] [tcl::mathfunc::max {*}$slews]]
+            lassign [dict get $leaf_before $name] before_arrival before_slew
+            puts [format "ECO metal: clock leaf %s before the edit, %d sinks, insertion up to %.3f ns, slew up to %.1f ps (slow corner)" \
+                $name [llength $arrivals] $before_arrival [expr {$before_slew * 1000.0}]]
+        }
+
         # Apply the edits in order
         set bins [pin_layer_bins $block]
         set aliases [dict create]
+        set clocked_spares [dict create]
         set taken {}
         set edit_report {}
         foreach {where words} $edits {
@@ -394,7 +458,7 @@ switch -- $step {
                     if {$net eq "NULL"} {
                         eco_fail "$where: no net $net_name"
                     }
-                    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+                    if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}} {
                         eco_fail "$where: $net_name is a supply or special net"
                     }
                     if {[$net isDoNotTouch]} {
@@ -431,6 +495,19 @@ switch -- $step {
                             eco_fail "$where: [$inst getName]/$term_name is a supply pin"
                         }
                     }
+
+                    # A clock net takes a taken spare flip-flop's clock pin and nothing else
+                    set clock_pin [expr {$slash >= 0 && $inst in $taken && [[$inst getMaster] isSequential] && \
+                        [$term isClocked]}]
+                    if {[$net getSigType] eq "CLOCK" && !$clock_pin} {
+                        eco_fail "$where: $net_name is a clock net, which takes only a taken spare flip-flop's clock pin"
+                    }
+                    if {$clock_pin && [$net getSigType] ne "CLOCK"} {
+                        eco_fail "$where: the clock pin $pin must join a clock net, not $net_name"
+                    }
+                    if {$clock_pin} {
+                        dict set clocked_spares [$inst getName] [list $net_name $term_name]
+                    }
                     set old [$term getNet]
                     set old_name [expr {$old eq "NULL" ? "none" : [$old getName]}]
                     if {$old ne "NULL"} {
@@ -462,10 +539,35 @@ switch -- $step {
                 eco_fail "taken spare [$inst getName] drives $drives nets from $signal_inputs signal inputs"
             }
         }
+        # Tie nets of every cluster that lost a spare are rerouted with the changed nets
+        # A tie net that loses a pin is rerouted, and alone it cannot reach its remaining pins in the crowded cluster
+        # past its neighbours' held tie wiring, so every tie net of such a cluster moves with it.
+        set clusters [dict create]
+        foreach inst $taken {
+            if {[regexp "^(${spare_prefix}c\\d+)_" [$inst getName] - cluster]} {
+                dict set clusters $cluster 1
+            }
+        }
+        set cluster_ties [dict create]
+        foreach inst [$block getInsts] {
+            if {![regexp "^(${spare_prefix}c\\d+)_" [$inst getName] - cluster] || ![dict exists $clusters $cluster]} continue
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [tie_net $net]} {
+                    dict set cluster_ties [$net getName] 1
+                }
+            }
+        }
         set changed {}
         foreach net [$block getNets] {
             set name [$net getName]
             set pins [net_pins $net]
+            if {[dict exists $cluster_ties $name] && [dict exists $pins_before $name] && [dict get $pins_before $name] eq $pins} {
+                if {![llength [lmap layer [wire_layers $net] {expr {$layer in $eco_allowed_layers ? [continue] : $layer}}]]} {
+                    lappend changed $net
+                }
+                continue
+            }
             if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $pins} continue
             lappend changed $net
             set drivers 0
@@ -521,6 +623,57 @@ switch -- $step {
                 $name {*}[net_slacks $name]]
         }
         print_corner_timing "ECO metal, edited (changed nets without wire)"
+
+        # List the spares that the patch uses, for the reports that follow the stage
+        set handle [open $eco_dir/used_spares.txt w]
+        puts $handle "# Spares taken by $patch: alias, instance, master"
+        dict for {alias inst} $aliases {
+            puts $handle "$alias [$inst getName] [[$inst getMaster] getName]"
+        }
+        close $handle
+
+        # Measure each clock leaf that took a spare flip-flop
+        # The leaf has no wire until the route step, so the design is estimated from placement here and the figures
+        # are estimates for the choice of leaf. The last column gives the same leaf on sign-off's parasitics before
+        # the edit.
+        if {[dict size $clocked_spares]} {
+            source $platform_rc
+            set_wire_rc -signal -layers $signal_rc_layers
+            set_wire_rc -clock -layers $clock_rc_layers
+            estimate_parasitics -placement
+            set handle [open $eco_dir/reports/eco_clock_leaves.rpt w]
+            set sink_pins [lindex [clock_sinks] 0]
+            dict for {spare entry} $clocked_spares {
+                lassign $entry net_name pin
+                set net [$block findNet $net_name]
+                set spare_pin [dict get $sink_pins $spare/$pin]
+                set others {}
+                set driver none
+                foreach iterm [$net getITerms] {
+                    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+                    if {[$iterm isOutputSignal]} {
+                        set driver $name
+                    } elseif {[$iterm getInst] ne [$block findInst $spare] && [dict exists $sink_pins $name]} {
+                        lappend others [dict get $sink_pins $name]
+                    }
+                }
+                set arrival [get_property $spare_pin arrival_max_rise]
+                set slew [slow_slew $spare_pin]
+                set other_arrivals [lmap other $others {get_property $other arrival_max_rise}]
+                set other_slews [lmap other $others {slow_slew $other}]
+                lassign [dict get $leaf_before $net_name] before_arrival before_slew
+                set line [format "leaf %s from %s, %d sinks: %s clock pin insertion %.3f ns, slew %.1f ps; other sinks insertion up to %.3f ns, slew up to %.1f ps (slow corner, placement estimate); before the edit %.3f ns, %.1f ps (sign-off parasitics)" \
+                    $net_name $driver [expr {[llength $others] + 1}] $spare $arrival [expr {$slew * 1000.0}] \
+                    [tcl::mathfunc::max {*}$other_arrivals] [expr {[tcl::mathfunc::max {*}$other_slews] * 1000.0}] \
+                    $before_arrival [expr {$before_slew * 1000.0}]]
+                puts "ECO metal: $line"
+                puts $handle $line
+                if {$arrival > $eco_insertion_limit} {
+                    eco_fail [format "spare %s on leaf %s has an estimated insertion of %.3f ns, over %.3f" $spare $net_name $arrival $eco_insertion_limit]
+                }
+            }
+            close $handle
+        }
         puts "ECO metal: [llength $taken] spares taken, [llength $changed] nets to reroute"
         finish_stage eco_edit
     }
@@ -563,16 +716,7 @@ switch -- $step {
             if {[$net isSpecial] || [$net getName] in $changed} continue
             set wire [$net getWire]
             if {$wire eq "NULL"} continue
-            set extras [dict create]
-            set rule [$net getNonDefaultRule]
-            if {$rule ne "NULL"} {
-                foreach layer [$tech getLayers] {
-                    if {[$layer getType] ne "ROUTING"} continue
-                    set layer_rule [$rule getLayerRule $layer]
-                    if {$layer_rule eq "NULL"} continue
-                    dict set extras [$layer getName] [expr {max(0, [$layer_rule getSpacing] - [$layer getSpacing])}]
-                }
-            }
+            set extras [rule_extras $net]
             set shapes [wire_shapes $net]
             dict set fingerprints [$net getName] $shapes
             foreach shape $shapes {

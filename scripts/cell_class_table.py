@@ -16,9 +16,11 @@ parser.add_argument("--out", default="doc/cell_class_table.rst")
 args = parser.parse_args()
 
 CLASSES = ["logic", "flops", "clock gates", "clock-tree buffers", "port buffers", "timing-repair buffers",
-           "hold buffers", "antenna diodes", "ties", "spare cells"]
-# Reports of releases before the spare cells have no row for them: it counts as none.
-OPTIONAL = ["spare cells"]
+           "hold buffers", "antenna diodes", "ties", "spare cells", "used spare cells"]
+# Reports of releases before the spare cells have no row for them: it counts as none. Used spares have a row only in
+# the reports of a metal-only patch, and the table shows it only when a report has it.
+OPTIONAL = ["spare cells", "used spare cells"]
+SHOWN_IF_PRESENT = ["used spare cells"]
 OTHERS = ["fill and decap", "taps and end caps", "placed standard cells", "macros"]
 ROW = re.compile(r"^(?P<label>\S.*?)\s+(?P<cells>\d+)\s+(?P<area>\d+\.\d+)(?:\s+(?P<share>\d+\.\d)%)?$")
 
@@ -48,6 +50,7 @@ def read_report(path):
         if not match or match["label"] in rows:
             fail(f"unparsed line in {path}: {line!r}")
         rows[match["label"]] = (int(match["cells"]), float(match["area"]))
+    present.update(label for label in SHOWN_IF_PRESENT if label in rows)
     for label in OPTIONAL:
         rows.setdefault(label, (0, 0.0))
     missing = [label for label in CLASSES + ["total"] + OTHERS if label not in rows]
@@ -72,8 +75,10 @@ def table(title, header, body):
 
 if len(args.reports) > 2:
     fail("give one report, or two in the order before, after")
+present = set()
 reports = [read_report(path) for path in args.reports]
-labels = CLASSES + ["total"] + OTHERS
+classes = [label for label in CLASSES if label not in SHOWN_IF_PRESENT or label in present]
+labels = classes + ["total"] + OTHERS
 
 # Lay out one report with shares, or two side by side with the change
 if len(reports) == 1:
@@ -83,7 +88,7 @@ if len(reports) == 1:
     body = []
     for label in labels:
         cells, area = rows[label]
-        share = f"{100.0 * area / total_area:.1f}%" if label in CLASSES + ["total"] else ""
+        share = f"{100.0 * area / total_area:.1f}%" if label in classes + ["total"] else ""
         body.append([label, str(cells), f"{area:.1f}", share])
 else:
     before, after = reports

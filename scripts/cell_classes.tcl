@@ -3,6 +3,7 @@
 source flow/settings.tcl
 source flow/views.tcl
 source flow/layout_settings.tcl
+source scripts/used_spares.tcl
 set_thread_count $threads
 
 proc fail {message} {
@@ -17,11 +18,21 @@ file delete -force $report
 if {![file isfile $database] || ![file readable $database]} {
     fail "cannot read $database"
 }
+if {[catch {read_used_spares} used_spares]} {
+    fail $used_spares
+}
 puts "Cell classes: $database"
 read_db $database
 read_slow_libraries
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+set problems [check_used_spares $block $used_spares]
+foreach problem $problems {
+    puts "Cell classes: FAIL $problem"
+}
+if {[llength $problems]} {
+    fail "[llength $problems] used spares differ from $::env(USED_SPARES)"
+}
 
 # Classes in table order
 set class_labels [dict create \
@@ -36,6 +47,10 @@ set class_labels [dict create \
     ties "ties" \
     spares "spare cells"]
 set physical_labels [dict create fill "fill and decap" taps "taps and end caps"]
+# Spares that a patch uses get a row only when a list of them is given
+if {[dict size $used_spares]} {
+    dict set class_labels used_spares "used spare cells"
+}
 
 # Buffer and inverter names by the step that inserts them
 # Synthesis buffers keep the netlist's numbered names and count as logic.
@@ -69,11 +84,14 @@ set synthesized_names {
 
 # Give the class and rule of one standard cell, or an empty class and the reason
 proc classify {inst} {
-    global buffer_names synthesized_names spare_prefix
+    global buffer_names synthesized_names spare_prefix used_spares
     set master [$inst getMaster]
     set name [$inst getName]
     set type [$master getType]
     # Spare cells are a class of their own, whatever their function
+    if {[dict exists $used_spares $name] && $type eq "CORE"} {
+        return [list used_spares "used spare [string map {sg13g2_ {}} [$master getName]]"]
+    }
     if {[string match ${spare_prefix}* $name] && $type eq "CORE"} {
         return [list spares "spare [string map {sg13g2_ {}} [$master getName]]"]
     }
@@ -254,6 +272,13 @@ set handle [open $report w]
 puts $handle [join $lines \n]
 close $handle
 puts [join $lines \n]
+if {[dict size $used_spares]} {
+    lassign [tally_get $classes used_spares] used_count
+    if {$used_count != [dict size $used_spares]} {
+        fail "$used_count used spare cells placed, [dict size $used_spares] in $::env(USED_SPARES)"
+    }
+    puts "Cell classes: $used_count used spare cells, as listed in $::env(USED_SPARES)"
+}
 puts "Cell classes: classes add up to the total of $total_count cells, [format %.2f $total_area] um2"
 puts "Cell classes: wrote $report"
 puts "Cell classes: PASS"

@@ -3,7 +3,12 @@
 # The spare-cell prefix, to keep the spares out of the design's counts
 source flow/settings.tcl
 source flow/layout_settings.tcl
+source scripts/used_spares.tcl
 source $::env(SETTINGS)
+if {[catch {read_used_spares} used_spares]} {
+    puts "Floorplan check: FAIL $used_spares"
+    exit 1
+}
 set database [expr {[info exists ::env(ODB)] ? $::env(ODB) : "$build_dir/placed.odb"}]
 puts "Floorplan check: $database against $::env(SETTINGS)"
 read_db $database
@@ -318,11 +323,21 @@ dict for {clock count} $scan_chains { incr total_chains $count }
 if {$scan_chains ne $target_chains} {
     lappend problems "settings ask for chains $scan_chains, the plan for $target_chains"
 }
+set problems [concat $problems [check_used_spares $block $used_spares]]
 set scan_flops 0
 set spare_flops 0
+set used_flops 0
 set first_stages 0
 foreach inst [$block getInsts] {
     if {[$inst findITerm SCD] eq "NULL"} continue
+    # A used spare flop keeps its scan pins tied low and is on no chain
+    if {[dict exists $used_spares [$inst getName]]} {
+        incr used_flops
+        foreach pin [untied_scan_pins $inst] {
+            lappend problems "used spare flop [$inst getName] has $pin, not a tie low"
+        }
+        continue
+    }
     # Spare flip-flops are on no chain and are counted on their own.
     if {[string match ${spare_prefix}* [$inst getName]]} {
         incr spare_flops
@@ -407,6 +422,9 @@ foreach {clock values} $lengths {
     }
 }
 puts "Floorplan check: $scan_flops scan flops of the design, $spare_flops spare flip-flops on no chain"
+if {[dict size $used_spares]} {
+    puts "Floorplan check: $used_flops used spare flip-flops on no chain, from $::env(USED_SPARES)"
+}
 verdict scan_chains $problems
 
 if {$failures} {

@@ -13,6 +13,9 @@ fail() {
 
 # Check tools and inputs
 # EQUIVALENCE_RTL names another RTL folder for the working tree's side, such as a copy with a change put in.
+# EQUIVALENCE_CUT ties register bits of that side to constants, as NAME[BIT]=VALUE separated by spaces, so that a
+# change which a register bit turns on can be compared with the release while the bit is held off.
+# EQUIVALENCE_RENAMES=0 leaves out the rules for the blocks renamed since release 1.3, for a later release's RTL.
 [ $# -eq 1 ] || fail "usage: $0 REVISION"
 revision=$1
 build=${BUILD:-build/condor_ce}
@@ -20,6 +23,7 @@ grade=${GRADE:-}
 design_json=${DESIGN_JSON:-design${grade:+_$grade}.json}
 work=${EQUIVALENCE_WORK:-$build/equivalence}
 rtl=${EQUIVALENCE_RTL:-rtl}
+renames=${EQUIVALENCE_RENAMES:-1}
 limit=${EQUIVALENCE_TIMEOUT:-900}
 partition_limit=${EQUIVALENCE_PARTITION_TIMEOUT:-120}
 depth=${EQUIVALENCE_DEPTH:-5}
@@ -33,6 +37,10 @@ done
 [ -s "$design_json" ] || fail "missing design file $design_json"
 [ -d "$rtl" ] || fail "missing RTL folder $rtl"
 rtl=$(cd "$rtl" && pwd)
+read -r -a cuts <<< "${EQUIVALENCE_CUT:-}"
+for cut in "${cuts[@]}"; do
+  [[ "$cut" =~ ^[A-Za-z_][A-Za-z0-9_.]*\[[0-9]+\]=[01]$ ]] || fail "unparsed cut $cut, expected NAME[BIT]=0 or 1"
+done
 commit=$(git rev-parse --verify --quiet "$revision^{commit}") || fail "unknown revision $revision"
 case "$grade" in
   "") grade_name="125 MHz" ;;
@@ -94,6 +102,7 @@ for file in "${gate[@]:2}"; do
 done
 echo "equivalence: gold $revision, ${#gold_files[@]} RTL files${gold[1]:+, ${gold[1]}}"
 echo "equivalence: gate working tree, ${#gate_files[@]} RTL files${gate[1]:+, ${gate[1]}}"
+[ "${#cuts[@]}" -eq 0 ] || echo "equivalence: gate cut ${cuts[*]}"
 
 # Write the eqy configuration
 # Both sides are read as flow/synth.tcl reads them and flattened. Each macro is then turned into ports named
@@ -113,6 +122,7 @@ read_side() {
   echo "hierarchy -check -top $top -purge_lib"
   echo "proc"
   echo "flatten"
+  cut_registers "$side"
   echo "expose -evert ${macros[*]/#/t:}"
   echo "hierarchy -top $top -purge_lib"
   echo "opt_clean"
@@ -121,6 +131,47 @@ read_side() {
   echo "insbuf o:*"
   echo "setattr -set keep 1 t:\$_BUF_"
   echo "write_json $work/$side.json"
+}
+
+# Tie each cut register bit to its constant, then fold on both sides
+# The bit's wire must be the output of a register. Both sides are folded alike so that a net of the release that
+# the folding ties or drops is tied or dropped on the gate side too. opt_dff folds one register of a chain per
+# pass, so the passes run eight times, and a register left over from a longer chain fails the name check.
+# opt_dff must not take a mux on the cut bit into a register as a reset or enable before the bit is folded,
+# because the net after the mux would then lose its driver, and opt_merge is left out so that the nets of one
+# side are not merged where the other's are not.
+cut_registers() {
+  [ "${#cuts[@]}" -gt 0 ] || return 0
+  local cut name wire
+  [ "$1" = gold ] || for cut in "${cuts[@]}"; do
+    name=${cut%=*}
+    wire=${name%[*}
+    echo "select -assert-count 1 w:$wire"
+    echo "select -assert-min 1 w:$wire %ci1:+[Q] t:\$*dff* %i"
+    echo "connect -set $name 1'b${cut#*=} $top"
+  done
+  for _ in {1..8}; do
+    echo "opt_expr -keepdc"
+    echo "opt_dff -nodffe -nosdff"
+    echo "opt_clean"
+  done
+}
+
+# Generate blocks of the merged top and update
+# The 7.2 ns grade's input stage, step copy and late shift, and the 125 MHz grade's early shift, sit one level
+# deeper than in release 1.3's separate files.
+renamed_blocks() {
+  cat <<'EOF'
+
+[match condor_ce]
+gate-match /g_input_stage\.(u_input_stage\..*)/ \1
+gate-match /u_update\.g_late_step\.(.*)/ u_update.\1
+gate-match /(u_update\.g_term\[\d+\]\.g_part\[\d+\])\.g_late_shift\.(.*)/ \1.\2
+gate-match /(u_update\.g_term\[\d+\]\.g_part\[\d+\])\.g_early_shift\.(.*)/ \1.\2
+EOF
+
+  # Without the input stage the merged top names the west ports again as beat_*.
+  [ -n "$grade" ] || echo 'gate-match /beat_(.*)/ in_\1'
 }
 
 # eqy's own buffers chain the names of one net in name order, which differs where blocks were renamed, so
@@ -135,20 +186,7 @@ config=$work/condor_ce.eqy
   echo
   echo "[gate]"
   read_side gate "${gate[1]}" "${gate_files[@]}"
-  cat <<'EOF'
-
-# Generate blocks of the merged top and update
-# The 7.2 ns grade's input stage, step copy and late shift, and the 125 MHz grade's early shift, sit one level
-# deeper than in the release's separate files.
-[match condor_ce]
-gate-match /g_input_stage\.(u_input_stage\..*)/ \1
-gate-match /u_update\.g_late_step\.(.*)/ u_update.\1
-gate-match /(u_update\.g_term\[\d+\]\.g_part\[\d+\])\.g_late_shift\.(.*)/ \1.\2
-gate-match /(u_update\.g_term\[\d+\]\.g_part\[\d+\])\.g_early_shift\.(.*)/ \1.\2
-EOF
-
-  # Without the input stage the merged top names the west ports again as beat_*.
-  [ -n "$grade" ] || echo 'gate-match /beat_(.*)/ in_\1'
+  [ "$renames" = 0 ] || renamed_blocks
   cat <<EOF
 
 # One partition per matched net rather than per bit
@@ -176,14 +214,17 @@ grep -E 'ERROR' "$log" | head -5 | sed 's/^/equivalence:   /'
 # Every name of either side must be matched, so that no state of one design hides inside a partition of the
 # other, and the pairs must map nets one to one.
 names=$work/names.txt
-python3 scripts/equivalence_names.py "$work/eqy" "$top" "$work/gold.json" "$work/gate.json" > "$names" ||
-  fail "cannot check the names in $work/eqy"
+python3 scripts/equivalence_names.py "$work/eqy" "$top" "$work/gold.json" "$work/gate.json" \
+  ${cuts[0]:+--tied} > "$names" || fail "cannot check the names in $work/eqy"
 read -r _ _ gold_names _ gate_names _ matched_gold matched_gate < <(grep '^names ' "$names")
 unmatched=$(grep -c '^unmatched ' "$names")
 aliases=$(grep -c '^alias ' "$names")
 echo "equivalence: names gold $gold_names, gate $gate_names, matched $matched_gold and $matched_gate," \
   "unmatched $unmatched, pairs on other nets $aliases"
 sed -n 's/^rule \([0-9]*\) \[[^]]*\] \(.*\)/equivalence:   \1 names by \2/p' "$names"
+tied=$(grep -c '^tied ' "$names")
+[ "${#cuts[@]}" -eq 0 ] || echo "equivalence: gate names or bits passed as tied by the cut $tied"
+sed -n 's/^tied gate /equivalence:   tied /p' "$names"
 
 # Show the names that fail, at most 20
 name_failures() {

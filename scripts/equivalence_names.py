@@ -4,7 +4,13 @@ import json
 import sys
 from collections import defaultdict
 
-folder, top, gold_json, gate_json = sys.argv[1:]
+folder, top, gold_json, gate_json, *options = sys.argv[1:]
+# With --tied, a gate name that the gold lacks passes when each of its bits is a constant or a net that a matched
+# gate name carries, and so do a gate net's bits beyond the gold's width when tied to a constant, as the logic
+# behind a cut register bit is after folding.
+tied = options == ["--tied"]
+if options and not tied:
+    sys.exit(f"unknown options {' '.join(options)}")
 
 
 # Read the names of one side that eqy lists
@@ -51,8 +57,15 @@ for rule, count in rules.items():
     print(f"rule {count} {rule}")
 for name in sorted(gold - matched_gold):
     print(f"unmatched gold {name}")
+compared = {bit for name in matched_gate if name in gate_bits for bit in gate_bits[name] if not isinstance(bit, str)}
 for name in sorted(gate - matched_gate):
-    print(f"unmatched gate {name}")
+    bits = gate_bits.get(name)
+    if tied and bits and all(isinstance(bit, str) for bit in bits):
+        print(f"tied gate {name} to {''.join(reversed(bits))}")
+    elif tied and bits and all(isinstance(bit, str) or bit in compared for bit in bits):
+        print(f"tied gate {name} on matched nets")
+    else:
+        print(f"unmatched gate {name}")
 
 # Require the pairs to map nets one to one
 # eqy gives every net one name and takes the pairs as equal, so two gold names on one net must pair with two gate
@@ -63,6 +76,10 @@ for gold_name, gate_name in pairs:
     if gold_name not in gold_bits or gate_name not in gate_bits:
         continue
     gold_net, gate_net = gold_bits[gold_name], gate_bits[gate_name]
+    extra = gate_net[len(gold_net):]
+    if tied and extra and all(isinstance(bit, str) for bit in extra):
+        print(f"tied gate {gate_name}[{len(gate_net) - 1}:{len(gold_net)}] to {''.join(reversed(extra))}")
+        gate_net = gate_net[: len(gold_net)]
     if len(gold_net) != len(gate_net):
         print(f"alias {gold_name} has {len(gold_net)} bits, {gate_name} {len(gate_net)}")
         continue

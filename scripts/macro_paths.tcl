@@ -4,6 +4,7 @@ source flow/settings.tcl
 source flow/views.tcl
 source flow/layout_settings.tcl
 source flow/stage_reports.tcl
+source scripts/used_spares.tcl
 set_thread_count $threads
 
 set failures {}
@@ -64,6 +65,15 @@ if {![file isfile $parasitics] || ![file readable $parasitics]} {
 }
 set sides [expr {$corner eq "slow" ? {max min} : {min}}]
 
+# Read the spares that a patch uses, traced as the design's flops
+if {[catch {read_used_spares} used_spares]} {
+    fail $used_spares
+    finish
+}
+if {[dict size $used_spares]} {
+    puts "Macro paths: [dict size $used_spares] used spares from $::env(USED_SPARES)"
+}
+
 # Read the layout, the corner's views and the functional constraints
 if {[catch {read_db $database} message]} {
     fail "cannot read $database: $message"
@@ -76,6 +86,9 @@ read_sdc [dict get $sdc_files func]
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 puts "Macro paths: read [dict get $sdc_files func] for the $corner corner"
+foreach problem [check_used_spares $block $used_spares] {
+    fail $problem
+}
 
 # Read the SPEF and keep what the reader says
 # read_spef warns of SPEF nets that the database lacks but says nothing of nets that the SPEF lacks, so its messages
@@ -102,8 +115,8 @@ foreach net [$block getNets] {
     if {[$net getSigType] eq "CLOCK"} { dict set clock_set [$net getName] 1 }
 }
 lassign [clock_sinks] flop_pins macro_pins
-# A spare flip-flop's clock pin is tied low and is no sink; the spare report checks its tie
-set flop_pins [dict filter $flop_pins script {name pin} {expr {![string match ${spare_prefix}* $name]}}]
+# A free spare flip-flop's clock pin is tied low and is no sink; the spare report checks its tie
+set flop_pins [dict filter $flop_pins script {name pin} {expr {![free_spare_pin $name $used_spares]}}]
 set traced [dict create]
 set untraced {}
 dict for {name pin} [dict merge $flop_pins $macro_pins] {

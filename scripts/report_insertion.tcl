@@ -4,6 +4,7 @@ source flow/settings.tcl
 source flow/views.tcl
 source flow/layout_settings.tcl
 source flow/stage_reports.tcl
+source scripts/used_spares.tcl
 set_thread_count $threads
 
 set failures {}
@@ -53,6 +54,15 @@ if {$spef_given} {
     }
 }
 
+# Read the spares that a patch uses, timed as the design's flops
+if {[catch {read_used_spares} used_spares]} {
+    fail $used_spares
+    finish
+}
+if {[dict size $used_spares]} {
+    puts "Insertion: [dict size $used_spares] used spares from $::env(USED_SPARES)"
+}
+
 read_db $database
 define_corners $corner
 read_libraries $corner
@@ -60,6 +70,9 @@ set ::clock_tree_built 1
 read_sdc [dict get $sdc_files func]
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
+foreach problem [check_used_spares $block $used_spares] {
+    fail $problem
+}
 
 # Collect the nets from every clock sink back to its port
 proc clock_nets {} {
@@ -69,8 +82,8 @@ proc clock_nets {} {
         if {[$net getSigType] eq "CLOCK"} { dict set nets [$net getName] 1 }
     }
     lassign [clock_sinks] flops macros
-    # A spare flip-flop's clock pin is tied low and is no sink; the spare report checks its tie
-    set flops [dict filter $flops script {name pin} {expr {![string match ${::spare_prefix}* $name]}}]
+    # A free spare flip-flop's clock pin is tied low and is no sink; the spare report checks its tie
+    set flops [dict filter $flops script {name pin} {expr {![free_spare_pin $name $::used_spares]}}]
     set traced [dict create]
     set untraced {}
     dict for {name pin} [dict merge $flops $macros] {
@@ -217,16 +230,20 @@ if {[dict get $measured flop_count] == 0} {
 if {[dict get $measured macro_count] == 0} {
     fail "no macro clock pins found"
 }
-# A spare flip-flop's clock pin is tied low, so it has no arrival; the spare report checks its tie
+# A free spare flip-flop's clock pin is tied low, so it has no arrival; the spare report checks its tie
 set spare_pins 0
 foreach name [dict get $measured missing] {
-    if {[string match ${spare_prefix}* $name]} {
+    if {[free_spare_pin $name $used_spares]} {
         incr spare_pins
         continue
     }
     fail "no clock arrival at $name"
 }
 puts "Insertion: $spare_pins spare flip-flop clock pins, tied low, left out"
+if {[dict size $used_spares]} {
+    set used_pins [llength [lsearch -all -regexp [dict keys [dict get $measured flops]] "^${spare_prefix}"]]
+    puts "Insertion: $used_pins used spare flip-flop clock pins measured as the design's"
+}
 
 # Compare every pin with the limit and list them all
 file mkdir [file dirname $report]

@@ -41,6 +41,7 @@ for file in "$database" "$report" "$liberty" "$clock_gate_model" "$testbench" "$
 done
 mkdir -p "$work"
 echo "scan_shift: database $database, report $report, work folder $work"
+[ -z "${USED_SPARES:-}" ] || echo "scan_shift: used spares from $USED_SPARES, on no chain"
 
 # Read the chain lengths from the stitch report
 mapfile -t chains < <(awk '$1 == "chain" && $3 == "clock" && $5 == "length" { print $2, $4, $6 }' "$report")

@@ -21,6 +21,7 @@ args = parser.parse_args()
 
 spares = {}
 clusters = {}
+used = {}
 cells = []
 try:
     lines = open(args.positions).read().splitlines()
@@ -34,6 +35,10 @@ for number, line in enumerate(lines, 1):
         if fields[0] == "spare" and len(fields) == 6:
             kind, cluster, x, y = fields[2], fields[3], float(fields[4]), float(fields[5])
             spares.setdefault(kind, []).append((x, y))
+            clusters.setdefault(cluster, []).append((kind, x, y))
+        elif fields[0] == "used" and len(fields) == 6:
+            kind, cluster, x, y = fields[2], fields[3], float(fields[4]), float(fields[5])
+            used.setdefault(kind, []).append((fields[1], cluster))
             clusters.setdefault(cluster, []).append((kind, x, y))
         elif fields[0] == "cell" and len(fields) == 3:
             cells.append((float(fields[1]), float(fields[2])))
@@ -71,6 +76,16 @@ for kind in kinds:
         totals[name] += counts[name]
     lines.append(f"{kind:<12}" + "".join(f"{counts[name]:>14}" for name in regions) + f"{len(spares[kind]):>8}")
 lines.append(f"{'all':<12}" + "".join(f"{totals[name]:>14}" for name in regions) + f"{sum(totals.values()):>8}")
+
+# Spares that a patch uses, by kind and cluster
+if used:
+    lines += ["", f"Used spares: {sum(map(len, used.values()))}, left out of the counts above and of the distances", ""]
+    for kind in sorted(used):
+        by_cluster = {}
+        for name, cluster in used[kind]:
+            by_cluster[cluster] = by_cluster.get(cluster, 0) + 1
+        places = ", ".join(f"cluster {cluster} {count}" for cluster, count in sorted(by_cluster.items(), key=lambda item: int(item[0])))
+        lines.append(f"{kind:<12}{len(used[kind]):>4}  {places}")
 lines += ["", f"Clusters: {len(clusters)}", ""]
 for cluster in sorted(clusters, key=int):
     members = clusters[cluster]

@@ -5,9 +5,11 @@
 # DUMP    positions written for scripts/spare_report.py
 # SPARE_TEST  self-test edit made before the check: "signal" connects one spare input to a signal net,
 #             "removed" deletes one spare, "resized" swaps one spare's master
+# USED_SPARES spares that a metal-only patch uses (ALIAS INSTANCE MASTER a line), connected and left out of the ties
 
 source flow/settings.tcl
 source flow/layout_settings.tcl
+source scripts/used_spares.tcl
 
 proc fail {message} {
     puts "Spare report: FAIL $message"
@@ -21,10 +23,14 @@ file delete -force $dump
 foreach file [list $database $record] {
     if {![file isfile $file] || ![file readable $file]} { fail "cannot read $file" }
 }
+if {[catch {read_used_spares} used_spares]} { fail $used_spares }
 puts "Spare report: [file join {*}[lrange [file split $database] end-1 end]]"
 read_db $database
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+if {[dict size $used_spares]} {
+    puts "Spare report: [dict size $used_spares] used spares from $::env(USED_SPARES)"
+}
 
 # Read the record of insertion
 set expected [dict create]
@@ -37,7 +43,9 @@ close $handle
 
 # Self-test edits
 if {[info exists ::env(SPARE_TEST)]} {
-    set victim [lindex [lsort [dict keys $expected ${spare_prefix}*nand2_1]] 0]
+    foreach victim [lsort [dict keys $expected ${spare_prefix}*nand2_1]] {
+        if {![dict exists $used_spares $victim]} break
+    }
     set inst [$block findInst $victim]
     $inst setDoNotTouch 0
     switch -- $::env(SPARE_TEST) {
@@ -88,9 +96,10 @@ proc tie_value {net} {
     return $value
 }
 
-set problems {}
+set problems [check_used_spares $block $used_spares]
 set found [dict create]
 set kinds [dict create]
+set used_kinds [dict create]
 set clusters [dict create]
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -113,6 +122,36 @@ foreach inst [$block getInsts] {
         continue
     }
     dict lappend clusters $cluster $planned_master
+    set box [$inst getBBox]
+    set kind [regsub {^sg13g2_} $planned_master ""]
+    set position [list $name $cluster [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+        [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+
+    # Check a used spare: off its ties, and a flop's scan pins still tied low, so that it is on no chain
+    if {[dict exists $used_spares $name]} {
+        set connected 0
+        foreach iterm [$inst getITerms] {
+            set mterm [$iterm getMTerm]
+            if {[$mterm getSigType] ni {SIGNAL CLOCK}} continue
+            set net [$iterm getNet]
+            if {[$mterm getIoType] eq "OUTPUT"} {
+                if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} { set connected 1 }
+                continue
+            }
+            set pin [$mterm getName]
+            set want [expr {[dict exists $spare_tied_high $pin] ? "high" : "low"}]
+            if {[tie_value $net] ne $want} { set connected 1 }
+            if {$pin in {SCD SCE} && [tie_value $net] ne "low"} {
+                lappend problems "used spare $name/$pin is on [expr {$net eq "NULL" ? "no net" : [$net getName]}], not a tie low"
+            }
+        }
+        if {!$connected} {
+            lappend problems "used spare $name is still free, inputs on ties and outputs open"
+        }
+        dict lappend used_kinds $kind $position
+        continue
+    }
+
     # Inputs on ties of the right value, outputs open
     foreach iterm [$inst getITerms] {
         set mterm [$iterm getMTerm]
@@ -132,10 +171,7 @@ foreach inst [$block getInsts] {
             lappend problems "$name/$pin is on [expr {$net eq "NULL" ? "no net" : [$net getName]}], not a tie $want"
         }
     }
-    set box [$inst getBBox]
-    set kind [regsub {^sg13g2_} $planned_master ""]
-    dict lappend kinds $kind [list $name $cluster [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
-        [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    dict lappend kinds $kind $position
 }
 dict for {name state} $expected {
     if {![dict exists $found $name]} { lappend problems "$name ([lindex $state 0]) is missing" }
@@ -160,10 +196,12 @@ dict for {cluster masters} $clusters {
 # Write the positions of the spares and of every other standard cell
 set out [open $dump w]
 puts $out "# spare report positions of [file tail $database]: spare <name> <kind> <cluster> <x> <y>, cell <x> <y>"
-dict for {kind entries} $kinds {
-    foreach entry $entries {
-        lassign $entry name cluster x y
-        puts $out [format "spare %s %s %s %.3f %.3f" $name $kind $cluster $x $y]
+foreach {label table} [list spare $kinds used $used_kinds] {
+    dict for {kind entries} $table {
+        foreach entry $entries {
+            lassign $entry name cluster x y
+            puts $out [format "%s %s %s %s %.3f %.3f" $label $name $kind $cluster $x $y]
+        }
     }
 }
 set cells 0
@@ -176,8 +214,20 @@ foreach inst [$block getInsts] {
 }
 close $out
 puts "Spare report: [dict size $found] spares in [dict size $clusters] clusters, $cells other standard cells"
+if {[dict size $used_spares]} {
+    set used_count 0
+    dict for {kind entries} $used_kinds {
+        puts "Spare report: used $kind [llength $entries], in clusters [lsort -unique [lmap entry $entries {lindex $entry 1}]]"
+        incr used_count [llength $entries]
+    }
+    puts "Spare report: $used_count used spares, [dict size $used_spares] in the list, [expr {[dict size $found] - $used_count}] free"
+}
 
 foreach problem [lrange $problems 0 19] { puts "Spare report: FAIL $problem" }
 if {[llength $problems]} { fail "[llength $problems] problems" }
-puts "Spare report: every spare present, unmoved and unresized since insertion, inputs on ties, outputs open"
+if {[dict size $used_spares]} {
+    puts "Spare report: every spare present, unmoved and unresized since insertion, used spares off their ties as listed, the others' inputs on ties and outputs open"
+} else {
+    puts "Spare report: every spare present, unmoved and unresized since insertion, inputs on ties, outputs open"
+}
 puts "Spare report: checks PASS"
