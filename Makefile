@@ -354,7 +354,7 @@ GAIN_HOLD_EDITS = eco/gain_hold_edits_$(GAIN_HOLD_TAG).patch
 GAIN_HOLD_PARASITICS = build/signoff/$(DESIGN)$(if $(GRADE),_$(GRADE))/parasitics
 GAIN_HOLD_METAL = BUILD=$(GAIN_HOLD_BASE) SIGNOFF_PARASITICS=$(GAIN_HOLD_PARASITICS) $(OPENROAD) -exit -no_init \
     -threads $(THREADS) flow/eco_metal.tcl
-.PHONY: base-checksums gain-hold-synth gain-hold-eco gain-hold-signoff
+.PHONY: base-checksums gain-hold-synth gain-hold-derive gain-hold-eco gain-hold-signoff
 
 base-checksums:
 	@echo "base-checksums: $(GAIN_HOLD_BASE) against runs/release_1.5_$(GAIN_HOLD_TAG).sha256"
@@ -362,6 +362,19 @@ base-checksums:
 
 gain-hold-synth: gain-hold-sources
 	$(MAKE) $(GAIN_HOLD_SYNTH)/synth.v BUILD=$(GAIN_HOLD_SYNTH) DESIGN_JSON=$(GAIN_HOLD_DESIGN)
+
+# Registers of the patched copy's synthesis against the base's: new and removed registers, their fan-in, and the
+# registers whose fan-in takes a new register
+gain-hold-derive: gain-hold-synth
+	@mkdir -p $(GAIN_HOLD)/reports
+	python3 scripts/compare_registers.py --base $(GAIN_HOLD_BASE)/synth.v --changed $(GAIN_HOLD_SYNTH)/synth.v \
+	    2>&1 | tee $(GAIN_HOLD)/reports/registers_$(GAIN_HOLD_TAG).rpt
+	@grep -q '^Compare registers: [0-9]* new' $(GAIN_HOLD)/reports/registers_$(GAIN_HOLD_TAG).rpt
+	@echo "gain-hold-derive: a missing netlist must fail"
+	@if python3 scripts/compare_registers.py --base $(GAIN_HOLD_BASE)/missing.v --changed $(GAIN_HOLD_SYNTH)/synth.v \
+	    > $(GAIN_HOLD)/reports/registers_missing.log 2>&1; then \
+	    echo "gain-hold-derive: the missing netlist passed"; exit 1; fi
+	@grep -m1 '^Compare registers: FAIL cannot read' $(GAIN_HOLD)/reports/registers_missing.log
 
 gain-hold-eco: base-checksums
 	@test -s $(GAIN_HOLD_BASE)/final.odb -a -s $(GAIN_HOLD_PARASITICS)/slow_1p08V_125C.spef || \
@@ -378,7 +391,7 @@ gain-hold-eco: base-checksums
 	cp $(GAIN_HOLD_BUILD)/eco.odb $(GAIN_HOLD_BUILD)/final.odb
 	cp $(GAIN_HOLD_BUILD)/eco.gds $(GAIN_HOLD_BUILD)/final.gds
 
-gain-hold-signoff: gain-hold-synth gain-hold-eco
+gain-hold-signoff: gain-hold-derive gain-hold-eco
 	signoff run signoff/$(GAIN_HOLD_NAME).toml --out build/signoff/$(GAIN_HOLD_NAME) 2>&1 | \
 	    tee $(GAIN_HOLD_BUILD)/logs/signoff.log
 	$(MAKE) gain-hold-reports

@@ -30,6 +30,9 @@ starts a comment. Names are those of the grade's final database.
        the spare's tie included, and joins ``NET``. A clock net takes only
        the clock pin of a spare flip-flop that the patch has taken, and that
        pin joins only a clock net.
+   * - ``reroute NET``
+     - ``NET`` keeps its pins, but its wiring is removed and routed again with
+       the changed nets, to free a pin that its held wiring leaves no via to
 
 A spare is free when each of its inputs is on a tie net and its outputs
 drive nothing. A free spare with another net's Metal1 or Metal2 wiring within
@@ -207,10 +210,41 @@ Spare survey
 ~~~~~~~~~~~~
 
 Each ``take`` names the place of a spare that has room at its pins. Spares
-whose signal pins lie under another net's Metal1 or Metal2 wiring were passed
-over, which leaves out about half of the spare flip-flops and muxes. The spare
-taken can then lie farther from its clock leaf or its loads than the nearest
-one (``doc/weaknesses.rst``).
+whose signal pins lie within 0.2 um of another net's Metal1 or Metal2 wiring
+were passed over, which leaves out about half of the spare flip-flops and
+muxes. The survey counts the router's patch rectangles of that wiring, and it
+widens the wiring of a net with a non-default rule by the rule's extra
+spacing, since a new via beside a clock wire must keep the clock's spacing.
+The spare taken can then lie farther from its clock leaf or its loads than the
+nearest one (``doc/weaknesses.rst``). The clear takes a ``nand2_1`` and an
+``inv_1`` per bit rather than a ``mux2_1``, because only two muxes near the
+gain lane had room at their pins.
+
+Routing
+~~~~~~~
+
+The ``route`` session holds every other net as fixed wiring. The held copy
+must include the router's patch rectangles, which the wire path iterator of
+the database leaves out, so the stage reads them from the base's DEF
+(``flow/def_patches.py``). Without them the first complete sign-off of the
+7.2 ns ECO found ten Metal2 spacing violations and one Metal3 short between
+new wires and held patches, which the route session had not seen.
+
+A tie net that loses a spare's input is routed again, and alone it could not
+reach its remaining pins past the held tie wiring of its neighbours in the
+cluster. Every tie net of a cluster that gave a spare is therefore routed
+again with the changed nets. Where the held wiring of one net leaves no via
+to a changed pin, the patch names that net with ``reroute``: it keeps its pins
+and is routed again with the changed nets. The 125 MHz edits reroute
+``net6563`` beside the D pin of ``decision_q[4]`` at stage 5, and the 7.2 ns
+edits reroute ``_03408_`` beside the output of the tie ``tie_low_0285``.
+
+The antenna check of the route session failed twice during the derivation, on
+the input of a spare flip-flop at the end of a long Metal3 run: at 125 MHz
+``hold_s4`` at 750 um from ``hold_s3`` (cumulative ratio 446 against 200),
+which then moved to cluster 12, and at 7.2 ns ``hold_s1`` at 490 um from the
+active bit (222 against 200), where a spare ``buf_4`` in cluster 25 now splits
+the net.
 
 Clock connections
 ~~~~~~~~~~~~~~~~~

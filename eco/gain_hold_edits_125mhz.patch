@@ -12,7 +12,7 @@ connect shadow_hold/Q gain_hold_shadow
 
 # Read-back: access_rdata[2] takes the shadow bit under the MODE address decode (_13903_)
 take read_gate sg13g2_a21oi_1 near 142.6 1239.8
-take read_invert sg13g2_inv_1 near 139.2 1258.7
+take read_invert sg13g2_inv_1 near 141.6 1262.5
 net gain_hold_read_n
 net gain_hold_read
 connect read_gate/A1 _13903_
@@ -32,10 +32,12 @@ connect active_hold/RESET_B net4001
 connect active_hold/Q gain_hold_active
 
 # Symbol's bit, launched with the freeze and carried to stage 4 under the aligner's stage clocks
+# hold_s4 sits in cluster 12 beside the clear's inverted hold: in cluster 5, 750 um from hold_s3, the input wire broke
+# the antenna rule on Metal3 (ratio 446 against 200).
 take hold_s1 sg13g2_sdfrbpq_1 near 930.5 568.9
 take hold_s2 sg13g2_sdfrbpq_1 near 930.5 572.7
 take hold_s3 sg13g2_sdfrbpq_1 near 1203.6 572.7
-take hold_s4 sg13g2_sdfrbpq_1 near 1720.6 338.3
+take hold_s4 sg13g2_sdfrbpq_1 near 1457.0 572.7
 net gain_hold_s1
 net gain_hold_s2
 net gain_hold_s3
@@ -50,7 +52,7 @@ connect hold_s3/D gain_hold_s2
 connect hold_s3/CLK clknet_3_5_0_u_aligner.clock_s3
 connect hold_s3/Q gain_hold_s3
 connect hold_s4/D gain_hold_s3
-connect hold_s4/CLK clknet_1_0__leaf_u_aligner.clock_s4
+connect hold_s4/CLK clknet_1_1__leaf_u_aligner.clock_s4
 connect hold_s4/Q gain_hold_s4
 
 # Gain lane's decision into stage 5, cleared under the hold: a NAND with the inverted hold and an inverter per bit
@@ -113,3 +115,7 @@ connect clear_4/Y gain_hold_clear_4
 connect pass_4/A gain_hold_clear_4
 connect pass_4/Y gain_hold_decision_4
 connect u_update.g_term\[0\].g_delay\[5\].decision_q\[4\]$_DFF_P_/D gain_hold_decision_4
+
+# The D pin of decision_q[4] lies beside the Metal2 wiring of net6563, a scan enable branch, which leaves no via to
+# the pin; net6563 keeps its pins and is routed again
+reroute net6563

@@ -40,6 +40,12 @@ connect active_hold/RESET_B net3478
 connect active_hold/Q gain_hold_active
 
 # Symbol's bit, launched with the freeze and carried to stage 4 under the aligner's stage clocks
+# A spare buffer in cluster 25 splits the 490 um from the active bit to hold_s1, whose Metal3 alone broke the
+# antenna rule at hold_s1's input (cumulative ratio 222 against 200).
+take active_relay sg13g2_buf_4 near 673.9 1033.8
+net gain_hold_active_relay
+connect active_relay/A gain_hold_active
+connect active_relay/X gain_hold_active_relay
 take hold_s1 sg13g2_sdfrbpq_1 near 667.0 795.7
 take hold_s2 sg13g2_sdfrbpq_1 near 930.5 338.3
 take hold_s3 sg13g2_sdfrbpq_1 near 930.5 342.1
@@ -48,7 +54,7 @@ net gain_hold_s1
 net gain_hold_s2
 net gain_hold_s3
 net gain_hold_s4
-connect hold_s1/D gain_hold_active
+connect hold_s1/D gain_hold_active_relay
 connect hold_s1/CLK clknet_3_1_0_u_aligner.clock_s1
 connect hold_s1/Q gain_hold_s1
 connect hold_s2/D gain_hold_s1
@@ -121,3 +127,7 @@ connect clear_4/Y gain_hold_clear_4
 connect pass_4/A gain_hold_clear_4
 connect pass_4/Y gain_hold_decision_4
 connect u_update.g_term\[0\].g_delay\[5\].decision_q\[4\]$_DFF_P_/D gain_hold_decision_4
+
+# The output of tie_low_0285, a tie of cluster 21, lies beside the Metal2 wiring of _03408_, which leaves no via to
+# the pin; _03408_ keeps its pins and is routed again
+reroute _03408_

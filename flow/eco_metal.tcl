@@ -16,6 +16,8 @@
 #   connect PIN NET                     PIN (ALIAS/PIN, INSTANCE/PIN or a port) leaves its net, a spare's tie
 #                                       included, and joins NET; a clock net takes only a taken spare
 #                                       flip-flop's clock pin
+#   reroute NET                         NET keeps its pins, but its wiring is removed and routed again with the
+#                                       changed nets, to free a pin that its held wiring leaves no access to
 # A spare is free when each input is on a tie net and its outputs are open. The names are those of the database.
 
 source flow/settings.tcl
@@ -192,13 +194,21 @@ proc rule_extras {net} {
 # A spare pin that another net's wiring passes over or beside has no room for a via, and only moving that wiring
 # would free it, so such a spare is passed over. The tie nets are rerouted with the spares' inputs, so they do not
 # count.
-proc pin_layer_bins {block} {
+proc pin_layer_bins {block patches} {
     set bins [dict create]
     set pin_layers {Metal1 Metal2}
+    set tech [[ord::get_db] getTech]
     foreach net [$block getNets] {
         if {[$net isSpecial] || [tie_net $net]} continue
         set extras [rule_extras $net]
-        foreach shape [wire_shapes $net] {
+        set shapes [wire_shapes $net]
+        if {[dict exists $patches [$net getName]]} {
+            foreach patch [dict get $patches [$net getName]] {
+                lassign $patch layer x0 y0 x1 y1
+                lappend shapes [list [$tech findLayer $layer] $x0 $y0 $x1 $y1]
+            }
+        }
+        foreach shape $shapes {
             set boxes {}
             if {[lindex $shape 0] eq "via"} {
                 lassign $shape - kind via x y
@@ -270,6 +280,22 @@ proc slow_slew {pin} {
     return $worst
 }
 
+# Patch rectangles of the base's regular wiring, by net: {layer x0 y0 x1 y1} in database units
+# The wire path iterator leaves out the router's patches (RECT in the DEF), so they are read from the base's DEF.
+proc base_patches {} {
+    set patch_file $::eco_dir/base_patches.txt
+    if {[catch {exec python3 flow/def_patches.py $::base_dir/final.def $patch_file} message]} {
+        eco_fail "cannot read the patches of $::base_dir/final.def: $message"
+    }
+    puts "ECO metal: $message"
+    set patches [dict create]
+    foreach line [read_list $patch_file] {
+        lassign $line name layer x0 y0 x1 y1
+        dict lappend patches $name [list $layer $x0 $y0 $x1 $y1]
+    }
+    return $patches
+}
+
 proc read_func_timing {} {
     read_repair_corners
     set ::clock_tree_built 1
@@ -337,6 +363,9 @@ switch -- $step {
                 net {
                     if {[llength $words] != 2} { eco_fail "$where: net NAME, not '$line'" }
                 }
+                reroute {
+                    if {[llength $words] != 2} { eco_fail "$where: reroute NET, not '$line'" }
+                }
                 connect {
                     if {[llength $words] != 3} { eco_fail "$where: connect PIN NET, not '$line'" }
                 }
@@ -384,9 +413,10 @@ switch -- $step {
         }
 
         # Apply the edits in order
-        set bins [pin_layer_bins $block]
+        set bins [pin_layer_bins $block [base_patches]]
         set aliases [dict create]
         set clocked_spares [dict create]
+        set reroutes [dict create]
         set taken {}
         set edit_report {}
         foreach {where words} $edits {
@@ -443,6 +473,18 @@ switch -- $step {
                         [$best getName] $master_name {*}[lmap value [$best getLocation] {um $value}] [um $best_distance]]
                     puts "ECO metal: $line"
                     lappend edit_report $line
+                }
+                reroute {
+                    set name [lindex $words 1]
+                    set net [$block findNet $name]
+                    if {$net eq "NULL"} {
+                        eco_fail "$where: no net $name"
+                    }
+                    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+                        eco_fail "$where: $name is not a signal net"
+                    }
+                    dict set reroutes $name 1
+                    lappend edit_report "reroute $name: its wiring is routed again"
                 }
                 net {
                     set name [lindex $words 1]
@@ -562,6 +604,10 @@ switch -- $step {
         foreach net [$block getNets] {
             set name [$net getName]
             set pins [net_pins $net]
+            if {[dict exists $reroutes $name]} {
+                lappend changed $net
+                continue
+            }
             if {[dict exists $cluster_ties $name] && [dict exists $pins_before $name] && [dict get $pins_before $name] eq $pins} {
                 if {![llength [lmap layer [wire_layers $net] {expr {$layer in $eco_allowed_layers ? [continue] : $layer}}]]} {
                     lappend changed $net
@@ -738,7 +784,20 @@ switch -- $step {
             $net clearGuides
             dict set held [$net getName] [list $net $wire $iterms]
         }
-        puts "ECO metal: [dict size $held] nets held as fixed wiring, [llength $changed] nets to route"
+        set patch_count 0
+        dict for {name patches} [base_patches] {
+            if {![dict exists $held $name]} continue
+            set extras [rule_extras [lindex [dict get $held $name] 0]]
+            foreach patch $patches {
+                lassign $patch layer_name x0 y0 x1 y1
+                set layer [$tech findLayer $layer_name]
+                set extra [expr {[dict exists $extras $layer_name] ? [dict get $extras $layer_name] : 0}]
+                odb::dbSBox_create $swire $layer [expr {$x0 - $extra}] [expr {$y0 - $extra}] \
+                    [expr {$x1 + $extra}] [expr {$y1 + $extra}] NONE
+                incr patch_count
+            }
+        }
+        puts "ECO metal: [dict size $held] nets held as fixed wiring with $patch_count patches, [llength $changed] nets to route"
 
         # Route the changed nets
         set_routing_layers -signal [join $eco_route_layers -] -clock [join $eco_route_layers -]
