@@ -321,24 +321,26 @@ ci:
 # Gain hold (release 1.6)
 # The change of function lives in eco/ as patches that are applied to a copy of the RTL, model and benches under
 # build/gain_hold, so that the working tree keeps building release 1.5's base. A file of the copy is replaced only
-# when its content changes, so that the stages that read it keep their stamps.
+# when its content changes, so that the stages that read it keep their stamps, and a lock keeps the two grades'
+# lanes of make signoff from writing the copy at once.
 GAIN_HOLD = build/gain_hold
 GAIN_HOLD_PATCHES = $(filter-out eco/gain_hold_edits_%,$(sort $(wildcard eco/gain_hold_*.patch)))
 .PHONY: gain-hold-sources
 
 gain-hold-sources:
-	@rm -rf $(GAIN_HOLD)/patched.new
-	@mkdir -p $(GAIN_HOLD)/patched.new
-	cp -r rtl model tb design.json design_7p2.json $(GAIN_HOLD)/patched.new/
-	@for patch in $(GAIN_HOLD_PATCHES); do \
+	@mkdir -p $(GAIN_HOLD)
+	@exec 9> $(GAIN_HOLD)/.lock; flock 9; \
+	rm -rf $(GAIN_HOLD)/patched.new && mkdir -p $(GAIN_HOLD)/patched.new && \
+	cp -r rtl model tb design.json design_7p2.json $(GAIN_HOLD)/patched.new/ && \
+	for patch in $(GAIN_HOLD_PATCHES); do \
 	    echo "gain-hold-sources: applying $$patch"; \
 	    patch -p1 -s --no-backup-if-mismatch -d $(GAIN_HOLD)/patched.new < $$patch || \
 	        { echo "gain-hold-sources: FAIL $$patch does not apply"; exit 1; }; \
-	done
-	@cd $(GAIN_HOLD)/patched.new && find . -type f | sort | while read -r file; do \
+	done && \
+	( cd $(GAIN_HOLD)/patched.new && find . -type f | sort | while read -r file; do \
 	    if ! cmp -s "$$file" "../$$file"; then mkdir -p "$$(dirname "../$$file")"; cp "$$file" "../$$file"; echo "gain-hold-sources: $${file#./} changed"; fi; \
-	done
-	@rm -rf $(GAIN_HOLD)/patched.new
+	done ) && \
+	rm -rf $(GAIN_HOLD)/patched.new
 
 # Gain hold ECO of one grade on its release 1.5 base
 # The base must match release 1.5's checksums. The patched copy is synthesized with the flow's settings as the
@@ -372,9 +374,9 @@ gain-hold-derive: gain-hold-synth
 	@grep -q '^Compare registers: [0-9]* new' $(GAIN_HOLD)/reports/registers_$(GAIN_HOLD_TAG).rpt
 	@echo "gain-hold-derive: a missing netlist must fail"
 	@if python3 scripts/compare_registers.py --base $(GAIN_HOLD_BASE)/missing.v --changed $(GAIN_HOLD_SYNTH)/synth.v \
-	    > $(GAIN_HOLD)/reports/registers_missing.log 2>&1; then \
+	    > $(GAIN_HOLD)/reports/registers_missing_$(GAIN_HOLD_TAG).log 2>&1; then \
 	    echo "gain-hold-derive: the missing netlist passed"; exit 1; fi
-	@grep -m1 '^Compare registers: FAIL cannot read' $(GAIN_HOLD)/reports/registers_missing.log
+	@grep -m1 '^Compare registers: FAIL cannot read' $(GAIN_HOLD)/reports/registers_missing_$(GAIN_HOLD_TAG).log
 
 gain-hold-eco: base-checksums
 	@test -s $(GAIN_HOLD_BASE)/final.odb -a -s $(GAIN_HOLD_PARASITICS)/slow_1p08V_125C.spef || \
@@ -399,7 +401,9 @@ gain-hold-signoff: gain-hold-derive gain-hold-eco
 # Project reports of the ECO layout, with the spares that the edits took as their own class
 # The hand-off views are written from the ECO database, which the stage also leaves as final.odb and final.gds.
 GAIN_HOLD_USED = $(GAIN_HOLD_BUILD)/used_spares.txt
-GAIN_HOLD_REPORTS = BUILD=$(GAIN_HOLD_BUILD) CONFIG_NAME=$(GAIN_HOLD_NAME) USED_SPARES=$(GAIN_HOLD_USED)
+# The reports write to a folder of their own: under the ECO folder itself, its eco.odb and final.odb would match the
+# flow's stage targets and make would rebuild them.
+GAIN_HOLD_REPORTS = BUILD=$(GAIN_HOLD_BUILD)/checks CONFIG_NAME=$(GAIN_HOLD_NAME) USED_SPARES=$(GAIN_HOLD_USED)
 .PHONY: gain-hold-reports gain-hold-views
 
 gain-hold-reports:
@@ -415,26 +419,26 @@ gain-hold-reports:
 
 gain-hold-views:
 	$(call write_views,$(GAIN_HOLD_BUILD))
-	READBACK_WORK=$(GAIN_HOLD_BUILD)/views_readback scripts/views_readback.sh $(GAIN_HOLD_BUILD)/views 2>&1 | \
+	READBACK_WORK=$(GAIN_HOLD_BUILD)/views_readback SIGNOFF_RUN=build/signoff/$(GAIN_HOLD_NAME) \
+	    SIGNOFF_GDS=$(GAIN_HOLD_BUILD)/eco.gds scripts/views_readback.sh $(GAIN_HOLD_BUILD)/views 2>&1 | \
 	    tee $(GAIN_HOLD_BUILD)/logs/views_readback.log
 
-# Whole sign-off of both grades from the sources, side by side
+# Whole sign-off of both grades from the sources, side by side, each with its gain hold ECO
 # The 7.2 ns grade runs at its own thread count, so that each grade's layout repeats exactly. Each grade's own
-# make runs one job at a time.
+# make runs one job at a time. The 7.2 ns lane, the shorter one, also runs the ECO stage's self-test on the
+# 125 MHz base, which its own lane has finished by then, and the gain hold's proof.
 GRADE_THREADS ?= 7
 .PHONY: signoff signoff-125mhz signoff-7p2 signoff-grade
 
 signoff:
 	$(MAKE) -j2 signoff-125mhz signoff-7p2
-	$(MAKE) gain-hold-equivalence-selftest GRADE= BUILD=build/$(DESIGN) DESIGN_JSON=design.json
-	$(MAKE) gain-hold-equivalence-selftest GRADE=7p2 BUILD=build/$(DESIGN)_7p2 DESIGN_JSON=design_7p2.json
 	python3 scripts/grade_latency_table.py --run "$(RUN)" --out doc/grade_latency_table.rst \
 	    build/signoff/$(DESIGN)/report.json build/signoff/$(DESIGN)_7p2/report.json
 
 signoff-125mhz:
 	@mkdir -p build
 	$(MAKE) -j1 signoff-grade GRADE= BUILD=build/$(DESIGN) DESIGN_JSON=design.json 2>&1 | tee build/signoff_125mhz.log
-	$(MAKE) -j1 eco-metal-selftest gain-hold-signoff GRADE= DESIGN_JSON=design.json 2>&1 | tee build/gain_hold_125mhz.log
+	$(MAKE) -j1 gain-hold-signoff GRADE= DESIGN_JSON=design.json 2>&1 | tee build/gain_hold_125mhz.log
 
 signoff-7p2:
 	@mkdir -p build
@@ -442,6 +446,11 @@ signoff-7p2:
 	    2>&1 | tee build/signoff_7p2.log
 	$(MAKE) -j1 gain-hold-signoff GRADE=7p2 DESIGN_JSON=design_7p2.json THREADS=$(GRADE_THREADS) \
 	    2>&1 | tee build/gain_hold_7p2.log
+	$(MAKE) -j1 eco-metal-selftest GRADE= DESIGN_JSON=design.json THREADS=$(GRADE_THREADS) 2>&1 | tee build/eco_selftest.log
+	$(MAKE) gain-hold-equivalence-selftest GRADE= BUILD=build/$(DESIGN) DESIGN_JSON=design.json 2>&1 | \
+	    tee build/gain_hold_equivalence.log
+	$(MAKE) gain-hold-equivalence-selftest GRADE=7p2 BUILD=build/$(DESIGN)_7p2 DESIGN_JSON=design_7p2.json 2>&1 | \
+	    tee -a build/gain_hold_equivalence.log
 
 # Metal-only ECO trial on the 125 MHz layout
 # The patch keeps the function. The stage reads the grade's final database and its sign-off parasitics, and sign-off

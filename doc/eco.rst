@@ -279,21 +279,16 @@ connected but not named in the list fails as a spare on a signal.
    * - Grade
      - Flip-flops
      - Gates
-     - Passed over in the survey
-     - Farthest from its clock leaf or loads (um)
-     - Clock-pin insertion, worst (ns)
-     - Clock-pin slew, worst (ps)
+     - Clusters (cells)
    * - 125 MHz
      - 6 ``sdfrbpq_1``
-     - 13 (5 ``nand2_1``, 7 ``inv_1``, ``a21oi_1``)
-     - TBD
-     - TBD
-     - TBD
-     - TBD
+     - 13: 5 ``nand2_1``, 7 ``inv_1``, ``a21oi_1``
+     - 10 (2), 11 (1), 12 (4), 19 (4), 20 (2), 21 (2), 23 (1), 24 (1), 31 (2)
    * - 7.2 ns
      - 6 ``sdfrbpq_1``
-     - 14 (6 ``nand2_1``, 6 ``inv_1``, ``nor2_1``, ``mux2_1``)
-     - TBD
-     - TBD
-     - TBD
-     - TBD
+     - 15: 6 ``nand2_1``, 6 ``inv_1``, ``nor2_1``, ``mux2_1``, ``buf_4``
+     - 2 (2), 4 (2), 12 (2), 17 (1), 20 (4), 21 (4), 23 (3), 24 (1), 25 (1),
+       41 (1)
+
+The distances, clock-pin figures and timing of the result are in
+``runs/gain_hold.rst``.

@@ -430,9 +430,14 @@ before the ECO stage. Add ``GRADE=7p2`` for the 7.2 ns grade.
      - ``build/condor_ce_7p2_gain_hold``
 
 The ECO stage writes ``eco.odb``, ``eco.def``, ``eco.v`` and ``eco.gds`` in
-the build folder of the table. ``make views`` writes its views from a flow
-build's ``final.odb`` only, so the views and the generated tables on this page
-are those of release 1.5. The spare flip-flops that release 1.6 uses are on no
+the build folder of the table. ``make gain-hold-signoff`` then writes the
+views of the ECO layout (GDS, LEF, Liberty at both corners, netlist, SPEF and
+SDC) under ``views/`` in that folder, with the same file names as the base's,
+and reads them back against the ECO's sign-off run. Release 1.6 of a grade is
+delivered with these views. The generated tables on this page are those of
+release 1.5's base, whose ports and port timing the change keeps; the record
+of release 1.6 gives the ECO layouts' figures. The spare flip-flops that
+release 1.6 uses are on no
 scan chain (:doc:`weaknesses`), so the chains and the scan table are those of
 release 1.5.
 

@@ -212,11 +212,20 @@ Layout and power
        and with a port off its net it crashed reading the design. The held
        wiring is checked unchanged after the session.
      - A router release that writes the pin access of special nets.
-   * - The ECO stage's antenna check after the route session has not been
-       seen failing.
-     - Neither the trial nor its self-tests made an antenna fault; the
-       stage stops on any fault that ``check_antennas`` reports.
+   * - The ECO stage's antenna check after the route session has no
+       self-test of its own.
+     - It was seen failing twice in the gain hold's derivation, on a spare
+       flip-flop's input at the end of a long Metal3 run
+       (``runs/gain_hold.rst``), but no committed bad patch makes it fail.
      - A self-test patch with a long new net on one layer.
+   * - Before release 1.6 the ECO stage's held copy left out the router's
+       patch rectangles of the held wiring.
+     - The wire path iterator of the database does not return them; the
+       release 1.5 trial's eight nets passed sign-off's routing check, but
+       the first gain hold ECO at 7.2 ns made ten spacing violations and a
+       short against them. The stage now reads them from the base's DEF.
+     - A wire iterator in the database's Tcl interface that returns the
+       patches.
    * - The ECO stage's timing is on the flow's own extraction, not
        sign-off's.
      - The stage prints the slack through the patch's nets for the edit's
@@ -292,9 +301,8 @@ Gain hold ECO (release 1.6)
      - A later patch that stitches them into the nearest chains, with the
        scan table and the patterns updated, or a list of the untested faults
        in the ECO's record.
-   * - Some taken spares lie 150 to 270 um from their clock leaf or their
-       loads (spare survey of the derivation, no run record gives this
-       figure).
+   * - Some taken spares lie up to about 270 um from their clock leaf or
+       their loads (``runs/gain_hold.rst``).
      - Spares whose pins lie under other nets' Metal1 or Metal2 wiring were
        passed over, about half of the flip-flops and muxes, so a nearer
        spare was often not usable.

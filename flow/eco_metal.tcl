@@ -290,7 +290,8 @@ proc base_patches {} {
     puts "ECO metal: $message"
     set patches [dict create]
     foreach line [read_list $patch_file] {
-        lassign $line name layer x0 y0 x1 y1
+        # Split on blanks, not as a Tcl list, which would drop the backslashes of escaped names
+        lassign [regexp -all -inline {\S+} $line] name layer x0 y0 x1 y1
         dict lappend patches $name [list $layer $x0 $y0 $x1 $y1]
     }
     return $patches

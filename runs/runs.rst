@@ -433,3 +433,73 @@ standard-cell area.
      - 0
      - 628,911 / 615,314
      - :doc:`release_1.5`
+   * - gain hold ECO, both grades, first route sessions (route on Metal2 to Metal4, held copy without patches)
+     - 9484a85, edits of the working tree
+     - ECO route, stopped
+     -
+     -
+     -
+     -
+     - 7 (125 MHz) and 5 (7.2 ns) after 11 iterations, not converging: Metal2 spacing at tie nets of the spare clusters and at pins beside held wiring
+     -
+     - :doc:`gain_hold`
+   * - gain hold ECO, route on Metal1 to Metal4
+     - working tree after 9484a85
+     - ECO route, stopped
+     -
+     -
+     -
+     -
+     - 7 and 5, unchanged
+     -
+     - :doc:`gain_hold`
+   * - gain hold ECO, cluster tie nets rerouted, room check with the clock rule's spacing
+     - working tree after 9484a85
+     - ECO route, 10 iterations
+     -
+     -
+     -
+     -
+     - 1 and 1: a design flop's D pin beside net6563 (125 MHz), a tie output beside _03408_ (7.2 ns); the reroute edit followed
+     -
+     - :doc:`gain_hold`
+   * - gain hold ECO, 125 MHz, hold_s4 in cluster 5
+     - working tree after 9484a85
+     - ECO route, failed
+     -
+     -
+     -
+     -
+     - 0; antenna: gain_hold_s3 at hold_s4/D, Metal3 cumulative ratio 446 against 200
+     -
+     - :doc:`gain_hold`
+   * - gain hold ECO, 7.2 ns, first complete sign-off
+     - working tree after 9484a85
+     - ECO sign-off, SIGNOFF FAIL
+     -
+     -
+     -
+     -
+     - routing 10 Metal2 spacing and 1 Metal3 short against held patch rectangles, LVS short; the stage then held the patches
+     -
+     - :doc:`gain_hold`
+   * - gain hold ECO, 7.2 ns, patches held, hold_s1 unbuffered
+     - working tree after 9484a85
+     - ECO route, failed
+     -
+     -
+     -
+     -
+     - 0; antenna: gain_hold_active at hold_s1/D, ratio 222 against 200; a spare buffer followed
+     -
+     - :doc:`gain_hold`
+   * - gain hold ECO, both grades, patches of escaped names lost
+     - 63e0e1d
+     - ECO sign-off: 125 MHz all but record PASS; 7.2 ns routing and DRC FAIL
+     -
+     -
+     -
+     -
+     - 7.2 ns: 3 Metal2 spacing (M2.b) against patches of nets with escaped names, which the stage's list parsing had dropped
+     -
+     - :doc:`gain_hold`

@@ -24,6 +24,8 @@ views=${1:-build/$design/views}
 work=${READBACK_WORK:-build/views_readback}
 config=${CONFIG_NAME:-$design}
 signoff_run=${SIGNOFF_RUN:-build/signoff/$config}
+# SIGNOFF_GDS names the GDS as the sign-off run read it, such as an ECO layout's.
+signoff_gds=${SIGNOFF_GDS:-build/$config/final.gds}
 for tool in openroad sta python3 sha256sum; do
   command -v "$tool" >/dev/null 2>&1 || fail "missing tool $tool"
 done
@@ -47,7 +49,7 @@ elif [ "$signoff_run" = none ]; then
 else
   [ -s "$signoff_run/report.json" ] || fail "missing sign-off run $signoff_run/report.json (SIGNOFF_RUN=none leaves it out)"
   signoff_run=$(cd "$signoff_run" && pwd)
-  python3 - "$signoff_run/report.json" "$views/$design.gds" constraints/${config}_func.sdc constraints/${config}_shift.sdc "build/$config/final.gds" <<'EOF' || fail "sign-off run $signoff_run does not match the views and constraints"
+  python3 - "$signoff_run/report.json" "$views/$design.gds" constraints/${config}_func.sdc constraints/${config}_shift.sdc "$signoff_gds" <<'EOF' || fail "sign-off run $signoff_run does not match the views and constraints"
 import hashlib, json, sys
 inputs = json.load(open(sys.argv[1]))["inputs"]
 checks = {sys.argv[5]: sys.argv[2], sys.argv[3]: sys.argv[3], sys.argv[4]: sys.argv[4]}
