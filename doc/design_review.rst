@@ -636,10 +636,11 @@ metal-only ECO on each grade's release 1.5 base, was reviewed in the same way.
        patches in ``eco/`` that ``make gain-hold-sources`` applies to a copy
        under ``build/gain_hold``, and each grade's ECO has a sign-off
        configuration of its own.
-     - The base checksums in the release run (``make base-checksums``
-       against ``runs/release_1.5_125mhz.sha256`` and
-       ``runs/release_1.5_7p2.sha256``), and the ECO sign-off of both grades
-       (``make gain-hold-signoff``).
+     - ``make base-checksums`` against ``runs/release_1.5_125mhz.sha256``
+       and ``runs/release_1.5_7p2.sha256`` in ``make signoff`` and before
+       each ECO stage, and the ECO sign-off of both grades (SIGNOFF PASS in
+       the pre-release runs, ``runs/gain_hold.rst``). The release run has
+       not been made.
    * - GH-2
      - The ECO stage took no clock net, so a spare flip-flop could not be
        clocked, and nothing budgeted the load that it adds to its clock
@@ -676,5 +677,9 @@ metal-only ECO on each grade's release 1.5 base, was reviewed in the same way.
      - medium
      - The bit is taken from the active set at the launch into stage 1,
        with the freeze, and carried beside it to stage 4.
-     - The directed testbench's commit-boundary case (``test=hold_boundary``)
-       on the patched RTL and on the netlists of both ECO layouts.
+     - The directed testbench's commit-boundary case (``test=hold_boundary``,
+       two seeds) on the patched RTL of both grades, in sign-off's coverage
+       and mutant runs; the revised random bench, whose tests take bit 2 at
+       random across commits, on both ECO netlists (``gatesim``). The
+       directed case has not been run on the ECO netlists
+       (``runs/gain_hold.rst``).

@@ -291,6 +291,26 @@ Gain hold ECO (release 1.6)
    * - Weakness
      - Reason
      - What would close it
+   * - Release 1.6 has not been built and signed off from a clean checkout;
+       its figures are those of pre-release runs on the existing base
+       builds (``runs/gain_hold.rst``).
+     - The whole ``make signoff`` with both ECOs takes about three hours
+       more than the time that was left.
+     - The release run: ``make signoff`` from a clean checkout and
+       ``signoff run --release`` on the four configurations.
+   * - The directed bench's hold cases have not been run on the ECO
+       netlists.
+     - Sign-off's gate simulation runs the design's own bench only, and a
+       Verilator build of the directed bench on the ECO netlist with the
+       kit's cell models failed the unchanged first case as well.
+     - A gate-level build of the directed bench that passes its release 1.5
+       cases first.
+   * - The ECO route session's own checker saw none of the spacing faults
+       that sign-off's routing check then found against the held wiring.
+     - The held wiring is a copy in one special net; shapes missing from the
+       copy are invisible to the router.
+     - A check in the route session against the held nets themselves once
+       they are put back.
    * - The six spare flip-flops of the gain hold are on no scan chain in
        either grade. Their stuck-at faults are not tested by scan, and
        neither are those of the clear gates that they drive, as far as no

@@ -503,3 +503,13 @@ standard-cell area.
      - 7.2 ns: 3 Metal2 spacing (M2.b) against patches of nets with escaped names, which the stage's list parsing had dropped
      -
      - :doc:`gain_hold`
+   * - gain hold ECO, both grades, pre-release sign-off
+     - ef1fdf4
+     - ECO layouts, sign-off, reports and views
+     - +0.559 / +0.459 (sign-off)
+     - 0
+     - +0.078 / +0.082 (fast, sign-off)
+     - 0
+     - 0
+     - 628,911 / 615,314
+     - :doc:`gain_hold`

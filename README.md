@@ -13,7 +13,9 @@ with seven 512x32 coefficient macros and one 512x16 decision macro.
 
 ## Status
 
-Release 1.5 holds both speed grades with spare cells in their base layers,
+Release 1.5 is the block's latest release; release 1.6, the gain hold as a
+metal-only ECO of both grades, is signed off in pre-release runs but not yet
+released (section Release 1.6 below). Release 1.5 holds both speed grades with spare cells in their base layers,
 each signed off by its own configuration, and a metal-only ECO stage with its
 trial. From a clean checkout of commit 313857d, with `build/` empty, `make
 signoff` rebuilt both grades side by side to GDS, wrote their views, passed
@@ -26,6 +28,8 @@ the own checks and gave SIGNOFF PASS for each and for the ECO trial, and
 | 125 MHz | `signoff/condor_ce.toml` | 8.0 ns | 10 cycles | SIGNOFF PASS, release 1.5, 313857d |
 | 7.2 ns | `signoff/condor_ce_7p2.toml` | 7.2 ns (138.9 MHz) | 11 cycles | SIGNOFF PASS, release 1.5, 313857d |
 | 125 MHz, metal-only ECO trial | `signoff/condor_ce_eco_trial.toml` | 8.0 ns | 10 cycles | SIGNOFF PASS, release 1.5, 313857d, `[frozen]` against the 125 MHz layout |
+| 125 MHz, gain hold ECO | `signoff/condor_ce_gain_hold.toml` | 8.0 ns | 10 cycles | SIGNOFF PASS in a pre-release run on ef1fdf4's sources, `[frozen]` against the 125 MHz base; not released |
+| 7.2 ns, gain hold ECO | `signoff/condor_ce_7p2_gain_hold.toml` | 7.2 ns (138.9 MHz) | 11 cycles | SIGNOFF PASS in a pre-release run on ef1fdf4's sources, `[frozen]` against the 7.2 ns base; not released |
 
 Each grade's RTL is proven equivalent to its release 1.3 RTL (`make
 equivalence`), and each grade's synthesized netlist equals release 1.4's,
@@ -88,6 +92,43 @@ known weaknesses of the block, its checks and its flow are listed, each with
 its reason and what would close it, in `doc/weaknesses.rst`.
 
 ![Layout of the 7.2 ns grade](runs/layout_7p2.png)
+
+## Release 1.6, gain hold (not yet released)
+
+Release 1.6 adds `MODE` bit 2, the gain hold, to both grades as a metal-only
+ECO on each grade's release 1.5 base: a subband processed with the bit set
+keeps its gain, both parts, while its leakage terms adapt
+(`doc/specification.rst`, `doc/interface.rst`). Release 1.5's base lacks
+it. The working tree still builds release 1.5's base, held to its checksums
+(`make base-checksums`); the change is in `eco/` (`doc/eco.rst`,
+`doc/integration.rst`, `runs/gain_hold.rst`).
+
+- `eco/gain_hold_rtl.patch`, `eco/gain_hold_model.patch` and
+  `eco/gain_hold_bench.patch`, applied to a copy by `make gain-hold-sources`:
+  bit 2 in the shadow and active sets, taken at a subband's launch with the
+  freeze and carried through `hold_s1` to `hold_s4`, clearing the gain lane's
+  decision as it enters stage 5; the revised benches with five directed hold
+  tests. `make gain-hold-equivalence` proves the patched RTL with the bit cut
+  to 0 equal to release 1.5's RTL of each grade (in `make signoff` and CI).
+- `eco/gain_hold_edits_125mhz.patch` and `eco/gain_hold_edits_7p2.patch`:
+  19 and 21 spares, six of them flip-flops clocked from leaves of their
+  neighbours' gated clocks. The stage (`flow/eco_metal.tcl`) now connects a
+  taken spare flip-flop's clock pin and nothing else to a clock net, measures
+  each such leaf before routing, holds the router's patch rectangles of the
+  base wiring, routes the tie nets of the clusters that gave spares, and
+  takes a `reroute` edit; the project's reports take the used spares as a
+  third class.
+- Pre-release runs on ef1fdf4's sources, with the base builds byte-identical
+  to release 1.5's: SIGNOFF PASS for both ECO configurations, 0 cells added,
+  removed, resized or moved, rerouted wiring on Metal1 to Metal4 only; setup
+  +0.559 / +0.459 ns, hold +0.078 / +0.082 ns, worst flop insertion 2.576 /
+  2.577 ns, flop clock-pin slew 113.2 / 95.5 ps, clock power 10.81 / 12.00 mW
+  (estimate), hold buffers 532 / 446, macro groups setup +0.828 / +0.601 ns
+  and hold +0.088 / +0.143 ns (125 MHz / 7.2 ns). `make gain-hold-reports`
+  passed in both grades. CI on ef1fdf4: 22 passed, 0 failed.
+- Not done: the release run (`make signoff` from a clean checkout and
+  `--release` on the four configurations), and the directed hold tests on
+  the ECO netlists (`doc/weaknesses.rst`).
 
 ## Release 1.5
 
@@ -353,9 +394,12 @@ folder outside the checkout if you want results to survive a clean clone.
 | `scripts/route_usage.tcl`, `scripts/route_usage.py` | the global router's usage per 50 um tile by layer on a database, and whether given spare grid points lie in a tile at or above the usage threshold |
 | `make clock-tree-report` | the clock network by level and cell from the final database, with slew, insertion, each gate subtree's latency, macro lead, capacitance and the clock power from the sign-off run |
 | `make eco-trial` | applies the trial patch to the 125 MHz final database with the metal-only ECO stage (`flow/eco_metal.tcl`) and signs the result off with `signoff/condor_ce_eco_trial.toml`, whose `[frozen]` names that database; `ECO_PATCH`, `ECO_BASE` and `ECO_BASE_SHA256` select another patch, base and the checksums it must match |
-| `make eco-metal-selftest` | shows the ECO stage stopping on five bad inputs: a spare not taken, a net with Metal5 wiring, an unknown edit, a spare pin without room (routing violations) and held wiring changed |
+| `make eco-metal-selftest` | shows the ECO stage stopping on eight bad inputs: a spare not taken, a net with Metal5 wiring, an unknown edit, three clock connections other than a taken spare flip-flop's clock pin to a clock net, a spare pin without room (routing violations) and held wiring changed |
+| `make gain-hold-sources` | applies `eco/gain_hold_rtl.patch`, `eco/gain_hold_model.patch` and `eco/gain_hold_bench.patch` to a copy of the sources under `build/gain_hold` |
+| `make gain-hold-signoff [GRADE=7p2]` | checks the grade's base against release 1.5's checksums, synthesizes the patched copy, compares its registers with the base's, applies the grade's edits with the ECO stage and signs the ECO layout off with its own configuration, then `make gain-hold-reports` (insertion, macro paths, spare report, cell classes, scan shift, clock tree, views written and read back) |
+| `make gain-hold-equivalence[-selftest] [GRADE=7p2]` | eqy proof that the patched RTL with `shadow_mode[2]` cut to 0 equals release 1.5's RTL, and its failures on four bad inputs |
 | `make compare-netlists REV=...` | synthesizes the working tree and a revision and requires identical netlists |
-| `make signoff` | both grades from a clean checkout, side by side (`THREADS` for the 125 MHz grade, `GRADE_THREADS` for the 7.2 ns grade): the netlist comparison with each grade's release, the RTL equivalence, the own checks, `signoff run` of each configuration, the latency check, insertion and macro paths on its parasitics, the view read-back, the cell classes, the spare report, the clock tree report, the grade's mutants and `make records`; then the ECO self-test and trial on the 125 MHz grade |
+| `make signoff` | both grades from a clean checkout, side by side (`THREADS` for the 125 MHz grade, `GRADE_THREADS` for the 7.2 ns grade): the netlist comparison with each grade's release, the RTL equivalence, the own checks, `signoff run` of each configuration, the latency check, insertion and macro paths on its parasitics, the view read-back, the cell classes, the spare report, the clock tree report, the grade's mutants and `make records`; then each grade's gain hold ECO (`make gain-hold-signoff`), and in the 7.2 ns lane the ECO stage's self-test and the gain hold proof of both grades; the ECO trial left it with release 1.6 |
 | `make compare-release` | synthesizes the grade's release 1.4 netlist (first built at b642ddd) with that revision's own flow files and requires the netlist to equal it byte for byte |
 | `make equivalence` | proves with eqy that the grade's RTL equals release 1.3's RTL of that grade (d018ade, read from git), the SRAMs as black boxes; `make equivalence-selftest` shows it failing on a copy with the update's shift a stage off first |
 | `make latency-table` | compares the latency that the grade's sign-off run measured with the specification's Latency by grade table |
