@@ -318,9 +318,11 @@ power-sources: $(BUILD)/final.gds
 ci:
 	scripts/ci.sh
 
-# Gain hold (release 1.6)
+# Gain hold as a metal-only ECO on release 1.5's base
+# These targets run at commit ff36c6e, whose rtl/ is release 1.5's. This tree's RTL contains the gain hold, so the
+# patches in eco/ no longer apply to it, and make signoff and CI leave them out.
 # The change of function lives in eco/ as patches that are applied to a copy of the RTL, model and benches under
-# build/gain_hold, so that the working tree keeps building release 1.5's base. A file of the copy is replaced only
+# build/gain_hold, so that the tree at that commit keeps building release 1.5's base. A file of the copy is replaced only
 # when its content changes, so that the stages that read it keep their stamps, and a lock keeps the two grades'
 # lanes of make signoff from writing the copy at once.
 GAIN_HOLD = build/gain_hold
@@ -423,10 +425,9 @@ gain-hold-views:
 	    SIGNOFF_GDS=$(GAIN_HOLD_BUILD)/eco.gds scripts/views_readback.sh $(GAIN_HOLD_BUILD)/views 2>&1 | \
 	    tee $(GAIN_HOLD_BUILD)/logs/views_readback.log
 
-# Whole sign-off of both grades from the sources, side by side, each with its gain hold ECO
+# Whole sign-off of both grades from the sources, side by side
 # The 7.2 ns grade runs at its own thread count, so that each grade's layout repeats exactly. Each grade's own
-# make runs one job at a time. The 7.2 ns lane, the shorter one, also runs the ECO stage's self-test on the
-# 125 MHz base, which its own lane has finished by then, and the gain hold's proof.
+# make runs one job at a time.
 GRADE_THREADS ?= 7
 .PHONY: signoff signoff-125mhz signoff-7p2 signoff-grade
 
@@ -438,21 +439,15 @@ signoff:
 signoff-125mhz:
 	@mkdir -p build
 	$(MAKE) -j1 signoff-grade GRADE= BUILD=build/$(DESIGN) DESIGN_JSON=design.json 2>&1 | tee build/signoff_125mhz.log
-	$(MAKE) -j1 gain-hold-signoff GRADE= DESIGN_JSON=design.json 2>&1 | tee build/gain_hold_125mhz.log
 
 signoff-7p2:
 	@mkdir -p build
 	$(MAKE) -j1 signoff-grade GRADE=7p2 BUILD=build/$(DESIGN)_7p2 DESIGN_JSON=design_7p2.json THREADS=$(GRADE_THREADS) \
 	    2>&1 | tee build/signoff_7p2.log
-	$(MAKE) -j1 gain-hold-signoff GRADE=7p2 DESIGN_JSON=design_7p2.json THREADS=$(GRADE_THREADS) \
-	    2>&1 | tee build/gain_hold_7p2.log
-	$(MAKE) -j1 eco-metal-selftest GRADE= DESIGN_JSON=design.json THREADS=$(GRADE_THREADS) 2>&1 | tee build/eco_selftest.log
-	$(MAKE) gain-hold-equivalence-selftest GRADE= BUILD=build/$(DESIGN) DESIGN_JSON=design.json 2>&1 | \
-	    tee build/gain_hold_equivalence.log
-	$(MAKE) gain-hold-equivalence-selftest GRADE=7p2 BUILD=build/$(DESIGN)_7p2 DESIGN_JSON=design_7p2.json 2>&1 | \
-	    tee -a build/gain_hold_equivalence.log
 
 # Metal-only ECO trial on the 125 MHz layout
+# The trial's patch and the self-test's cases name nets of release 1.5's layout, so these targets run at commit
+# ff36c6e, outside make signoff and CI.
 # The patch keeps the function. The stage reads the grade's final database and its sign-off parasitics, and sign-off
 # judges the result with [frozen] against that database (signoff/condor_ce_eco_trial.toml).
 .PHONY: eco-trial eco-metal-selftest
@@ -512,9 +507,6 @@ eco-metal-selftest:
 
 # Whole sign-off of one grade
 signoff-grade: $(BUILD)/final.gds power-sources views
-	$(MAKE) base-checksums
-	$(MAKE) compare-release-selftest
-	$(MAKE) equivalence-selftest
 	$(MAKE) own-checks SCAN_DATABASE=$(BUILD)/final.odb
 	$(MAKE) insertion
 	signoff run $(CONFIG) --out $(SIGNOFF_DIR)
@@ -761,7 +753,7 @@ records-grade:
 	    scripts/closure_paths.sh $(SIGNOFF_DIR) 2>&1 | tee $(LOGS)/closure_paths.log
 	cp $(BUILD)/reports/cell_classes.rpt runs/cell_classes_$(GRADE).rpt
 	python3 scripts/cell_class_table.py --run "$(RUN)" --labels "release 1.4, 3ff6794" "this run" \
-	    --out runs/cell_class_$(GRADE)_1.5.rst runs/cell_classes_$(GRADE)_1.4.rpt $(BUILD)/reports/cell_classes.rpt
+	    --out runs/cell_class_$(GRADE)_1.6.rst runs/cell_classes_$(GRADE)_1.4.rpt $(BUILD)/reports/cell_classes.rpt
 
 records-125mhz:
 	CLOSURE_WORK=$(BUILD)/closure_paths scripts/closure_paths.sh $(SIGNOFF_DIR) 2>&1 | tee $(LOGS)/closure_paths.log
@@ -773,7 +765,7 @@ records-125mhz:
 	python3 scripts/cell_class_table.py --run "$(RUN)" --labels "release 1.0, c7485b9" "this run" \
 	    --out doc/cell_class_table.rst runs/cell_classes_1.0.rpt $(BUILD)/reports/cell_classes.rpt
 	python3 scripts/cell_class_table.py --run "$(RUN)" --labels "release 1.4, 3ff6794" "this run" \
-	    --out runs/cell_class_125mhz_1.5.rst runs/cell_classes_1.4.rpt $(BUILD)/reports/cell_classes.rpt
+	    --out runs/cell_class_125mhz_1.6.rst runs/cell_classes_1.4.rpt $(BUILD)/reports/cell_classes.rpt
 	python3 scripts/integration_tables.py --run "$(RUN)" \
 	    --arrival $(BUILD)/reports/arrival_slow.rpt $(BUILD)/reports/arrival_fast.rpt \
 	    --scan-chains $(BUILD)/reports/scan_chains.rpt --signoff-report $(SIGNOFF_DIR)/report.json
@@ -842,6 +834,7 @@ latency-table-selftest:
 
 # Netlist of each grade against release 1.4's, first synthesized at b642ddd from the one top and update and the one
 # Liberty
+# Release 1.6 changes the function, so this comparison runs at commit ff36c6e, outside make signoff and CI.
 .PHONY: compare-release compare-release-selftest
 REVISION ?= b642ddd
 
@@ -867,6 +860,7 @@ compare-release-selftest: $(BUILD)/synth.v
 	scripts/compare_release_netlist.sh $(REVISION) $(BUILD)/synth.v 2>&1 | tee $(LOGS)/compare_release.log
 
 # RTL of each grade against the grade's RTL of release 1.3, proven with eqy
+# Release 1.6 changes the function, so this proof runs at commit ff36c6e, outside make signoff and CI.
 .PHONY: equivalence equivalence-selftest
 EQUIVALENCE_REVISION ?= d018ade
 # The self-test moves the update's shift a stage: early in the 7.2 ns grade, late in the 125 MHz grade.
@@ -898,6 +892,7 @@ equivalence-selftest:
 	scripts/equivalence.sh $(EQUIVALENCE_REVISION) 2>&1 | tee $(LOGS)/equivalence.log
 
 # Gain hold RTL of each grade against the grade's RTL of release 1.5, proven with eqy with the new mode bit cut to 0
+# This proof runs at commit ff36c6e on the patched copy, outside make signoff and CI.
 # The release names its blocks as the patched copy does, so the rules for the renames since release 1.3 are off.
 .PHONY: gain-hold-equivalence gain-hold-equivalence-selftest
 GAIN_HOLD_REVISION ?= 313857d

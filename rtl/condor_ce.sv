@@ -114,7 +114,8 @@ module condor_ce
   logic beat0_accept;
   logic init_busy;
   logic squash;
-  logic [1:0] active_mode;
+  logic squash_s8;
+  logic [2:0] active_mode;
   logic [STEP_FIELD_BITS-1:0] active_step;
   logic [SUBBANDS-1:0] active_notch;
 
@@ -186,6 +187,7 @@ module condor_ce
   // Align the beats and run the pipeline
   logic [8:0] stage_valid;
   logic history_read;
+  logic history_restart;
   logic [INDEX_BITS-1:0] history_address;
   logic [INDEX_BITS-1:0] index_s0;
   logic [DECISION_BITS-1:0] decision_s2;
@@ -197,6 +199,7 @@ module condor_ce
   logic signed [DECISION_BITS-1:0] decision_s3;
   logic signed [DECISION_BITS-1:0] decision_prev_s3;
   logic signed [DECISION_BITS-1:0] decision_next_s3;
+  logic hold_s4;
   logic freeze_s6;
   logic [STEP_FIELD_BITS-1:0] step_s6;
   logic [INDEX_BITS-1:0] index_s8;
@@ -217,8 +220,10 @@ module condor_ce
     .active_notch     (active_notch),
     .beat0_accept     (beat0_accept),
     .squash           (squash),
+    .squash_s8        (squash_s8),
     .stage_valid      (stage_valid),
     .history_read     (history_read),
+    .history_restart  (history_restart),
     .history_address  (history_address),
     .index_s0         (index_s0),
     .decision_s2      (decision_s2),
@@ -230,6 +235,7 @@ module condor_ce
     .decision_s3      (decision_s3),
     .decision_prev_s3 (decision_prev_s3),
     .decision_next_s3 (decision_next_s3),
+    .hold_s4          (hold_s4),
     .freeze_s6        (freeze_s6),
     .step_s6          (step_s6),
     .index_s8         (index_s8)
@@ -246,8 +252,9 @@ module condor_ce
     .rst_n           (core_pipe_rst_n),
     .scan_en         (scan_en),
     .stage_valid     (stage_valid),
-    .squash          (squash),
+    .squash_s8       (squash_s8),
     .history_read    (history_read),
+    .history_restart (history_restart),
     .history_address (history_address),
     .first_s2        (first_s2),
     .last_s2         (last_s2),
@@ -271,7 +278,7 @@ module condor_ce
     .rst_n        (core_pipe_rst_n),
     .scan_en      (scan_en),
     .stage_valid  (stage_valid),
-    .squash       (squash),
+    .squash_s8    (squash_s8),
     .index_s0     (index_s0),
     .index_s8     (index_s8),
     .set_s8       (set_s8),
@@ -327,6 +334,7 @@ module condor_ce
     .stage_valid (stage_valid[8:3]),
     .coef_s3     (coef_s3),
     .decision_s3 (decisions_s3),
+    .hold_s4     (hold_s4),
     .error_re_s6 (error_re_s6),
     .error_im_s6 (error_im_s6),
     .freeze_s6   (freeze_s6),
@@ -342,7 +350,7 @@ module condor_ce
     .scan_en   (scan_en),
     .out_clear (core_out_clear),
     .load      (stage_valid[8]),
-    .squash    (squash),
+    .squash_s8 (squash_s8),
     .index_s8  (index_s8),
     .set_s8    (set_s8),
     .out_valid (out_valid),

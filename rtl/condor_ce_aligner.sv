@@ -16,17 +16,19 @@ module condor_ce_aligner
 
   // control set and initializer
   input  logic init_busy,
-  input  logic [1:0] active_mode,
+  input  logic [2:0] active_mode,
   input  logic [STEP_CLASSES*STEP_BITS-1:0] active_step,
   input  logic [SUBBANDS-1:0] active_notch,
 
   // pipeline control
   output logic beat0_accept,
   output logic squash,
+  output logic squash_s8,
   output logic [8:0] stage_valid,
 
   // decision store read-ahead
   output logic history_read,
+  output logic history_restart,
   output logic [INDEX_BITS-1:0] history_address,
 
   // subband fields by stage
@@ -40,6 +42,7 @@ module condor_ce_aligner
   output logic signed [DECISION_BITS-1:0] decision_s3,
   output logic signed [DECISION_BITS-1:0] decision_prev_s3,
   output logic signed [DECISION_BITS-1:0] decision_next_s3,
+  output logic hold_s4,
   output logic freeze_s6,
   output logic [STEP_CLASSES*STEP_BITS-1:0] step_s6,
   output logic [INDEX_BITS-1:0] index_s8
@@ -50,14 +53,19 @@ module condor_ce_aligner
   logic [INDEX_BITS-1:0] expected_index;
   logic expected_last;
   logic index_match;
+  logic index_zero;
+  logic restart;
   logic accept;
 
   // Judge the beat at the ports
-  // While waiting the expected index is 0, so one comparator serves both states.
+  // While waiting the expected index is 0, so one comparator serves both states. A beat 0 that breaks the running
+  // symbol aborts it and starts the next one in the same cycle.
   assign index_match = in_index == expected_index;
-  assign accept = in_valid & index_match & ~init_busy;
+  assign index_zero = in_index == '0;
+  assign restart = running & in_valid & index_zero;
+  assign accept = in_valid & (index_match | index_zero) & ~init_busy;
   assign squash = running & (in_valid ? ~index_match : gap);
-  assign beat0_accept = accept & ~running;
+  assign beat0_accept = accept & index_zero;
   assign expected_last = &expected_index;
 
   // Track the running symbol
@@ -68,30 +76,49 @@ module condor_ce_aligner
       expected_index <= '0;
     end else begin
       gap <= running & ~in_valid & ~gap;
-      if (squash) begin
+      if (accept) begin
+        running <= restart | ~expected_last;
+        expected_index <= restart ? INDEX_BITS'(1) : expected_index + 1'b1;
+      end else if (squash) begin
         running <= 1'b0;
         expected_index <= '0;
-      end else if (accept) begin
-        running <= ~expected_last;
-        expected_index <= expected_index + 1'b1;
       end
     end
   end
 
+  // Mark the subbands of the running symbol
+  // The subband in s0 always belongs to it. An accepted beat 0 leaves every older subband to the symbol before.
+  logic [8:1] running_stage;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      running_stage <= '0;
+    end else begin
+      running_stage[1] <= ~beat0_accept;
+      running_stage[8:2] <= running_stage[7:1] & {7{~beat0_accept}};
+    end
+  end
+
   // Advance the valid bits
-  // An abort clears every subband in s0 to s8. The s9 valid is kept beside each macro and in the output bank, loaded with the same squash.
+  // An abort clears the running symbol's subbands in s0 to s8 and keeps those of the symbol before. The s9 valid is
+  // kept beside each macro and in the output bank, loaded with squash_s8.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage_valid <= '0;
     end else begin
       stage_valid[0] <= accept;
-      stage_valid[8:1] <= stage_valid[7:0] & {8{~squash}};
+      stage_valid[1] <= stage_valid[0] & ~squash;
+      stage_valid[8:2] <= stage_valid[7:1] & ~({7{squash}} & running_stage[7:1]);
     end
   end
 
+  assign squash_s8 = squash & running_stage[8];
+
   // Read history one subband ahead
-  assign history_read = ~init_busy & (stage_valid[0] | ~running);
-  assign history_address = expected_index;
+  // A restart reads word 0 in its own cycle, for the beat 0 that it accepts.
+  assign history_read = ~init_busy & (stage_valid[0] | ~running | restart);
+  assign history_restart = restart;
+  assign history_address = expected_index & {INDEX_BITS{~restart}};
 
   // Capture the beat
   logic [SAMPLE_BITS-1:0] sample_re_s0;
@@ -115,8 +142,8 @@ module condor_ce_aligner
     sample_im_s0 <= in_sample_im;
     decision_s0 <= in_decision;
     pilot_s0 <= in_pilot;
-    first_s0 <= ~running;
-    last_s0 <= expected_last;
+    first_s0 <= index_zero;
+    last_s0 <= expected_last & ~restart;
   end
 
   // Substitute the PN decision on pilots
@@ -147,6 +174,7 @@ module condor_ce_aligner
   logic first_s1;
   logic last_s1;
   logic leak_s1;
+  logic hold_s1;
   logic freeze_s1;
   logic clock_s1;
 
@@ -165,6 +193,7 @@ module condor_ce_aligner
     first_s1 <= first_s0;
     last_s1 <= last_s0;
     leak_s1 <= active_mode[1];
+    hold_s1 <= active_mode[2];
     freeze_s1 <= freeze_launch;
   end
 
@@ -172,6 +201,7 @@ module condor_ce_aligner
   logic [INDEX_BITS-1:0] index_s2;
   logic [SAMPLE_BITS-1:0] sample_re_s2;
   logic [SAMPLE_BITS-1:0] sample_im_s2;
+  logic hold_s2;
   logic freeze_s2;
   logic clock_s2;
 
@@ -190,6 +220,7 @@ module condor_ce_aligner
     first_s2 <= first_s1;
     last_s2 <= last_s1;
     leak_s2 <= leak_s1;
+    hold_s2 <= hold_s1;
     freeze_s2 <= freeze_s1;
   end
 
@@ -202,6 +233,7 @@ module condor_ce_aligner
   // Complete the decision window
   logic [INDEX_BITS-1:0] index_s3;
   logic first_s3;
+  logic hold_s3;
   logic freeze_s3;
   logic clock_s3;
 
@@ -220,6 +252,7 @@ module condor_ce_aligner
     decision_prev_s3 <= (first_s2 | ~leak_s2) ? '0 : decision_s3;
     decision_next_s3 <= (last_s2 | ~leak_s2) ? '0 : decision_lookahead;
     first_s3 <= first_s2;
+    hold_s3 <= hold_s2;
     freeze_s3 <= freeze_s2;
   end
 
@@ -239,6 +272,7 @@ module condor_ce_aligner
   always_ff @(posedge clock_s4) begin
     index_s4 <= index_s3;
     first_s4 <= first_s3;
+    hold_s4 <= hold_s3;
     freeze_s4 <= freeze_s3;
   end
 

@@ -11,7 +11,7 @@ module condor_ce_coef_store
 
   // pipeline control
   input  logic [8:0] stage_valid,
-  input  logic squash,
+  input  logic squash_s8,
 
   // read at launch, write after the update
   input  logic [INDEX_BITS-1:0] index_s0,
@@ -127,7 +127,7 @@ module condor_ce_coef_store
       if (!rst_n) begin
         write_enable_s9 <= 1'b0;
       end else begin
-        write_enable_s9 <= init_busy | (stage_valid[8] & ~squash);
+        write_enable_s9 <= init_busy | (stage_valid[8] & ~squash_s8);
       end
     end
 

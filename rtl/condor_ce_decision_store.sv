@@ -8,10 +8,11 @@ module condor_ce_decision_store
 
   // pipeline control
   input  logic [8:0] stage_valid,
-  input  logic squash,
+  input  logic squash_s8,
 
   // read-ahead from the aligner
   input  logic history_read,
+  input  logic history_restart,
   input  logic [INDEX_BITS-1:0] history_address,
 
   // subband fields
@@ -37,11 +38,19 @@ module condor_ce_decision_store
   logic write_enable_s9;
   logic [INDEX_BITS-1:0] write_address_s9;
   logic [PAIR_BITS-1:0] write_pair_s9;
+  logic forward;
+  logic read_enable;
+
+  // Forward the write of word 0 to a restart in the same cycle
+  // An aborted symbol's subband 0 can leave s9 in the cycle of the beat 0 that breaks it, and the macro must not
+  // read and write one word at once. The restart then takes the write data in place of the read.
+  assign forward = history_restart & write_enable_s9 & (write_address_s9 == '0);
+  assign read_enable = history_read & ~forward;
 
   // Decision macro
   condor_ce_decision_ram u_ram (
     .clk           (clk),
-    .read_enable   (history_read),
+    .read_enable   (read_enable),
     .read_address  (history_address),
     .read_data     (read_data),
     .write_enable  (write_enable_s9),
@@ -58,13 +67,37 @@ module condor_ce_decision_store
   always @(posedge clk) begin
     if (!rst_n) reset_seen <= 1'b1;
     if (rst_n && reset_seen)
-      assert (!(history_read && write_enable_s9 && history_address == write_address_s9))
+      assert (!(read_enable && write_enable_s9 && history_address == write_address_s9))
         else $error("port A and port B address word %0d in one cycle", write_address_s9);
   end
 `endif
 
+  // Keep the forwarded word for the launch
+  logic forward_s0;
+  logic [PAIR_BITS-1:0] forward_pair_s0;
+  logic clock_forward;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      forward_s0 <= 1'b0;
+    end else begin
+      forward_s0 <= forward;
+    end
+  end
+
+  condor_ce_clock_gate u_gate_forward (
+    .clk       (clk),
+    .enable    (forward),
+    .scan_en   (scan_en),
+    .gated_clk (clock_forward)
+  );
+
+  always_ff @(posedge clock_forward) begin
+    forward_pair_s0 <= write_pair_s9;
+  end
+
   // Capture the history of subband k at launch
-  // The pin still holds the word read with the previous beat, or address 0 read while waiting.
+  // The pin still holds the word read with the previous beat, or address 0 read while waiting or at a restart.
   logic [PAIR_BITS-1:0] history_s1;
   logic clock_s1;
 
@@ -76,7 +109,7 @@ module condor_ce_decision_store
   );
 
   always_ff @(posedge clock_s1) begin
-    history_s1 <= read_data[PAIR_BITS-1:0];
+    history_s1 <= forward_s0 ? forward_pair_s0 : read_data[PAIR_BITS-1:0];
   end
 
   // Capture the history of subband k+1
@@ -207,7 +240,7 @@ module condor_ce_decision_store
     if (!rst_n) begin
       write_enable_s9 <= 1'b0;
     end else begin
-      write_enable_s9 <= init_busy | (stage_valid[8] & ~squash);
+      write_enable_s9 <= init_busy | (stage_valid[8] & ~squash_s8);
     end
   end
 

@@ -11,7 +11,7 @@ module condor_ce_output_bank
 
   // subband leaving s8
   input  logic load,
-  input  logic squash,
+  input  logic squash_s8,
   input  logic [INDEX_BITS-1:0] index_s8,
   input  logic [SET_BITS-1:0] set_s8,
 
@@ -27,7 +27,7 @@ module condor_ce_output_bank
   // Clear the valid at a clock edge only
   // These flops have no reset, so a core reset changes out_* only at core_clk edges.
   always_ff @(posedge clk) begin
-    out_valid <= load & ~squash & ~out_clear;
+    out_valid <= load & ~squash_s8 & ~out_clear;
   end
 
   // Hold the data bank while the output is cleared

@@ -13,7 +13,7 @@ module condor_ce_regfile
   input  logic beat0_accept,
   input  logic init_busy,
   input  logic sequence_error_set,
-  output logic [1:0] active_mode,
+  output logic [2:0] active_mode,
   output logic [15:0] active_step,
   output logic [SUBBANDS-1:0] active_notch,
   output logic commit_pending
@@ -25,7 +25,7 @@ module condor_ce_regfile
   localparam logic [15:0] COMMIT_ADDRESS = 16'h0002;
   localparam logic [15:0] STATUS_ADDRESS = 16'h0003;
   localparam logic [11:0] NOTCH_PAGE = 12'h001;
-  localparam logic [1:0] MODE_RESET = 2'b11;
+  localparam logic [2:0] MODE_RESET = 3'b011;
   localparam logic [15:0] STEP_RESET = 16'h8764;
 
   logic write;
@@ -37,7 +37,7 @@ module condor_ce_regfile
   logic [NOTCH_WORDS-1:0] notch_write;
   logic commit_load;
   logic sequence_error;
-  logic [1:0] shadow_mode;
+  logic [2:0] shadow_mode;
   logic [15:0] shadow_step;
   logic [NOTCH_WORDS-1:0][31:0] shadow_notch;
   logic [31:0] read_data;
@@ -70,7 +70,7 @@ module condor_ce_regfile
     if (!rst_n) begin
       shadow_mode <= MODE_RESET;
     end else begin
-      shadow_mode <= access_wdata[1:0];
+      shadow_mode <= access_wdata[2:0];
     end
   end
 
@@ -187,7 +187,7 @@ module condor_ce_regfile
       read_data = shadow_notch[access_addr[3:0]];
     end
     case (access_addr)
-      MODE_ADDRESS: read_data = {30'b0, shadow_mode};
+      MODE_ADDRESS: read_data = {29'b0, shadow_mode};
       STEP_ADDRESS: read_data = {16'b0, shadow_step};
       COMMIT_ADDRESS: read_data = {31'b0, commit_pending};
       STATUS_ADDRESS: read_data = {29'b0, sequence_error, init_busy, commit_pending};

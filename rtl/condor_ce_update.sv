@@ -10,6 +10,7 @@ module condor_ce_update
   input  logic [8:3] stage_valid,
   input  logic [set_bits(LEAK_TERMS)-1:0] coef_s3,
   input  logic signed [DECISION_BITS-1:0] decision_s3 [0:LEAK_TERMS],
+  input  logic hold_s4,
   input  logic signed [ERROR_BITS-1:0] error_re_s6,
   input  logic signed [ERROR_BITS-1:0] error_im_s6,
   input  logic freeze_s6,
@@ -101,9 +102,20 @@ module condor_ce_update
     // delay the word and its decision to stage 5
     logic [WORD_BITS-1:0] word [3:5];
     logic signed [DECISION_BITS-1:0] decision [3:5];
+    logic signed [DECISION_BITS-1:0] decision_load [4:5];
 
     assign word[3] = coef_s3[LSB +: WORD_BITS];
     assign decision[3] = decision_s3[term];
+    assign decision_load[4] = decision[3];
+
+    // Clear the gain lane's decision under the gain hold
+    // A zero decision gives a delta of exactly 0 after rounding, so the gain keeps its value. The clear sits on the
+    // five bits that enter stage 5, which takes fewer cells than the delta's clear.
+    if (term == 0) begin : g_hold
+      assign decision_load[5] = hold_s4 ? '0 : decision[4];
+    end else begin : g_adapt
+      assign decision_load[5] = decision[4];
+    end
 
     for (genvar stage = 4; stage <= 5; stage++) begin : g_delay
       logic delay_clk;
@@ -119,7 +131,7 @@ module condor_ce_update
 
       always_ff @(posedge delay_clk) begin
         word_q <= word[stage - 1];
-        decision_q <= decision[stage - 1];
+        decision_q <= decision_load[stage];
       end
 
       assign word[stage] = word_q;

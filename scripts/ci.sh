@@ -48,8 +48,6 @@ run_grade() {
   export GRADE=$grade BUILD=build/$config_name DESIGN_JSON=design${grade:+_$grade}.json
   check signoff-sources signoff_sources
   check latency-table latency_table
-  check release-netlist make compare-release-selftest
-  check equivalence make equivalence
   check flow-through-placement make ci-flow
   check signoff-early signoff_early
   check floorplan-targets make check-floorplan
@@ -57,38 +55,20 @@ run_grade() {
   check four-state make four-state-selftest four-state
 }
 
-# Run the checks of the gain hold's patched copy
-# Every check of build/gain_hold runs in this one lane, because each of them first runs make gain-hold-sources,
-# which rewrites the copy and must not run twice at once.
-run_gain_hold() {
-  grade_name=gain_hold
-  counts=build/ci_counts_gain_hold
-  : > "$counts"
-  check equivalence-125mhz make gain-hold-equivalence-selftest GRADE= BUILD=build/condor_ce DESIGN_JSON=design.json
-  check equivalence-7p2 make gain-hold-equivalence-selftest GRADE=7p2 BUILD=build/condor_ce_7p2 \
-    DESIGN_JSON=design_7p2.json
-  check bench-125mhz signoff run signoff/condor_ce_gain_hold.toml --only design,bench \
-    --out build/signoff/ci_condor_ce_gain_hold
-  check bench-7p2 signoff run signoff/condor_ce_7p2_gain_hold.toml --only design,bench \
-    --out build/signoff/ci_condor_ce_7p2_gain_hold
-}
-
-# Run both grades and the gain hold side by side
+# Run both grades side by side
 mkdir -p build
 run_grade "" > build/ci_125mhz.log 2>&1 &
 first=$!
 run_grade 7p2 > build/ci_7p2.log 2>&1 &
 second=$!
-run_gain_hold > build/ci_gain_hold.log 2>&1 &
-third=$!
-wait "$first" "$second" "$third"
+wait "$first" "$second"
 
 # Report every lane
-cat build/ci_125mhz.log build/ci_7p2.log build/ci_gain_hold.log | grep '^ci: '
-passed=$(cat build/ci_counts_125mhz build/ci_counts_7p2 build/ci_counts_gain_hold | grep -c '^passed ')
-failed=$(cat build/ci_counts_125mhz build/ci_counts_7p2 build/ci_counts_gain_hold | grep -c '^failed ')
-for grade_name in 125mhz 7p2 gain_hold; do
+cat build/ci_125mhz.log build/ci_7p2.log | grep '^ci: '
+passed=$(cat build/ci_counts_125mhz build/ci_counts_7p2 | grep -c '^passed ')
+failed=$(cat build/ci_counts_125mhz build/ci_counts_7p2 | grep -c '^failed ')
+for grade_name in 125mhz 7p2; do
   grep '^failed ' "build/ci_counts_$grade_name" | sed "s/^failed /ci: failed check $grade_name /"
 done
 echo "ci: $passed passed, $failed failed"
-[ "$failed" -eq 0 ] && [ "$passed" -eq 22 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 14 ]

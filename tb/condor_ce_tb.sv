@@ -923,8 +923,7 @@ module condor_ce_tb;
     wait_drain();
     clear_sequence_error(0);
 
-    // An abort within nine cycles of beat 511 squashes the last subbands
-    // of the complete symbol too.
+    // A symbol aborted within nine cycles of the previous symbol's beat 511
     $display("cycle %0d: abort right after a complete symbol", cycle);
     push_symbol(1, 0, 1);
     push_beats(0, 2, 1, 0, 1);
@@ -1104,7 +1103,7 @@ module condor_ce_tb;
       wait_drain();
     end
 
-    $display("cycle %0d: a timeout and a breaking beat 0 leave the commit pending", cycle);
+    $display("cycle %0d: a commit pending across a timeout and across a breaking beat 0", cycle);
     write_control(2'h3, 16'h8764, 1, 5);
     push_beats(0, 60, 1, 0, 0);
     wait_accepted(20);
