@@ -72,16 +72,20 @@ module condor_ce_decision_store
   end
 `endif
 
-  // Keep the forwarded word for the launch
+  // Keep the forwarded word until subband 0 leaves s1
+  // It replaces the word in s2, so that the macro's read data keeps its direct path to s1.
   logic forward_s0;
-  logic [PAIR_BITS-1:0] forward_pair_s0;
+  logic forward_s1;
+  logic [PAIR_BITS-1:0] forward_pair;
   logic clock_forward;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       forward_s0 <= 1'b0;
+      forward_s1 <= 1'b0;
     end else begin
       forward_s0 <= forward;
+      forward_s1 <= forward_s0;
     end
   end
 
@@ -93,7 +97,7 @@ module condor_ce_decision_store
   );
 
   always_ff @(posedge clock_forward) begin
-    forward_pair_s0 <= write_pair_s9;
+    forward_pair <= write_pair_s9;
   end
 
   // Capture the history of subband k at launch
@@ -109,7 +113,7 @@ module condor_ce_decision_store
   );
 
   always_ff @(posedge clock_s1) begin
-    history_s1 <= forward_s0 ? forward_pair_s0 : read_data[PAIR_BITS-1:0];
+    history_s1 <= read_data[PAIR_BITS-1:0];
   end
 
   // Capture the history of subband k+1
@@ -125,7 +129,7 @@ module condor_ce_decision_store
   );
 
   always_ff @(posedge clock_s2) begin
-    history_s2 <= history_s1;
+    history_s2 <= forward_s1 ? forward_pair : history_s1;
     history_next_s2 <= read_data[PAIR_BITS-1:0];
   end
 

@@ -88,9 +88,10 @@ echo "start_state:   design: no assertion, BENCH PASS"
 broken=$work/no_squash_rtl
 mkdir -p "$broken"
 cp "$rtl"/*.sv "$broken"/
-sed -i 's/stage_valid\[8:1\] <= stage_valid\[7:0\] & {8{~squash}};/stage_valid[8:1] <= stage_valid[7:0];/' \
+sed -i -e 's/stage_valid\[1\] <= stage_valid\[0\] & ~squash;/stage_valid[1] <= stage_valid[0];/' \
+  -e 's/stage_valid\[8:2\] <= stage_valid\[7:1\] & ~({7{squash}} & running_stage\[7:1\]);/stage_valid[8:2] <= stage_valid[7:1];/' \
   "$broken/condor_ce_aligner.sv"
-sed -i 's/init_busy | (stage_valid\[8\] & ~squash);/init_busy | stage_valid[8];/' \
+sed -i 's/init_busy | (stage_valid\[8\] & ~squash_s8);/init_busy | stage_valid[8];/' \
   "$broken/condor_ce_coef_store.sv" "$broken/condor_ce_decision_store.sv"
 for file in condor_ce_aligner.sv condor_ce_coef_store.sv condor_ce_decision_store.sv; do
   ! cmp -s "$rtl/$file" "$broken/$file" || fail "the squash patch did not apply to $file"
