@@ -187,7 +187,6 @@ module condor_ce
   // Align the beats and run the pipeline
   logic [8:0] stage_valid;
   logic history_read;
-  logic history_restart;
   logic [INDEX_BITS-1:0] history_address;
   logic [INDEX_BITS-1:0] index_s0;
   logic [DECISION_BITS-1:0] decision_s2;
@@ -223,7 +222,6 @@ module condor_ce
     .squash_s8        (squash_s8),
     .stage_valid      (stage_valid),
     .history_read     (history_read),
-    .history_restart  (history_restart),
     .history_address  (history_address),
     .index_s0         (index_s0),
     .decision_s2      (decision_s2),
@@ -254,7 +252,6 @@ module condor_ce
     .stage_valid     (stage_valid),
     .squash_s8       (squash_s8),
     .history_read    (history_read),
-    .history_restart (history_restart),
     .history_address (history_address),
     .first_s2        (first_s2),
     .last_s2         (last_s2),

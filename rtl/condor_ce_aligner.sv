@@ -28,7 +28,6 @@ module condor_ce_aligner
 
   // decision store read-ahead
   output logic history_read,
-  output logic history_restart,
   output logic [INDEX_BITS-1:0] history_address,
 
   // subband fields by stage
@@ -115,10 +114,8 @@ module condor_ce_aligner
   assign squash_s8 = squash & running_stage[8];
 
   // Read history one subband ahead
-  // A restart reads word 0 in its own cycle, for the beat 0 that it accepts.
-  assign history_read = ~init_busy & (stage_valid[0] | ~running | restart);
-  assign history_restart = restart;
-  assign history_address = expected_index & {INDEX_BITS{~restart}};
+  assign history_read = ~init_busy & (stage_valid[0] | ~running);
+  assign history_address = expected_index;
 
   // Capture the beat
   logic [SAMPLE_BITS-1:0] sample_re_s0;

@@ -12,7 +12,6 @@ module condor_ce_decision_store
 
   // read-ahead from the aligner
   input  logic history_read,
-  input  logic history_restart,
   input  logic [INDEX_BITS-1:0] history_address,
 
   // subband fields
@@ -38,19 +37,11 @@ module condor_ce_decision_store
   logic write_enable_s9;
   logic [INDEX_BITS-1:0] write_address_s9;
   logic [PAIR_BITS-1:0] write_pair_s9;
-  logic forward;
-  logic read_enable;
-
-  // Forward the write of word 0 to a restart in the same cycle
-  // An aborted symbol's subband 0 can leave s9 in the cycle of the beat 0 that breaks it, and the macro must not
-  // read and write one word at once. The restart then takes the write data in place of the read.
-  assign forward = history_restart & write_enable_s9 & (write_address_s9 == '0);
-  assign read_enable = history_read & ~forward;
 
   // Decision macro
   condor_ce_decision_ram u_ram (
     .clk           (clk),
-    .read_enable   (read_enable),
+    .read_enable   (history_read),
     .read_address  (history_address),
     .read_data     (read_data),
     .write_enable  (write_enable_s9),
@@ -67,41 +58,13 @@ module condor_ce_decision_store
   always @(posedge clk) begin
     if (!rst_n) reset_seen <= 1'b1;
     if (rst_n && reset_seen)
-      assert (!(read_enable && write_enable_s9 && history_address == write_address_s9))
+      assert (!(history_read && write_enable_s9 && history_address == write_address_s9))
         else $error("port A and port B address word %0d in one cycle", write_address_s9);
   end
 `endif
 
-  // Keep the forwarded word until subband 0 leaves s1
-  // It replaces the word in s2, so that the macro's read data keeps its direct path to s1.
-  logic forward_s0;
-  logic forward_s1;
-  logic [PAIR_BITS-1:0] forward_pair;
-  logic clock_forward;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      forward_s0 <= 1'b0;
-      forward_s1 <= 1'b0;
-    end else begin
-      forward_s0 <= forward;
-      forward_s1 <= forward_s0;
-    end
-  end
-
-  condor_ce_clock_gate u_gate_forward (
-    .clk       (clk),
-    .enable    (forward),
-    .scan_en   (scan_en),
-    .gated_clk (clock_forward)
-  );
-
-  always_ff @(posedge clock_forward) begin
-    forward_pair <= write_pair_s9;
-  end
-
   // Capture the history of subband k at launch
-  // The pin still holds the word read with the previous beat, or address 0 read while waiting or at a restart.
+  // The pin still holds the word read with the previous beat, or address 0 read while waiting.
   logic [PAIR_BITS-1:0] history_s1;
   logic clock_s1;
 
@@ -129,9 +92,34 @@ module condor_ce_decision_store
   );
 
   always_ff @(posedge clock_s2) begin
-    history_s2 <= forward_s1 ? forward_pair : history_s1;
+    history_s2 <= history_s1;
     history_next_s2 <= read_data[PAIR_BITS-1:0];
   end
+
+  // Keep a copy of word 0
+  // A beat 0 that breaks a running symbol reads the macro at the aborted symbol's next address, and the aborted
+  // symbol's subband 0 can write word 0 in that same cycle. Every subband 0 therefore takes its history from this
+  // copy, which holds the last write of word 0, the sweep's included.
+  logic [PAIR_BITS-1:0] word0_pair;
+  logic word0_load;
+  logic clock_word0;
+
+  assign word0_load = write_enable_s9 & (write_address_s9 == '0);
+
+  condor_ce_clock_gate u_gate_word0 (
+    .clk       (clk),
+    .enable    (word0_load),
+    .scan_en   (scan_en),
+    .gated_clk (clock_word0)
+  );
+
+  always_ff @(posedge clock_word0) begin
+    word0_pair <= write_pair_s9;
+  end
+
+  logic [PAIR_BITS-1:0] history_word_s2;
+
+  assign history_word_s2 = first_s2 ? word0_pair : history_s2;
 
   // Complete the window and zero the unused terms
   // With leakage off the whole symbol is zeroed, so the zeroed center word can still feed the next k-1 term.
@@ -146,10 +134,10 @@ module condor_ce_decision_store
   );
 
   always_ff @(posedge clock_s3) begin
-    history_s3 <= leak_s2 ? history_s2 : '0;
+    history_s3 <= leak_s2 ? history_word_s2 : '0;
     history_prev_s3 <= (first_s2 | ~leak_s2) ? '0 : history_s3;
     history_next_s3 <= (last_s2 | ~leak_s2) ? '0 : history_next_s2;
-    write_pair_s3 <= {history_s2[DECISION_BITS-1:0], decision_s2};
+    write_pair_s3 <= {history_word_s2[DECISION_BITS-1:0], decision_s2};
   end
 
   // Carry the shifted history to s8
