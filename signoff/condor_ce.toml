@@ -24,9 +24,12 @@ sdc = ["constraints/condor_ce_shift.sdc"]
 name = "capture"
 sdc = ["constraints/condor_ce_capture.sdc"]
 
-# Directed bench: end of the sweep, write in the abort cycle, commit at a back-to-back boundary
+# Directed bench: end of the sweep, aborts, commit at a back-to-back boundary, gain hold
 [[extra_bench]]
 top = "condor_ce_directed_tb"
 files = ["model/condor_ce_model_pkg.sv", "tb/condor_ce_directed_tb.sv"]
 plusargs = ["+test=init_sweep +seed=1", "+test=abort_write +seed=2", "+test=step_boundary +seed=3",
-            "+test=step_boundary +seed=4 +cfg_phase_ns=12.9"]
+            "+test=step_boundary +seed=4 +cfg_phase_ns=12.9", "+test=hold_boundary +seed=5",
+            "+test=hold_boundary +seed=6 +cfg_phase_ns=4.6", "+test=hold_notch +seed=7", "+test=hold_enables +seed=8",
+            "+test=hold_reset +seed=9", "+test=hold_registers +seed=10 +cfg_period_ns=19.4",
+            "+test=squash_tail +seed=11", "+test=restart_symbol +seed=12", "+test=restart_write +seed=13"]

@@ -102,11 +102,26 @@ module condor_ce_directed_tb;
     if (error_count <= ERROR_LIMIT) $display("ERROR %0t ns: %s", $realtime, text);
   endfunction
 
+  // Print the checks of a test's own case past the error limit too, beside the model's errors
+  int case_errors = 0;
+
+  function automatic void fail_case(string text);
+    case_errors++;
+    if (error_count >= ERROR_LIMIT) $display("ERROR %0t ns: %s", $realtime, text);
+    fail(text);
+  endfunction
+
   int checked_beats = 0;
+  int held_checked = 0;
+  int frozen_checked = 0;
+  int adapting_checked = 0;
 
   task automatic finish_bench();
     $display("summary: %0d output beats checked, %0d beats accepted, %0d dropped, %0d aborts, %0d subbands squashed",
              checked_beats, model.accepted_beats, model.dropped_beats, model.aborts, model.squashed);
+    $display("summary: %0d subbands checked against their own last set: %0d held, %0d frozen, %0d adapting",
+             held_checked + frozen_checked + adapting_checked, held_checked, frozen_checked, adapting_checked);
+    $display("summary: %0d checks of the test's own case failed", case_errors);
     if (error_count == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d errors, first: %s", error_count, first_error);
     $finish(0);
@@ -203,6 +218,10 @@ module condor_ce_directed_tb;
   longint beat0_accepted_at = -1;
   logic [15:0] beat0_step = '0;
 
+  // outputs at the ports by cycle, apart from the model, and whether the model's set moved
+  int left_at[longint];
+  bit moved_at[longint];
+
   // one subband whose completion a test watches
   int watch_index = -1;
   int watch_symbol = -1;
@@ -228,6 +247,81 @@ module condor_ce_directed_tb;
     return text;
   endfunction
 
+  // Gain hold checks on the set itself
+  // A test names the control set that it plans for a symbol, and each subband of that symbol is checked against
+  // the set that the block sent for the same subband last time, apart from the model. A telling subband got
+  // samples that move its gain in both parts, and its leakage terms with leakage on, had it adapted without the
+  // hold.
+  control_t planned_control[int];
+  bit telling[longint];
+  coef_set_t seen_set[SUBBANDS];
+
+  function automatic longint subband_key(int symbol, int index);
+    return longint'(symbol) * SUBBANDS + index;
+  endfunction
+
+  function automatic bit gain_kept(coef_set_t old_set, coef_set_t new_set);
+    return coef_get(old_set, 0, 0) == coef_get(new_set, 0, 0) && coef_get(old_set, 0, 1) == coef_get(new_set, 0, 1);
+  endfunction
+
+  function automatic bit gain_moved(coef_set_t old_set, coef_set_t new_set);
+    return coef_get(old_set, 0, 0) != coef_get(new_set, 0, 0) && coef_get(old_set, 0, 1) != coef_get(new_set, 0, 1);
+  endfunction
+
+  function automatic bit leak_moved(coef_set_t old_set, coef_set_t new_set);
+    for (int term = 1; term < TERMS; term++)
+      for (int part = 0; part < 2; part++)
+        if (coef_get(old_set, term, part[0]) != coef_get(new_set, term, part[0])) return 1;
+    return 0;
+  endfunction
+
+  function automatic void check_hold(expected_t expected);
+    control_t control;
+    coef_set_t old_set;
+    bit adapt;
+    bit hold;
+    bit tells;
+    string where;
+    old_set = seen_set[expected.index];
+    where = $sformatf("cycle %0d: subband %0d of symbol %0d", cycle, expected.index, expected.symbol);
+
+    // subbands of unplanned symbols, by the model's bits
+    if (!planned_control.exists(expected.symbol)) begin
+      if (expected.adapt && expected.hold && !gain_kept(old_set, out_coef))
+        fail($sformatf("%s under the gain hold moved its gain:%s", where, set_difference(old_set, out_coef)));
+      return;
+    end
+
+    // subbands of planned symbols, by the planned bits
+    control = planned_control[expected.symbol];
+    adapt = control.mode[0] && !control.notch[expected.index];
+    hold = control.mode[2];
+    tells = telling.exists(subband_key(expected.symbol, expected.index));
+    if (expected.adapt != adapt || expected.hold != hold)
+      fail($sformatf("%s ran in the model with adapt %0d and hold %0d, planned %0d and %0d", where, expected.adapt,
+                     expected.hold, adapt, hold));
+    if (!adapt) begin
+      frozen_checked++;
+      if (out_coef !== old_set)
+        fail($sformatf("%s is frozen (MODE %0d, notch %0d) but changed:%s", where, control.mode,
+                       control.notch[expected.index], set_difference(old_set, out_coef)));
+    end else if (hold) begin
+      held_checked++;
+      if (!gain_kept(old_set, out_coef))
+        fail($sformatf("%s under the gain hold (MODE %0d) moved its gain:%s", where, control.mode,
+                       set_difference(old_set, out_coef)));
+      else if (!control.mode[1] && out_coef !== old_set)
+        fail($sformatf("%s under the gain hold with leakage off changed:%s", where, set_difference(old_set, out_coef)));
+      else if (control.mode[1] && tells && !leak_moved(old_set, out_coef))
+        fail($sformatf("%s under the gain hold (MODE %0d) kept every leakage term", where, control.mode));
+    end else begin
+      adapting_checked++;
+      if (tells && !gain_moved(old_set, out_coef))
+        fail($sformatf("%s adapting without the hold (MODE %0d) kept its gain %s", where, control.mode,
+                       set_text(out_coef)));
+    end
+  endfunction
+
   function automatic void check_outputs();
     expected_t expected;
     expected = model.output_due(cycle);
@@ -236,7 +330,9 @@ module condor_ce_directed_tb;
       watch_at = cycle;
       watch_set = expected.set;
     end
+    if (expected.valid) moved_at[cycle] = expected.set != expected.old_set;
     if (!checks_on) return;
+    if (out_valid === 1'b1) left_at[cycle] = int'(out_index);
     if (expected.valid) begin
       if (out_valid !== 1'b1)
         fail($sformatf("cycle %0d: subband %0d of symbol %0d (beat at cycle %0d) missing, out_valid %b",
@@ -250,6 +346,10 @@ module condor_ce_directed_tb;
                        set_difference(expected.set, out_coef)));
       else
         checked_beats++;
+      if (out_valid === 1'b1 && out_index === 9'(expected.index)) begin
+        check_hold(expected);
+        seen_set[expected.index] = out_coef;
+      end
     end else if (out_valid !== 1'b0) begin
       fail($sformatf("cycle %0d: out_valid %b with index %0d when no subband is due", cycle, out_valid, out_index));
     end
@@ -299,7 +399,8 @@ module condor_ce_directed_tb;
       beat0_accepted_at = cycle;
       beat0_step = model.symbol_control.step;
     end
-    if (result == BEAT_ABORT_ORDER || result == BEAT_ABORT_TIMEOUT)
+    if (result == BEAT_ABORT_ORDER || result == BEAT_ABORT_TIMEOUT ||
+        (result == BEAT_ACCEPTED && model.last_note != ""))
       $display("cycle %0d: %s", cycle, model.last_note);
   endfunction
 
@@ -395,6 +496,7 @@ module condor_ce_directed_tb;
     #1;
     model.core_reset_assert();
     model.flush_pipeline();
+    foreach (seen_set[k]) seen_set[k] = INIT_SET;
     core_rst_n = 0;
     if (with_cfg) cfg_rst_n = 0;
     #(RESET_CFG_CYCLES * cfg_period);
@@ -602,6 +704,496 @@ module condor_ce_directed_tb;
     reg_check(ADDR_COMMIT);
   endtask
 
+  // Gain hold tests
+  // Choose samples for a subband that show its hold, freeze and leakage
+  function automatic void plan_telling_beat(longint at, int symbol, int index, int decision_prev, int decision,
+                                            int decision_next, control_t control, bit boundary = 0);
+    control_t probe;
+    int sample[2];
+    probe = control;
+    probe.mode[0] = 1'b1;
+    probe.mode[2] = 1'b0;
+    probe.notch = '0;
+    for (int attempt = 0; attempt < 100; attempt++) begin
+      longint events;
+      coef_set_t old_set;
+      coef_set_t new_set;
+      for (int part = 0; part < 2; part++) begin
+        longint target;
+        target = random_range(512, 6144);
+        if (random_range(0, 1) == 0) target = -target;
+        sample[part] = clamp_sample((model.prediction(index, decision_prev, decision, decision_next, part[0], probe) +
+                                     target) / 64);
+      end
+      old_set = model.coef_store[index];
+      new_set = model.preview(index, decision_prev, decision, decision_next, sample[0], sample[1], probe, events);
+      if (gain_moved(old_set, new_set) && (!probe.mode[1] || leak_moved(old_set, new_set))) begin
+        plan_beat(at, index, 0, decision, sample[0], sample[1], boundary);
+        telling[subband_key(symbol, index)] = 1;
+        return;
+      end
+    end
+    fail($sformatf("cycle %0d: no samples found that show the hold of subband %0d", cycle, index));
+    plan_beat(at, index, 0, decision, sample[0], sample[1], boundary);
+  endfunction
+
+  // Plan the next symbol with telling samples throughout, the last tail beats back to back
+  // Every store that it reads must be final, so nothing may be in flight.
+  function automatic longint plan_telling_symbol(longint at, control_t control, int cadence, int tail = 0);
+    int decisions[SUBBANDS];
+    int symbol;
+    if (model.busy()) fail($sformatf("cycle %0d: telling symbol planned while subbands are in flight", cycle));
+    symbol = model.symbol + 1;
+    planned_control[symbol] = control;
+    foreach (decisions[k]) decisions[k] = random_decision();
+    for (int k = 0; k < SUBBANDS; k++) begin
+      if (k > 0) at += (k >= SUBBANDS - tail || cadence == 1) ? 1 : ((cadence == 0) ? random_range(1, 2) : 2);
+      plan_telling_beat(at, symbol, k, (k > 0) ? decisions[k - 1] : 0, decisions[k],
+                        (k < SUBBANDS - 1) ? decisions[k + 1] : 0, control);
+    end
+    return at;
+  endfunction
+
+  function automatic control_t make_control(logic [2:0] mode, logic [15:0] step, int notch_percent);
+    control_t control;
+    control.mode = mode;
+    control.step = step;
+    control.notch = '0;
+    for (int k = 0; k < SUBBANDS; k++) control.notch[k] = random_range(0, 99) < notch_percent;
+    return control;
+  endfunction
+
+  // Write a control set with junk in MODE's unused bits and commit it
+  task automatic commit_control(control_t control);
+    reg_write(ADDR_MODE, 32'(control.mode) | (random32() & 32'hFFFF_FFF8));
+    reg_write(ADDR_STEP, 32'(control.step) | (random32() & 32'hFFFF_0000));
+    for (int word = 0; word < NOTCH_WORDS; word++) reg_write(ADDR_NOTCH + word, control.notch[32 * word +: 32]);
+    reg_write(ADDR_COMMIT, 32'h1);
+  endtask
+
+  task automatic run_telling_symbol(string label, control_t control);
+    $display("cycle %0d: %s, MODE %0d STEP %h, %0d subbands notched", cycle, label, control.mode, control.step,
+             $countones(control.notch));
+    void'(plan_telling_symbol(cycle + 20, control, 0));
+    wait_drain();
+  endtask
+
+  task automatic read_mode(logic [31:0] expected);
+    logic [31:0] value;
+    reg_transfer(0, ADDR_MODE, 32'h0, value);
+    if (value !== expected) fail($sformatf("cycle %0d: MODE reads %h, expected %h", cycle, value, expected));
+  endtask
+
+  function automatic void require_checked(int held, int frozen, int adapting);
+    if (held_checked < held || frozen_checked < frozen || adapting_checked < adapting)
+      fail($sformatf("%0d held, %0d frozen and %0d adapting subbands checked, expected at least %0d, %0d and %0d",
+                     held_checked, frozen_checked, adapting_checked, held, frozen, adapting));
+  endfunction
+
+  // Test hold_boundary: a commit that flips the hold, taken by a beat 0 that follows beat 511 in the next cycle.
+  // The last beats of the symbol before it run back to back, so they are still in the pipeline.
+  localparam int HOLD_BOUNDARIES = 4;
+  localparam int HOLD_TAIL = 10;
+
+  task automatic test_hold_boundary();
+    control_t control;
+    new_channel();
+    control = make_control(3'h3, 16'h6654, 0);
+    commit_control(control);
+    void'(plan_burst(cycle + 20, 0, SUBBANDS, 0));
+    wait_drain();
+
+    for (int boundary = 0; boundary < HOLD_BOUNDARIES; boundary++) begin
+      control_t next_control;
+      longint at;
+      longint boundary_at;
+      int offset;
+      int symbol_first;
+      int decision_first;
+      int decision_second;
+      logic [31:0] junk;
+
+      // plan the symbol before the boundary, all telling
+      next_control = control;
+      next_control.mode[2] = !control.mode[2];
+      symbol_first = model.symbol + 1;
+      at = plan_telling_symbol(cycle + 20, control, 0, HOLD_TAIL);
+      boundary_at = at + 1;
+      offset = 20 + (seed * 131 + boundary * 67) % 200;
+      $display("cycle %0d: boundary %0d, hold %0d to %0d, beat 0 at cycle %0d, commit after beat %0d", cycle,
+               boundary, control.mode[2], next_control.mode[2], boundary_at, offset);
+
+      // Plan beat 0 of the next symbol once subbands 0 and 1 have written the stores that it reads
+      while (!(model.symbol == symbol_first && model.state == CORE_RUN && model.next_index > offset))
+        @(negedge core_clk);
+      decision_first = random_decision();
+      decision_second = random_decision();
+      planned_control[symbol_first + 1] = next_control;
+      plan_telling_beat(boundary_at, symbol_first + 1, 0, 0, decision_first, decision_second, next_control, 1);
+      at = boundary_at + random_range(1, 2);
+      plan_beat(at, 1, 0, decision_second, clamp_sample(channel_re[1] * decision_second),
+                clamp_sample(channel_im[1] * decision_second));
+      void'(plan_burst(at + random_range(1, 2), 2, SUBBANDS - 2, 0));
+
+      // the opposite hold first, then the commit, then the planned hold that the commit must copy
+      junk = random32() & 32'hFFFF_FFF8;
+      reg_write(ADDR_MODE, 32'(control.mode) | junk);
+      reg_write(ADDR_COMMIT, 32'h1);
+      reg_write(ADDR_MODE, 32'(next_control.mode) | (random32() & 32'hFFFF_FFF8));
+      read_mode(32'(next_control.mode));
+      reg_check(ADDR_STATUS);
+      wait_drain();
+      if (model.symbol != symbol_first + 1 || model.symbol_control.mode != next_control.mode ||
+          beat0_accepted_at != boundary_at)
+        fail($sformatf("boundary %0d: symbol %0d ran with MODE %0d, planned symbol %0d with %0d", boundary,
+                       model.symbol, model.symbol_control.mode, symbol_first + 1, next_control.mode));
+      control = next_control;
+    end
+    require_checked(HOLD_BOUNDARIES * SUBBANDS, 0, HOLD_BOUNDARIES * SUBBANDS);
+    reg_check(ADDR_COMMIT);
+  endtask
+
+  // Test hold_notch: notched subbands stay frozen under the hold, the others keep only their gain
+  task automatic test_hold_notch();
+    control_t control;
+    new_channel();
+    control = make_control(3'h7, 16'h5543, 25);
+    control.notch[0] = 1'b1;
+    control.notch[SUBBANDS - 1] = 1'b1;
+    control.notch[64 +: 32] = '1;
+    commit_control(control);
+    run_telling_symbol("hold with notches", control);
+    run_telling_symbol("hold with notches again", control);
+    control.mode = 3'h3;
+    commit_control(control);
+    run_telling_symbol("same notches without the hold", control);
+    control = make_control(3'h7, 16'h6654, 40);
+    control.notch[1] = 1'b1;
+    control.notch[SUBBANDS - 2] = 1'b1;
+    commit_control(control);
+    run_telling_symbol("hold with other notches", control);
+    require_checked(3 * SUBBANDS / 2, SUBBANDS, SUBBANDS / 2);
+  endtask
+
+  // Test hold_enables: the hold with adaptation off, with leakage off and with both off
+  task automatic test_hold_enables();
+    logic [2:0] modes[6] = '{3'h5, 3'h6, 3'h4, 3'h1, 3'h7, 3'h2};
+    new_channel();
+    foreach (modes[i]) begin
+      control_t control;
+      control = make_control(modes[i], 16'h6543, 10);
+      commit_control(control);
+      run_telling_symbol("enables under test", control);
+    end
+    require_checked(SUBBANDS, 3 * SUBBANDS, SUBBANDS / 2);
+  endtask
+
+  // Test hold_reset: a core reset clears an active hold and a pending one, and a hold committed during the sweep
+  // applies from the first symbol after it
+  task automatic test_hold_reset();
+    control_t control;
+    longint last_busy;
+    new_channel();
+    control = make_control(3'h7, 16'h7654, 0);
+    commit_control(control);
+    run_telling_symbol("hold before a core reset", control);
+
+    // reset with the hold active and committed again
+    reg_write(ADDR_MODE, 32'h7);
+    reg_write(ADDR_COMMIT, 32'h1);
+    core_reset(0, last_busy);
+    $display("cycle %0d: core reset with the hold active and a commit pending, sweep busy until cycle %0d", cycle,
+             last_busy);
+    read_mode(32'h3);
+    reg_check(ADDR_STATUS);
+    while (cycle <= last_busy + 2) @(negedge core_clk);
+    control = make_control(3'h3, STEP_RESET, 0);
+    $display("cycle %0d: first symbol after the sweep, reset MODE", cycle);
+    void'(plan_telling_symbol(cycle + 2, control, 1));
+    wait_drain();
+
+    // commit the hold during the sweep, first beat 0 in the first cycle after it
+    core_reset(1, last_busy);
+    control = make_control(3'h7, STEP_RESET, 0);
+    reg_write(ADDR_MODE, 32'hFFFF_FFFF);
+    reg_write(ADDR_COMMIT, 32'h1);
+    read_mode(32'h7);
+    reg_check(ADDR_STATUS);
+    if (cycle >= last_busy - 20) fail($sformatf("cycle %0d: hold committed too late in the sweep", cycle));
+    while (cycle < last_busy - 8) @(negedge core_clk);
+    $display("cycle %0d: hold committed during the sweep, beat 0 at cycle %0d", cycle, last_busy + 1);
+    void'(plan_telling_symbol(last_busy + 1, control, 0));
+    wait_drain();
+    if (beat0_accepted_at != last_busy + 1)
+      fail($sformatf("first symbol after the sweep started at cycle %0d, planned %0d", beat0_accepted_at, last_busy + 1));
+    require_checked(2 * SUBBANDS, 0, SUBBANDS);
+  endtask
+
+  // Test hold_registers: reset value and read-back of MODE bit 2, shadow writes without a commit, and a cfg_clk
+  // reset that keeps the control set
+  task automatic test_hold_registers();
+    logic [31:0] values[8] = '{32'h4, 32'h7, 32'hFFFF_FFFB, 32'hFFFF_FFFC, 32'h5, 32'h0, 32'hFFFF_FFFF, 32'h3};
+    control_t active;
+    control_t shadow;
+    longint last_busy;
+    new_channel();
+    $display("cycle %0d: MODE reset value and read-back", cycle);
+    read_mode(32'h3);
+    foreach (values[i]) begin
+      reg_write(ADDR_MODE, values[i]);
+      read_mode({29'b0, values[i][2:0]});
+    end
+    for (int i = 0; i < 4; i++) begin
+      logic [31:0] value;
+      value = random32();
+      reg_write(ADDR_MODE, value);
+      read_mode({29'b0, value[2:0]});
+    end
+
+    // shadow writes apply only after a commit
+    active = make_control(3'h3, STEP_RESET, 0);
+    shadow = active;
+    shadow.mode = 3'h7;
+    reg_write(ADDR_MODE, 32'h7);
+    run_telling_symbol("hold written without a commit", active);
+    reg_write(ADDR_COMMIT, 32'h1);
+    run_telling_symbol("hold committed", shadow);
+    reg_write(ADDR_MODE, 32'hFFFF_FFFB);
+    read_mode(32'h3);
+    run_telling_symbol("hold cleared without a commit", shadow);
+    reg_write(ADDR_COMMIT, 32'h1);
+    run_telling_symbol("hold clear committed", active);
+
+    // a cfg_clk reset keeps the control set, a core reset restores MODE
+    reg_write(ADDR_MODE, 32'h7);
+    @(negedge cfg_clk);
+    cfg_rst_n = 0;
+    #(RESET_CFG_CYCLES * cfg_period);
+    cfg_rst_n = 1;
+    #(5 * cfg_period);
+    $display("cycle %0d: cfg_clk reset alone", cycle);
+    read_mode(32'h7);
+    core_reset(0, last_busy);
+    $display("cycle %0d: core reset", cycle);
+    read_mode(32'h3);
+    while (cycle <= last_busy + 2) @(negedge core_clk);
+    run_telling_symbol("after the core reset", active);
+    require_checked(SUBBANDS, 0, 3 * SUBBANDS);
+  endtask
+
+  // Abort tests
+  // Check that the beats first to first + count - 1, planned at the cadence from cycle at, all left at the grade's
+  // latency, or that none of them left
+  function automatic void check_left(string label, longint at, int first, int count, int cadence, bit leaves);
+    int wrong;
+    int example;
+    string outcome;
+    wrong = 0;
+    example = -1;
+    outcome = leaves ? "left at the latency" : "squashed";
+    for (int k = 0; k < count; k++) begin
+      longint due;
+      bit seen;
+      due = at + longint'(k) * cadence + LATENCY;
+      seen = leaves ? (left_at.exists(due) && left_at[due] == first + k) : left_at.exists(due);
+      if (seen != leaves) begin
+        if (example < 0) example = first + k;
+        wrong++;
+      end
+    end
+    if (wrong > 0)
+      fail_case($sformatf("%s: %0d of subbands %0d to %0d not %s, the first subband %0d", label, wrong, first,
+                          first + count - 1, outcome, example));
+    else
+      $display("cycle %0d: %s, subbands %0d to %0d %s", cycle, label, first, first + count - 1, outcome);
+  endfunction
+
+  // Read the sequence error from STATUS, expect it set and clear it
+  task automatic expect_sequence_error(string label);
+    logic [31:0] status;
+    reg_transfer(0, ADDR_STATUS, 32'h0, status);
+    if (status[2] !== 1'b1) fail_case($sformatf("%s: STATUS %h without the sequence error", label, status));
+    reg_write(ADDR_STATUS, 32'h4);
+    reg_check(ADDR_STATUS);
+  endtask
+
+  // Plan pilot beats first to first + count - 1 at the cadence, boundary marking the first
+  function automatic longint plan_pilots(longint at, int first, int count, int cadence, bit boundary = 0);
+    for (int k = first; k < first + count; k++) begin
+      int sign;
+      if (k > first) at += cadence;
+      sign = (random_range(0, 1) == 0) ? -1 : 1;
+      plan_beat(at, k, 1, random_decision(), clamp_sample(channel_re[k] * sign + random_range(-30, 30)),
+                clamp_sample(channel_im[k] * sign + random_range(-30, 30)), boundary && k == first);
+    end
+    return at;
+  endfunction
+
+  // Test squash_tail: a symbol broken within nine cycles of beat 511 of the complete symbol before it. The
+  // complete symbol's subbands of those cycles still leave and write both stores, which a third symbol reads.
+  task automatic squash_tail_case(int cadence);
+    longint start;
+    longint next_at;
+    longint abort_at;
+    longint third_at;
+    int started;
+    int tail;
+    int moved;
+
+    // plan the complete symbol, then two beats back to back or one after an idle cycle, then index 7
+    left_at.delete();
+    moved_at.delete();
+    start = cycle + 20;
+    next_at = plan_burst(start, 0, SUBBANDS, cadence) + cadence;
+    started = (cadence == 1) ? 2 : 1;
+    void'(plan_burst(next_at, 0, started, 1));
+    abort_at = next_at + started;
+    plan_beat(abort_at, 7, 0, random_decision(), random_range(-2048, 2047), random_range(-2048, 2047));
+    third_at = abort_at + 3;
+    void'(plan_burst(third_at, 0, SUBBANDS, 1));
+    tail = 0;
+    for (int k = 0; k < SUBBANDS; k++)
+      if (start + k * cadence >= abort_at - SQUASH_CYCLES) tail++;
+    $display("cycle %0d: cadence %0d, beat 511 at cycle %0d, next beat 0 at %0d, index 7 at %0d", cycle, cadence,
+             start + (SUBBANDS - 1) * cadence, next_at, abort_at);
+    $display("cycle %0d: subbands %0d to %0d of the complete symbol in the squash window", cycle, SUBBANDS - tail,
+             SUBBANDS - 1);
+    wait_drain();
+
+    // check the case
+    check_left("complete symbol", start, 0, SUBBANDS, cadence, 1);
+    check_left("broken symbol", next_at, 0, started, 1, 0);
+    check_left("symbol after the abort", third_at, 0, SUBBANDS, 1, 1);
+    moved = 0;
+    for (int k = SUBBANDS - tail; k < SUBBANDS; k++)
+      if (moved_at.exists(start + k * cadence + LATENCY) && moved_at[start + k * cadence + LATENCY]) moved++;
+    if (tail != ((cadence == 1) ? 7 : 4) || moved != tail)
+      fail_case($sformatf("cadence %0d: %0d subbands of the complete symbol in the squash window, %0d with a new set",
+                          cadence, tail, moved));
+    expect_sequence_error("squash tail");
+  endtask
+
+  task automatic test_squash_tail();
+    new_channel();
+    set_control(other_steps(16'h0, 3, 8));
+    void'(plan_burst(cycle + 20, 0, SUBBANDS, 0));
+    wait_drain();
+    for (int cadence = 1; cadence <= 2; cadence++) squash_tail_case(cadence);
+  endtask
+
+  // Test restart_symbol: beat 0 in the slot of a lost beat 511 aborts the running symbol and starts its own.
+  // It takes a commit made during the broken symbol, and pilots at both starts show the PN sequence restart.
+  localparam int PILOT_BEATS = 6;
+
+  task automatic restart_symbol_case(int cadence);
+    logic [15:0] next_step;
+    longint start;
+    longint restart_at;
+    int kept;
+    int symbol_first;
+    logic [31:0] value;
+
+    // plan beats 0 to 510, then the next symbol from the slot of beat 511
+    left_at.delete();
+    start = cycle + 20;
+    next_step = other_steps(model.active.step, 2, 9);
+    symbol_first = model.symbol + 1;
+    void'(plan_pilots(start, 0, PILOT_BEATS, cadence));
+    restart_at = plan_burst(start + PILOT_BEATS * cadence, PILOT_BEATS, SUBBANDS - 1 - PILOT_BEATS, cadence) + cadence;
+    void'(plan_pilots(restart_at, 0, PILOT_BEATS, cadence, 1));
+    void'(plan_burst(restart_at + PILOT_BEATS * cadence, PILOT_BEATS, SUBBANDS - PILOT_BEATS, cadence));
+    kept = 0;
+    for (int k = 0; k < SUBBANDS - 1; k++)
+      if (start + k * cadence < restart_at - SQUASH_CYCLES) kept++;
+    $display("cycle %0d: cadence %0d, beats 0 to 510 from cycle %0d, next beat 0 at %0d, STEP %h to %h", cycle,
+             cadence, start, restart_at, model.active.step, next_step);
+
+    // commit a new step while the broken symbol runs
+    while (!(model.symbol == symbol_first && model.state == CORE_RUN && model.next_index > 40))
+      @(negedge core_clk);
+    reg_write(ADDR_STEP, 32'(next_step) | (random32() & 32'hFFFF_0000));
+    reg_write(ADDR_COMMIT, 32'h1);
+    reg_check(ADDR_COMMIT);
+    wait_drain();
+
+    // check the case
+    check_left("broken symbol", start, 0, kept, cadence, 1);
+    check_left("broken symbol", start + kept * cadence, kept, SUBBANDS - 1 - kept, cadence, 0);
+    check_left("restarted symbol", restart_at, 0, SUBBANDS, cadence, 1);
+    if (kept != ((cadence == 1) ? 502 : 507))
+      fail_case($sformatf("cadence %0d: %0d subbands of the broken symbol kept, planned %0d", cadence, kept,
+                          (cadence == 1) ? 502 : 507));
+    if (model.symbol != symbol_first + 1 || beat0_accepted_at != restart_at || beat0_step != next_step)
+      fail_case($sformatf("cadence %0d: symbol %0d started at cycle %0d with STEP %h, planned %0d at %0d with %h",
+                          cadence, model.symbol, beat0_accepted_at, beat0_step, symbol_first + 1, restart_at,
+                          next_step));
+    reg_transfer(0, ADDR_COMMIT, 32'h0, value);
+    if (value[0] !== 1'b0) fail_case($sformatf("cadence %0d: COMMIT reads %h after the restart", cadence, value));
+    expect_sequence_error("restart");
+  endtask
+
+  task automatic test_restart_symbol();
+    new_channel();
+    set_control(other_steps(16'h0, 3, 8));
+    void'(plan_burst(cycle + 20, 0, SUBBANDS, 0));
+    wait_drain();
+    for (int cadence = 1; cadence <= 2; cadence++) restart_symbol_case(cadence);
+  endtask
+
+  // Test restart_write: beat 0 after 10 to 14 beats of a symbol. The last subband that is kept writes both stores
+  // in the abort cycle, so with 10 beats the broken symbol's subband 0 writes the decision word that the new beat 0
+  // reads in the same cycle.
+  localparam int RESTART_BEATS_MIN = SQUASH_CYCLES + 1;
+  localparam int RESTART_BEATS_MAX = SQUASH_CYCLES + 5;
+
+  task automatic restart_write_case(int beats);
+    longint start;
+    longint restart_at;
+    int decision;
+    int kept;
+    logic [4:0] old_decision;
+    coef_set_t old_set;
+
+    // subband 0 of the broken symbol changes its decision word and its set
+    left_at.delete();
+    start = cycle + 20;
+    restart_at = start + beats;
+    kept = beats - SQUASH_CYCLES;
+    old_decision = model.decision_store[0][4:0];
+    old_set = model.coef_store[0];
+    do decision = random_decision(); while (5'(decision) == old_decision);
+    plan_beat(start, 0, 0, decision, clamp_sample(channel_re[0] * decision + random_range(-30, 30)),
+              clamp_sample(channel_im[0] * decision + random_range(-30, 30)));
+    void'(plan_burst(start + 1, 1, beats - 1, 1));
+    void'(plan_burst(restart_at, 0, SUBBANDS, 1));
+    watch_index = 0;
+    watch_symbol = model.symbol + 1;
+    watch_at = -1;
+    $display("cycle %0d: %0d beats from cycle %0d, next beat 0 at %0d, subbands 0 to %0d kept", cycle, beats, start,
+             restart_at, kept - 1);
+    wait_drain();
+
+    // check the case
+    check_left("broken symbol", start, 0, kept, 1, 1);
+    check_left("broken symbol", start + kept, kept, SQUASH_CYCLES, 1, 0);
+    check_left("restarted symbol", restart_at, 0, SUBBANDS, 1, 1);
+    if (beat0_accepted_at != restart_at)
+      fail_case($sformatf("%0d beats: next beat 0 accepted at cycle %0d, planned %0d", beats, beat0_accepted_at,
+                          restart_at));
+    if (watch_at != start + LATENCY || watch_set == old_set)
+      fail_case($sformatf("%0d beats: subband 0 of the broken symbol completed at cycle %0d, planned %0d, %s", beats,
+                          watch_at, start + LATENCY, string'((watch_set == old_set) ? "set kept" : "set changed")));
+    expect_sequence_error("restart write");
+  endtask
+
+  task automatic test_restart_write();
+    new_channel();
+    set_control(other_steps(16'h0, 3, 8));
+    void'(plan_burst(cycle + 20, 0, SUBBANDS, 0));
+    wait_drain();
+    for (int beats = RESTART_BEATS_MIN; beats <= RESTART_BEATS_MAX; beats++) restart_write_case(beats);
+  endtask
+
   // Main
   initial begin
     longint last_busy;
@@ -655,6 +1247,14 @@ module condor_ce_directed_tb;
       "init_sweep": test_init_sweep();
       "abort_write": test_abort_write();
       "step_boundary": test_step_boundary();
+      "hold_boundary": test_hold_boundary();
+      "hold_notch": test_hold_notch();
+      "hold_enables": test_hold_enables();
+      "hold_reset": test_hold_reset();
+      "hold_registers": test_hold_registers();
+      "squash_tail": test_squash_tail();
+      "restart_symbol": test_restart_symbol();
+      "restart_write": test_restart_write();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_drain();
