@@ -260,7 +260,7 @@ $(BUILD)/routed.stamp: $(BUILD)/grt.odb flow/route.tcl $(LAYOUT_SETTINGS) $(FLOW
 $(BUILD)/routed.odb: $(BUILD)/routed.stamp
 	$(call run_openroad,route)
 
-$(BUILD)/eco.stamp: $(BUILD)/routed.odb flow/eco.tcl $(LAYOUT_SETTINGS) $(FLOW_SETTINGS) $(SDC_FILES) FORCE
+$(BUILD)/eco.stamp: $(BUILD)/routed.odb flow/eco.tcl flow/spef_split_nets.py $(LAYOUT_SETTINGS) $(FLOW_SETTINGS) $(SDC_FILES) FORCE
 	$(stamp)
 
 $(BUILD)/eco.odb: $(BUILD)/eco.stamp

@@ -150,6 +150,22 @@ foreach inst [$block getInsts] {
         dict set touched [$net getName] $net
     }
 }
+
+# Reroute nets whose extracted wiring falls apart
+# The detailed router can leave wires of one net that meet only by their shapes, which the extractor reads as
+# separate parts, so that the net gets partial parasitics (a spare cluster's tie net in the 7.2 ns grade). Such a
+# net is routed again with the changed ones.
+set split_report [exec python3 flow/spef_split_nets.py $build_dir/routed_slow.spef]
+puts [lindex [split $split_report "\n"] end]
+foreach line [split $split_report "\n"] {
+    if {[lindex $line 0] ne "split"} continue
+    set net [$block findNet [lindex $line 1]]
+    if {$net eq "NULL"} {
+        error "ECO: no net [lindex $line 1] for the split parasitics of the route stage"
+    }
+    dict set touched [$net getName] $net
+    puts "ECO: [$net getName] has parasitics in [lindex $line 2] parts, rerouted"
+}
 dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -185,4 +201,11 @@ finish_stage eco
 define_process_corner -ext_model_index 0 X
 extract_corners eco
 print_corner_timing "ECO, extracted"
+
+# Stop on a net whose extracted wiring still falls apart
+set split_report [exec python3 flow/spef_split_nets.py $build_dir/eco.spef]
+puts [lindex [split $split_report "\n"] end]
+if {[regexp -line {^split .*} $split_report split_line]} {
+    error "ECO: the extraction still splits nets, first $split_line"
+}
 report_check_types -max_slew -max_capacitance -max_fanout -violators
