@@ -122,6 +122,68 @@ read_sdc [dict get $sdc_files func]
 set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_en]
 
+# Give each part of a split tie net a tie cell of its own
+# The detailed router can leave wires of one net that meet only by their shapes, which the extractor reads as
+# separate parts, so that the net gets partial parasitics. Routing such a net again gave the same wires (a spare
+# cluster's tie net in the 7.2 ns grade). A tie net is therefore cut at those parts: each part without the tie cell
+# gets a new tie cell at its pins, and both nets are routed again. A split net driven by anything else stops the stage.
+set split_report [exec python3 flow/spef_split_nets.py $build_dir/routed_slow.spef]
+puts [lindex [split $split_report "\n"] end]
+set split_ties {}
+foreach line [split $split_report "\n"] {
+    if {[lindex $line 0] ne "part"} continue
+    set net_name [lindex $line 1]
+    set pins [lrange $line 3 end]
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} {
+        error "ECO: no net $net_name for the split parasitics of the route stage"
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        }
+    }
+    set tie_master [expr {$driver eq "NULL" ? "" : [[[$driver getInst] getMaster] getName]}]
+    if {$tie_master ni [list [lindex $tie_low 0] [lindex $tie_high 0]]} {
+        error "ECO: $net_name is split into parts by the route stage's extraction and is not a tie net"
+    }
+    if {"[[$driver getInst] getName]/[[$driver getMTerm] getName]" in $pins} continue
+
+    # Place the new tie cell at the middle of the part's pins
+    set iterms {}
+    set x 0
+    set y 0
+    foreach pin $pins {
+        set iterm [$block findITerm $pin]
+        if {$iterm eq "NULL" || [$iterm getNet] ne $net} {
+            error "ECO: no pin $pin on $net_name"
+        }
+        lassign [[$iterm getInst] getLocation] pin_x pin_y
+        incr x $pin_x
+        incr y $pin_y
+        lappend iterms $iterm
+    }
+    set index [llength $split_ties]
+    set tie [odb::dbInst_create $block [[$driver getInst] getMaster] eco_tie_$index]
+    $tie setLocation [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]
+    $tie setPlacementStatus PLACED
+    set tie_net [odb::dbNet_create $block eco_tie_net_$index]
+    $tie_net setSigType SIGNAL
+    [$tie findITerm [[$driver getMTerm] getName]] connect $tie_net
+    # Spares are marked do-not-touch, which also bars a change of their ties
+    foreach iterm $iterms {
+        set inst [$iterm getInst]
+        set held [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        $iterm disconnect
+        $iterm connect $tie_net
+        $inst setDoNotTouch $held
+    }
+    lappend split_ties $net
+    puts "ECO: $net_name is split by the extraction, [llength $pins] of its pins moved to eco_tie_$index"
+}
+
 # Legalize only the new and resized cells
 # Legalizing everything moved neighbours up to 44 um and rerouted 194 nets, one of which lost 0.8 ns, so every
 # unchanged cell is locked while the new ones find sites.
@@ -151,20 +213,8 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Reroute nets whose extracted wiring falls apart
-# The detailed router can leave wires of one net that meet only by their shapes, which the extractor reads as
-# separate parts, so that the net gets partial parasitics (a spare cluster's tie net in the 7.2 ns grade). Such a
-# net is routed again with the changed ones.
-set split_report [exec python3 flow/spef_split_nets.py $build_dir/routed_slow.spef]
-puts [lindex [split $split_report "\n"] end]
-foreach line [split $split_report "\n"] {
-    if {[lindex $line 0] ne "split"} continue
-    set net [$block findNet [lindex $line 1]]
-    if {$net eq "NULL"} {
-        error "ECO: no net [lindex $line 1] for the split parasitics of the route stage"
-    }
+foreach net $split_ties {
     dict set touched [$net getName] $net
-    puts "ECO: [$net getName] has parasitics in [lindex $line 2] parts, rerouted"
 }
 dict for {name net} $touched {
     set wire [$net getWire]

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Nets of a SPEF file whose resistor network does not join all their pins"""
+"""Nets of a SPEF file whose resistor network does not join all their pins, with the pins of each part"""
 import argparse
 import sys
 
@@ -9,6 +9,13 @@ def find(parent, node):
         parent[node] = parent[parent[node]]
         node = parent[node]
     return node
+
+
+def pin_name(names, pin):
+    instance, _, terminal = pin.rpartition(":")
+    if not instance:
+        return names.get(pin, pin)
+    return f"{names.get(instance, instance)}/{terminal}"
 
 
 def split_nets(path):
@@ -45,9 +52,11 @@ def split_nets(path):
             elif keyword == "*END":
                 if len(pins) > 1:
                     checked += 1
-                    roots = {find(parent, pin) for pin in pins}
-                    if len(roots) > 1:
-                        split.append((names.get(net, net), len(roots)))
+                    parts = {}
+                    for pin in pins:
+                        parts.setdefault(find(parent, pin), []).append(pin_name(names, pin))
+                    if len(parts) > 1:
+                        split.append((names.get(net, net), list(parts.values())))
                 net = None
                 section = None
             elif net is not None and section == "*CONN" and keyword in ("*I", "*P"):
@@ -70,7 +79,9 @@ def main():
         print(f"spef_split_nets: FAIL no net with two or more pins in {arguments.spef}")
         return 1
     for name, parts in split:
-        print(f"split {name} {parts}")
+        print(f"split {name} {len(parts)}")
+        for index, part in enumerate(parts):
+            print(f"part {name} {index} {' '.join(part)}")
     print(f"spef_split_nets: {checked} nets checked, {len(split)} split")
     return 0
 
