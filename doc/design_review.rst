@@ -33,7 +33,7 @@ Findings of the plan review
        wrote them on port A, and the kit model returns the old word.
      - high
      - A beat that breaks the order or the spacing aborts the symbol and
-       squashes every subband in flight. The coefficient and decision stores
+       squashes its subbands in flight. The coefficient and decision stores
        assert that port A and port B of their macros never address one word
        in one cycle. The assertion is
        qualified by the pipeline reset ``rst_n``. It is checked only while
@@ -141,8 +141,16 @@ Cases from the second review
        lookahead decision, and a lost beat 511 cost the next good symbol.
      - high
      - The symbol is aborted in the second cycle without beat k+1. Beat 511
-       needs no lookahead and always completes.
-     - ``test=restart`` drops beats inside a symbol and drops beat 511.
+       needs no lookahead and always completes. An abort squashes only the
+       aborted symbol's subbands, so a complete symbol before it loses
+       none, and a beat 0 in place of a lost beat 511 starts the next symbol
+       in the same cycle.
+     - ``test=restart`` drops beats inside a symbol and drops beat 511. The
+       directed bench's ``test=squash_tail`` and ``test=restart_symbol``, in
+       both grades, abort a symbol within nine cycles of the previous
+       symbol's beat 511 and put a beat 0 in place of a beat 511, each at both
+       spacings. They fail on the RTL before the mend and pass in the
+       release 1.6 run (``runs/release_1.6.rst``).
    * - R2-3
      - ``cfg_rst_n`` alone cleared the core half of the bridge between
        ``core_clk`` edges while it wrote a notch word, and ``core_rst_n`` alone
@@ -164,9 +172,9 @@ Cases from the second review
        of the output bank inside their setup window, sending a mixed set with
        ``out_valid`` high.
      - medium
-     - The core reset is synchronized to ``core_clk``. It clears ``out_valid``
-       and blocks the output bank's gates first, and resets the pipeline one
-       cycle later.
+     - The core reset is synchronized to ``core_clk``. It blocks the output
+       bank's gates one cycle before the pipeline reset, and ``out_valid``
+       clears with that reset.
      - ``test=resets`` with the core reset at several phases.
 
 Cases found in design
@@ -186,10 +194,18 @@ Cases found in design
        subband 0, which was not read while the symbol ran, and the aborted
        symbol's write in stage 9 can hit the word that the new symbol reads.
      - high
-     - The breaking beat is dropped, the abort is judged at the ports so that
-       no aborted subband reaches the write stage after the abort cycle, and a
-       beat 0 from the next cycle on starts the new symbol.
-     - ``test=restart`` at spacings 1 and 2, with the wrapper assertion.
+     - The abort is judged at the ports, so that no aborted subband reaches
+       the write stage after the abort cycle. The breaking beat 0 starts the
+       new symbol in the same cycle. Every subband 0 takes its history from a
+       copy of word 0 of the decision store, loaded with each write of that
+       word, so the new subband 0 sees a write of word 0 in the abort cycle
+       and the macro is not read at word 0 in that cycle.
+     - ``test=restart`` at spacings 1 and 2, with the wrapper assertion. The
+       directed bench's ``test=restart_write``, in both grades, with a
+       breaking beat 0 after 10 to 14 beats of the aborted symbol and the
+       port assertions on. It fails on the RTL before the mend and passes in
+       the release 1.6 run (``runs/release_1.6.rst``), and a copy of the RTL
+       without the copy of word 0 fails it.
    * - D-2
      - A decision-store write at the read stage could not be squashed by an
        abort.
@@ -320,10 +336,11 @@ the RTL plan.
      - The 125 MHz grade's files are untouched. The grade replaces the top
        and the update with files of its own and adds the input stage, listed
        only in ``design_7p2.json``. Each configuration has its own verdict.
-     - ``make compare-release-selftest`` in ``make signoff`` and in CI (the
-       125 MHz netlist against c98013d's, synthesized with c98013d's own
-       flow files, byte for byte), and the 125 MHz sign-off run's record
-       check.
+     - ``make compare-release-selftest`` (the 125 MHz netlist against
+       c98013d's, synthesized with c98013d's own flow files, byte for byte),
+       which runs at commit ff36c6e outside ``make signoff`` and CI, because
+       release 1.6 changes the function, and the 125 MHz sign-off run's
+       record check.
    * - SG-4
      - With one latency constant shared by RTL, model and bench, an added
        stage would pass while the documents still gave the old latency.
@@ -366,8 +383,9 @@ the RTL plan.
        configurations: a subband completes in the abort cycle and the next
        symbol's beat 0 reads it, in 12 variants. It fails on a copy whose
        coefficient write lands two cycles late, or whose decision write lands
-       one cycle late. The decision store's margin is one cycle, because it
-       reads address 0 in the cycle after the abort.
+       one cycle late. After an abort by a beat other than 0, the decision
+       store's margin is one cycle, because it reads address 0 in the cycle
+       after the abort. A breaking beat 0 is case D-1.
 
 Findings of the clock power review
 ----------------------------------
@@ -615,8 +633,10 @@ last column says so.
 Findings of the gain hold review
 --------------------------------
 
-The plan of release 1.6, which adds the gain hold to both grades as a
-metal-only ECO on each grade's release 1.5 base, was reviewed in the same way.
+The plan that adds the gain hold to both grades as a metal-only ECO on each
+grade's release 1.5 base was reviewed in the same way. That ECO form runs at
+commit ff36c6e, outside the build and CI. In release 1.6 the gain hold is in
+the RTL of the new layout of both grades.
 
 .. list-table::
    :header-rows: 1
@@ -632,15 +652,16 @@ metal-only ECO on each grade's release 1.5 base, was reviewed in the same way.
        no longer rebuilds release 1.5's base that the ECO starts from, and
        CI and ``make signoff`` break with it.
      - high
-     - Release 1.5's sources stay in the working tree. The change lives as
-       patches in ``eco/`` that ``make gain-hold-sources`` applies to a copy
-       under ``build/gain_hold``, and each grade's ECO has a sign-off
-       configuration of its own.
+     - The ECO form keeps release 1.5's sources in the working tree of
+       commit ff36c6e. The change lives as patches in ``eco/`` that ``make
+       gain-hold-sources`` applies to a copy under ``build/gain_hold``, and
+       each grade's ECO has a sign-off configuration of its own.
      - ``make base-checksums`` against ``runs/release_1.5_125mhz.sha256``
-       and ``runs/release_1.5_7p2.sha256`` in ``make signoff`` and before
-       each ECO stage, and the ECO sign-off of both grades (SIGNOFF PASS in
-       the pre-release runs, ``runs/gain_hold.rst``). The release run has
-       not been made.
+       and ``runs/release_1.5_7p2.sha256`` before each ECO stage, and the
+       ECO sign-off of both grades, covered on the ECO layouts of release
+       1.5's base (SIGNOFF PASS in the pre-release runs at ef1fdf4,
+       ``runs/gain_hold.rst``). In release 1.6 the gain hold is in the RTL
+       of the new layout.
    * - GH-2
      - The ECO stage took no clock net, so a spare flip-flop could not be
        clocked, and nothing budgeted the load that it adds to its clock
@@ -651,16 +672,22 @@ metal-only ECO on each grade's release 1.5 base, was reviewed in the same way.
        net. Each leaf that takes a spare flip-flop is measured in the
        ``edit`` session.
      - ``make eco-metal-selftest`` with its three clock cases, and the
-       insertion and clock-pin slew figures of both ECO layouts.
+       insertion and clock-pin slew figures of both ECO layouts. These were
+       covered on the ECO layouts of release 1.5's base (pre-release runs at
+       ef1fdf4). In release 1.6 the gain hold is in the RTL of the new
+       layout.
    * - GH-3
      - Clearing the gain's delta under the hold, as the freeze does, puts
        the hold on more loads than one buffer can drive.
      - medium
      - The hold clears the gain lane's five decision bits that enter stage
-       5, with one ``nand2_1`` and one ``inv_1`` per bit, each net within a
-       fanout of 8.
+       5. The ECO does it with one ``nand2_1`` and one ``inv_1`` per bit,
+       each net within a fanout of 8.
      - Sign-off's electrical, ``equiv`` and ``frozen`` checks of both ECO
-       layouts, and the pin counts in ``runs/gain_hold.rst``.
+       layouts, and the pin counts in ``runs/gain_hold.rst``. These were
+       covered on the ECO layouts of release 1.5's base (pre-release runs at
+       ef1fdf4). In release 1.6 the gain hold is in the RTL of the new
+       layout.
    * - GH-4
      - The chain check fails on used spare flip-flops that are left off the
        chains, since it knows only design flops and free spares.
@@ -669,7 +696,10 @@ metal-only ECO on each grade's release 1.5 base, was reviewed in the same way.
        stage's ``used_spares.txt`` through ``USED_SPARES``. A spare that is
        connected but not named in the list fails.
      - The chain, scan-shift and spare reports of both ECO layouts, and the
-       short list case of ``make spare-report-selftest``.
+       short list case of ``make spare-report-selftest``. The reports were
+       covered on the ECO layouts of release 1.5's base (pre-release runs at
+       ef1fdf4). In release 1.6 the gain hold is in the RTL of the new
+       layout.
    * - GH-5
      - A hold register beside stage 0 samples the active set before the
        commit of a boundary beat 0 has copied it, so subband 0 of the new
@@ -680,6 +710,8 @@ metal-only ECO on each grade's release 1.5 base, was reviewed in the same way.
      - The directed testbench's commit-boundary case (``test=hold_boundary``,
        two seeds) on the patched RTL of both grades, in sign-off's coverage
        and mutant runs; the revised random bench, whose tests take bit 2 at
-       random across commits, on both ECO netlists (``gatesim``). The
-       directed case has not been run on the ECO netlists
-       (``runs/gain_hold.rst``).
+       random across commits, on both ECO netlists (``gatesim``). These were
+       covered on the ECO layouts of release 1.5's base (pre-release runs at
+       ef1fdf4). The directed case has not been run on the ECO netlists
+       (``runs/gain_hold.rst``). In release 1.6 the gain hold is in the RTL
+       of the new layout.

@@ -1,9 +1,11 @@
 Metal-only ECO stage
 ====================
 
-From release 1.5 on, the base layers of both grades are frozen: a later change
-of the function is made in the metal and via layers alone, with the spare
-cells that the base layers hold (``doc/floorplan.rst``, section Spare cells).
+The base layers of a released layout are frozen: a later change of the
+function is made in the metal and via layers alone, with the spare cells that
+the base layers hold (``doc/floorplan.rst``, section Spare cells). Release 1.6
+is a new layout of both grades, so a later ECO starts from release 1.6's
+layout.
 ``flow/eco_metal.tcl`` is the stage that makes such a change. It adds, removes,
 moves and resizes no cell.
 
@@ -87,11 +89,14 @@ Ports stay on their nets, since the router crashed on a port without a net.
 Base and judgment
 -----------------
 
-A later ECO starts from release 1.5's layout of its grade, built from release
-1.5's commit, and not from a base rebuilt by a later working tree.
+A later ECO starts from release 1.6's layout of its grade, built from release
+1.6's commit, and not from a base rebuilt by a later working tree.
 ``make eco-trial ECO_BASE_SHA256=FILE`` stops on a base whose ``final.def``,
 ``final.gds`` and ``final.v`` differ from the checksums in ``FILE``; release
-1.5's checksums are in ``runs/release_1.5.rst``. The result is judged by
+1.6's checksums are in ``runs/release_1.6_125mhz.sha256`` and
+``runs/release_1.6_7p2.sha256``. The trial's patch and the self-test's cases
+name nets of release 1.5's layout, so ``make eco-trial`` and ``make
+eco-metal-selftest`` run at commit ff36c6e, outside ``make signoff``. The result is judged by
 sign-off with a configuration of its own whose ``[frozen]`` names the base
 database (``signoff/condor_ce_eco_trial.toml``): base layers, pins and outline
 kept, and TopMetal1, TopVia1, Metal5 and Via4 unchanged. A functional ECO
@@ -125,18 +130,21 @@ trial, before spares with blocked pins were passed over, ended with two Metal2
 shorts at a spare's output pin, which is the failure that the violation check
 is for, but that session crashed before the check ran.
 
-Gain hold (release 1.6)
------------------------
+Gain hold on release 1.5's base
+-------------------------------
 
-Release 1.6 adds the gain hold, bit 2 of ``MODE`` (:doc:`interface`,
-:doc:`specification`), to both grades as a metal-only ECO on each grade's
-release 1.5 base.
+The gain hold, bit 2 of ``MODE`` (:doc:`interface`, :doc:`specification`), is
+in the RTL of release 1.6 and in the base layers of its new layout. This
+section describes its form as a metal-only ECO on each grade's release 1.5
+base. It runs at commit ff36c6e, whose working tree is release 1.5's; its
+patches, edits and configurations stay in ``eco/`` and ``signoff/``, outside
+``make signoff`` and CI.
 
 Sources and base
 ~~~~~~~~~~~~~~~~
 
-Release 1.5's RTL, model and benches, and the flow stages that build the base,
-stay in the working tree unchanged, so ``make`` still builds each grade's
+At that commit, release 1.5's RTL, model and benches, and the flow stages that
+build the base, are in the working tree unchanged, so ``make`` builds each grade's
 release 1.5 base, and ``make base-checksums`` holds it to
 ``runs/release_1.5_125mhz.sha256`` or ``runs/release_1.5_7p2.sha256``
 (``GRADE=7p2``). The change of function lives in three patches,

@@ -239,15 +239,17 @@ reaches the core half through two ``core_clk`` flops.
    * - Event
      - Effect
    * - ``core_rst_n`` falls
-     - ``out_valid`` is cleared at the second ``core_clk`` edge and the
-       pipeline, the register file and the core half of the bridge are
-       reset at the third. The ``cfg_clk`` half is held from the third
-       ``cfg_clk`` edge, so a transfer can still be acknowledged in the first
-       60 ns.
+     - the output bank is blocked from the second ``core_clk`` edge. At the
+       third, ``out_valid`` and ``out_index`` are cleared and the pipeline,
+       the register file and the core half of the bridge are reset. The
+       ``cfg_clk`` half is held from the third ``cfg_clk`` edge, so a
+       transfer can still be acknowledged in the first 60 ns.
    * - ``core_rst_n`` rises
      - the pipeline is released at the third ``core_clk`` edge and the
        initialization sweep writes all 512 addresses, one per cycle, with
-       ``STATUS`` bit 1 high. Beats are dropped until the sweep ends.
+       ``STATUS`` bit 1 high. The sweep takes the cycles that start at the
+       third to the 514th ``core_clk`` edge, and a beat 0 is accepted from
+       the 515th, in both grades. Beats are dropped until the sweep ends.
    * - ``cfg_rst_n`` falls
      - the ``cfg_clk`` half of the bridge is held at once and the core half
        from the third ``core_clk`` edge. The control set, the stores and the
@@ -261,9 +263,10 @@ release them. Poll ``STATUS`` until bit 1 reads 0 before you send beat 0 of
 the first symbol. The register port works during the sweep, and you can write
 and commit the control set while it runs.
 
-In ``test_mode`` the synchronizers are bypassed. ``core_rst_n`` then holds
-the pipeline and both halves of the bridge while it is low, ``cfg_rst_n``
-holds both halves of the bridge, and each release takes effect at once.
+In ``test_mode`` the reset synchronizers are bypassed. ``core_rst_n`` then
+holds the pipeline and both halves of the bridge while it is low,
+``cfg_rst_n`` holds both halves of the bridge, and each release takes effect
+at once.
 
 Power
 -----
@@ -370,20 +373,20 @@ inactive, and their outputs are open. They are on no scan chain, no clock net
 and no reset tree. They are in the netlist, the GDS and the parasitics like
 any cell, and do nothing.
 
-The base layers of release 1.5 are frozen. A late change of the block's
-function is made by rewiring spares in the metal and via layers alone, with
-the stage of ``doc/eco.rst``, starting from release 1.5's layout of the grade
-and held to its checksums (``runs/release_1.5.rst``). Such a change reroutes
-only the changed nets, on Metal1 to Metal4 with their vias (Via1 to Via3),
-so it changes the masks of Metal1, Via1, Metal2, Via2, Metal3, Via3 and
-Metal4 and no other: Metal5, Via4, TopVia1 and TopMetal1 (the grid), the
-pins, the outline and every layer below Metal1 stay as released, and sign-off
-checks that with ``[frozen]``. The block's views change with such a change
+The base layers of a released layout are frozen. A late change of the
+block's function is made by rewiring spares in the metal and via layers
+alone, with the stage of ``doc/eco.rst``, starting from the released layout
+of the grade and held to its checksums (release 1.6's are in
+``runs/release_1.6_125mhz.sha256`` and ``runs/release_1.6_7p2.sha256``). Such a change reroutes only the changed nets, on
+Metal1 to Metal4 with their vias (Via1 to Via3), so it changes the masks of
+Metal1, Via1, Metal2, Via2, Metal3, Via3 and Metal4 and no other: Metal5,
+Via4, TopVia1 and TopMetal1 (the grid), the pins, the outline and every layer
+below Metal1 stay as released, and sign-off checks that with ``[frozen]``. The block's views change with such a change
 (netlist, parasitics, timing models); its LEF abstract does not, since pins,
 outline and obstructions stay.
 
-Gain hold (release 1.6)
------------------------
+Release 1.6
+-----------
 
 Release 1.6 adds the gain hold, bit 2 of ``MODE``. While it is set in the
 active set, every adapting subband keeps its gain and its leakage terms go on
@@ -391,55 +394,31 @@ tracking, so the modem can load calibrated gains and keep them. The bit is
 described in the mode bits of :doc:`interface`, and its update rule in
 :doc:`specification`. Write it together with bits 0 and 1 in one write of
 ``MODE`` and commit it like any other change of the control set. With bit 2
-at 0 the block behaves exactly as release 1.5. The latency, the throughput,
-the ports, the other registers, the resets and every timing target of each
-grade are those of release 1.5.
+at 0 the update is that of release 1.5.
 
-The change is made in the metal and via layers of each grade's release 1.5
-layout, with the spare cells of its base layers (:doc:`eco`). Release 1.6
-changes the masks of Metal1 to Metal4 and Via1 to Via3 only. The base layers
-(front end and contacts), Metal5, Via4, TopVia1, TopMetal1 and every layer
-above are release 1.5's, and so are the pins and the outline. Release 1.6 of
-a grade therefore needs wafers with release 1.5's base layers of the same
-grade. The grades have base layers of their own, so the metal masks of one
-grade do not fit the base of the other.
+In release 1.6 an abort squashes only the subbands of the aborted symbol, and
+a beat 0 that breaks a running symbol starts the next symbol in the same
+cycle (the beat rules of :doc:`interface`). The latency, the throughput, the
+ports, the other registers, the resets and every timing target of each grade
+are those of release 1.5.
 
-The base is the layout that ``make`` builds from release 1.5's sources, which
-stay in the working tree. ``make base-checksums`` checks the base's
-``final.def``, ``final.gds`` and ``final.v`` against the grade's checksum
-file and fails on any difference, and ``make gain-hold-signoff`` runs it
-before the ECO stage. Add ``GRADE=7p2`` for the 7.2 ns grade.
+Release 1.6 is a new layout of both grades, built by ``make`` from the RTL
+in ``rtl/`` with the design files and sign-off configurations of the speed
+grade table above. It is a new set of all masks of each grade, and its base
+layers contain the gain hold and the abort rules, so it needs no masks or
+wafers of release 1.5. The layout of release 1.5 has neither. There an abort
+also squashes the last subbands of a complete symbol before it, and a
+breaking beat 0 is dropped with the symbol that it starts.
 
-.. list-table:: Release 1.6 by grade
-   :header-rows: 1
+The gain hold also exists as a metal-only ECO on release 1.5's base: the
+patches in ``eco/`` (:doc:`eco`) and the sign-off configurations
+``signoff/condor_ce_gain_hold.toml`` and
+``signoff/condor_ce_7p2_gain_hold.toml``. That form runs at commit ff36c6e,
+outside the build and CI, and is not release 1.6.
 
-   * - Grade
-     - Base checksums
-     - Edits
-     - Sign-off configuration
-     - Build folder
-   * - 125 MHz
-     - ``runs/release_1.5_125mhz.sha256``
-     - ``eco/gain_hold_edits_125mhz.patch``
-     - ``signoff/condor_ce_gain_hold.toml``
-     - ``build/condor_ce_gain_hold``
-   * - 7.2 ns
-     - ``runs/release_1.5_7p2.sha256``
-     - ``eco/gain_hold_edits_7p2.patch``
-     - ``signoff/condor_ce_7p2_gain_hold.toml``
-     - ``build/condor_ce_7p2_gain_hold``
-
-The ECO stage writes ``eco.odb``, ``eco.def``, ``eco.v`` and ``eco.gds`` in
-the build folder of the table. ``make gain-hold-signoff`` then writes the
-views of the ECO layout (GDS, LEF, Liberty at both corners, netlist, SPEF and
-SDC) under ``views/`` in that folder, with the same file names as the base's,
-and reads them back against the ECO's sign-off run. Release 1.6 of a grade is
-delivered with these views. The generated tables on this page are those of
-release 1.5's base, whose ports and port timing the change keeps; the record
-of release 1.6 gives the ECO layouts' figures. The spare flip-flops that
-release 1.6 uses are on no
-scan chain (:doc:`weaknesses`), so the chains and the scan table are those of
-release 1.5.
+Release 1.6 of a grade is delivered with the views that ``make views`` writes
+from its layout. The generated tables on this page name the run that made
+them, and ``runs/release_1.6.rst`` gives the figures of the new layouts.
 
 Generated tables
 ----------------

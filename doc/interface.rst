@@ -144,13 +144,12 @@ Output stream
 fixed number of cycles after the cycle in which its beat was at the ports.
 That number is the latency of the grade (see `Speed grades`_).
 ``out_index`` carries k and ``out_coef`` the refined set in the layout of
-:doc:`specification`. When ``out_valid`` is low, ``out_index`` and
-``out_coef`` carry no meaning. A core reset clears ``out_index`` to 0 with
-``out_valid``. They change only at ``core_clk`` edges, and
-they can change with ``out_valid`` low in the cycle in which a squashed
-subband would have left. A symbol of
-back-to-back beats gives 512 consecutive output beats, and a symbol at one
-beat every two cycles gives one output beat every two cycles.
+:doc:`specification`. Both change only at ``core_clk`` edges. With
+``out_valid`` low they hold their values, except in the cycle in which a
+squashed subband would have left and at a core reset, which clears
+``out_index``. A symbol of back-to-back beats gives 512 consecutive output
+beats, and a symbol at one beat every two cycles gives one output beat every
+two cycles.
 
 Beat rules
 ----------
@@ -164,8 +163,10 @@ count cycles from the cycle in which a beat is at the ports.
 * While a symbol runs and beat n is due, a beat with index n that arrives
   one or two cycles after the accepted beat n-1 is accepted. After beat 511
   is accepted the symbol is complete and the aligner waits again.
-* A beat with any other index, 0 included, arriving while a symbol runs,
-  aborts the symbol and is dropped.
+* A beat with index 0 arriving while a symbol runs aborts the symbol and is
+  accepted in the same cycle as beat 0 of the next symbol.
+* A beat with any other index arriving while a symbol runs aborts the symbol
+  and is dropped.
 * If two cycles pass after accepted beat n-1 (n-1 below 511) without a beat,
   the symbol is aborted in the second of those cycles.
 
@@ -173,19 +174,20 @@ So the legal spacing of beats within a symbol is one or two cycles: back to
 back, or one beat every two cycles at the sample rate. Between symbols the
 spacing is free.
 
-An abort sets the sticky sequence error in ``STATUS``, and the aligner waits
-for the next beat 0. Every subband accepted in the nine cycles before the
-abort cycle is squashed. It writes neither store and gives no ``out_valid``.
-Subbands accepted ten or more cycles before the abort cycle complete
-normally, so the stores keep the writes of every subband that left before the
-abort and nothing of the squashed ones. A beat that arrives in the abort cycle
-is never used, even when its index is 0. A beat 0 one cycle later, or any later
-cycle, starts a new symbol.
+An abort sets the sticky sequence error in ``STATUS``. Every subband of the
+aborted symbol that was accepted in the nine cycles before the abort cycle is
+squashed. It writes neither store and gives no ``out_valid``. The aborted
+symbol's subbands accepted ten or more cycles before the abort cycle complete
+normally, and the abort touches no subband of an earlier symbol. The stores
+therefore keep the writes of every subband that leaves and nothing of the
+squashed ones.
 
-These rules keep port A and port B of a macro off one word in one cycle,
-because a squashed subband never reaches the write stage and a new symbol
-reads address 0 of the decision store no earlier than the cycle after the
-abort.
+After an abort by a missing beat or by a beat other than 0, the aligner waits
+for the next beat 0, which is accepted from the cycle after the abort cycle
+on. A breaking beat 0 starts the next symbol in the abort cycle itself and
+restarts the PN generator like any accepted beat 0. The new symbol sees the
+store words of every subband of the aborted symbol that completes, including
+one that completes in the abort cycle.
 
 Speed grades
 ------------
@@ -263,13 +265,14 @@ writes. Every access is acknowledged.
    * - 0x0002
      - ``COMMIT``
      - 0
-     - write 1 to request, reads pending
+     - write 1 to request (a 0 has no effect), reads pending
      - 0
      - copy the shadow set at the next beat 0
    * - 0x0003
      - ``STATUS``
      - 0 commit pending, 1 initializing, 2 sequence error
-     - read; write 1 to bit 2 clears it
+     - read; write 1 to bit 2 clears it, every other written bit has no
+       effect
      - 0x2 after reset
      - bit 2 is sticky and set by every abort
    * - 0x0010 to 0x001F
@@ -313,10 +316,9 @@ a commit taken at a beat 0 and read back from the shadow copy at ``MODE``.
        while its leakage terms adapt as bits 0 and 1 and the notch mask allow.
        The set is still written back and sent on ``out_coef``.
 
-A notched subband is frozen whatever the mode bits. With bit 2 at 0 the block
-behaves exactly as release 1.5, in which bit 2 does not exist (it reads 0 and
-ignores writes). The exact rule is in the update section of
-:doc:`specification`.
+A notched subband is frozen whatever the mode bits. With bit 2 at 0 the update
+is exactly that of release 1.5, in which bit 2 reads 0 and ignores writes.
+The exact rule is in the update section of :doc:`specification`.
 
 Register port
 -------------
@@ -338,8 +340,10 @@ flop one cycle after that capture. The return to idle passes both levels back
 to zero before the next request is taken. Every crossing runs flop to flop.
 
 From the ``cfg_clk`` edge that takes a request to ``reg_ack`` rising is 6 to
-8 ``cfg_clk`` cycles, and from ``reg_req`` low to the next request being taken
-is 3 to 5, so back-to-back transfers take about 12 ``cfg_clk`` cycles each.
+8 ``cfg_clk`` cycles. From the ``cfg_clk`` edge that first samples
+``reg_req`` low to the edge that takes the next request is 3 to 5 cycles, so
+back-to-back transfers take about 12 ``cfg_clk`` cycles each. These figures
+hold in functional mode.
 
 Resets
 ------
@@ -355,9 +359,10 @@ that no flop of a running domain changes between its clock edges.
 
 A core reset:
 
-* clears ``out_valid`` at a ``core_clk`` edge first, then resets the pipeline.
-  The output bank has no reset of its own, so ``out_*`` change only at
-  ``core_clk`` edges.
+* blocks the output bank from the second ``core_clk`` edge after
+  ``core_rst_n`` falls, and clears ``out_valid`` and ``out_index`` at the
+  third, when it resets the pipeline. The output bank has no reset of its
+  own, so ``out_*`` change only at ``core_clk`` edges.
 * drops every subband in flight, resets the register file (shadow and active
   sets to their reset values, no commit pending, no sequence error), and both
   halves of the bridge.
@@ -378,17 +383,18 @@ repeated ``COMMIT`` can be taken twice if a beat 0 falls between them.
 
 The synchronizers take time. A core reset holds the ``cfg_clk`` half of the
 bridge from the third ``cfg_clk`` edge after ``core_rst_n`` falls, so in the
-first 60 ns of a core reset a transfer can still be acknowledged, with correct
-read data, while the register file is already being reset. ``reg_ack`` can
-then fall while ``reg_req`` is still high. The core reset clears
-``out_valid`` at the second ``core_clk`` edge after ``core_rst_n`` falls and
-resets the pipeline at the third. A ``cfg_clk`` reset holds its own half at
-once and releases it at the third ``cfg_clk`` edge after ``cfg_rst_n`` rises.
-The first request is taken at the fourth edge, so a request held across a
-``cfg_clk`` reset is acknowledged no sooner than the tenth ``cfg_clk`` edge
-after the release.
+first 60 ns of a core reset a transfer can still be acknowledged, with the
+read data from before the reset, while the register file is already being
+reset. ``reg_ack`` can then fall while ``reg_req`` is still high. A core
+reset releases the ``cfg_clk`` half at the third ``cfg_clk`` edge after
+``core_rst_n`` rises, and the first request is taken at the fourth. A
+``cfg_clk`` reset holds its own half at once and releases it at the third
+``cfg_clk`` edge after ``cfg_rst_n`` rises. The first request is taken at the
+fourth edge, so a request held across a ``cfg_clk`` reset is acknowledged no
+sooner than the tenth ``cfg_clk`` edge after the release.
 
-In ``test_mode`` the synchronizers are bypassed. ``core_rst_n`` then holds the
+In ``test_mode`` the reset synchronizers are bypassed. The request and
+acknowledge synchronizers of the bridge are not. ``core_rst_n`` then holds the
 pipeline and both bridge halves while it is low and clears ``out_valid`` at
 every ``core_clk`` edge, and ``cfg_rst_n`` holds both bridge halves while it
 is low. Each release takes effect at once.
@@ -441,11 +447,15 @@ Requests that meet
    * - abort and a write of 1 to ``STATUS`` bit 2 in the same cycle
      - the abort wins and the bit stays set
    * - beat 0 while a symbol runs
-     - the running symbol is aborted and the beat is dropped. A beat 0 from the
-       next cycle on starts a new symbol.
+     - the running symbol is aborted, and the beat starts the next symbol in
+       the same cycle. A pending commit is taken by it.
    * - beat 0 in the last cycle of the initialization sweep
      - dropped while ``STATUS`` bit 1 is high. From the cycle in which it reads
        0, a beat 0 is accepted.
+   * - an access in flight while the core changes the register that it
+       reaches (a beat 0 that takes a commit, an abort, the end of the sweep)
+     - the order is free. The access acts in one ``core_clk`` cycle between
+       the take and ``reg_ack``, on the register as it is in that cycle.
    * - two reads of different registers back to back
      - each ``reg_rdata`` belongs to its own request
    * - a write access

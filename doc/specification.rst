@@ -220,9 +220,7 @@ from the three mode bits and its notch bit:
 
 A term that adapts can still keep its value in a given subband, for example
 when its decision is zero at a band edge. With the hold at 0 the update is
-exactly that of release 1.5. Release 1.5's base layers, and every layout
-built from release 1.5's sources, have no gain hold, so the hold needs
-release 1.6's metal layers on that base (:doc:`integration`).
+exactly that of release 1.5, whose layout has no gain hold.
 
 Coefficient word layout
 -----------------------
@@ -318,13 +316,16 @@ either legal spacing. The bound is 13. A symbol of back-to-back beats gives
 While the aligner waits for a symbol, the decision store is read at address
 0, so that the history of subband 0 is ready when beat 0 arrives. With beat
 511 the read address wraps to 0, which is the same word for the next symbol.
-A subband's coefficients are next read at least 512 cycles after they were
-written while a symbol runs. After an abort the next symbol can read a
-subband's coefficients two cycles after their last write (the subband that
-completes in the abort cycle, read by a beat 0 one cycle later), and the write
-is on the pin before that read in both grades. The decision store reads
-address 0 in the cycle after the abort, so its write of subband 0 has one
-cycle of margin. The update therefore never needs a bypass.
+Every subband 0 takes its history from a copy of word 0 beside the macro,
+which is loaded with every write of word 0 and replaces the read data in
+stage 2. A breaking beat 0 therefore needs no read of word 0. The aborted
+symbol's subband 0 can write word 0 in the cycle of the breaking beat 0 (ten
+cycles after the aborted symbol's beat 0), and the new subband 0 still sees
+that write. Without an abort, a word is next read more than 500 cycles after
+it was written. After an abort the next symbol can read a word one cycle after
+the aborted symbol's last write of it, and the macro has taken the write at
+the edge before the read in both grades, so port A and port B never address
+one word in one cycle. The update needs no other bypass.
 
 Speed grades
 ------------
@@ -399,12 +400,16 @@ the stage of the add, which adds no cycle.
 
 An abort squashes the same subbands in both grades. The abort cycle is the
 cycle in which the breaking beat is at the ports, or the second cycle without
-a beat (see :doc:`interface`). Exactly the subbands accepted in the nine
-cycles before the abort cycle are squashed, and they write neither store and
-give no ``out_valid``. The subband accepted ten cycles before the abort cycle
-completes and writes both stores. Its ``out_valid`` is high in the abort
-cycle itself in the 125 MHz grade and one cycle after the abort cycle in the
-7.2 ns grade.
+a beat (see :doc:`interface`). The aligner marks every stage that holds a
+subband of the running symbol, and an accepted beat 0 clears the mark of
+every older stage. An abort clears only the marked subbands, from the input
+register to the write stage and the output bank. Exactly the aborted symbol's
+subbands accepted in the nine cycles before the abort cycle are squashed, and
+they write neither store and give no ``out_valid``. A subband accepted ten
+cycles before the abort cycle completes and writes both stores, with its
+``out_valid`` high in the abort cycle itself in the 125 MHz grade and one
+cycle after it in the 7.2 ns grade. The abort touches no subband of an
+earlier symbol.
 
 Nothing but the latency differs at the ports and registers. The register map,
 the resets and their lengths, the beat rules, ``cfg_clk`` (20 ns), the shift

@@ -68,6 +68,33 @@ Test and scan
      - Chip integration times the block in ``func`` and ``shift``. The
        capture cycle is timed by sign-off only.
      - Views of the third mode, if the chip's test flow needs them.
+   * - Release 1.6's RTL has no formal proof against an earlier release. The
+       eqy proof against release 1.3's RTL and the netlist comparison with
+       release 1.4 run at commit ff36c6e only.
+     - Release 1.6 changes the function (the gain hold and the abort rules),
+       so neither comparison can pass. The new RTL is checked by the benches,
+       coverage and mutants of both grades.
+     - A proof of the new RTL with ``MODE`` bit 2 cut to 0 against a
+       reference that has release 1.6's abort rules.
+   * - The locked bench fills ``MODE``'s unused bits at random, so bit 2 is
+       set in about half of its symbols. Its workload run (seed 1), from
+       which sign-off estimates power, runs with ``MODE`` at 7, so the gain
+       lane's update is held for the whole workload.
+     - The locked bench predates the gain hold and cannot be edited. The
+       model predicts the hold, so the bench passes.
+     - A workload with bit 2 written as 0, in a revision of the locked bench.
+   * - The PN restart and the word-0 history of a breaking beat 0 are checked
+       through the model's sets only, not by checks of their own in the
+       directed bench.
+     - The model's set of each subband covers both, and a copy of the RTL
+       without the word-0 copy fails ``restart_symbol`` and
+       ``restart_write``.
+     - Checks of the PN sign and the stored history in the directed bench.
+   * - ``tb/run.sh`` with ``TB_BENCH`` takes the runs of every configuration
+       whose design file matches, so the 125 MHz directed bench also repeats
+       the four runs of ``signoff/condor_ce_eco_trial.toml``.
+     - The script reads every configuration in ``signoff/``.
+     - Reading the configuration that ``CONFIG`` names.
 
 Timing and extraction
 ---------------------
@@ -143,8 +170,8 @@ Layout and power
      - None needed while the drop stays this low.
    * - The core reset asserts synchronously, so ``core_clk`` must run while
        ``core_rst_n`` is low.
-     - The fix of review case R2-5 clears the outputs one cycle before the
-       pipeline.
+     - The fix of review case R2-5 blocks the output bank's gates one cycle
+       before the pipeline reset, and ``out_valid`` clears with that reset.
      - Stated in the integration notes. Nothing is planned.
    * - The global placer places the pins of a quarter-turned macro off by
        half the difference of its sides. For bank 0 this is 232 um, as
@@ -157,10 +184,10 @@ Layout and power
        see the offset.
      - A placer release that models turned macros.
    * - The register clock tree misses the port skew target of 0.10 ns in
-       both grades and the clock skew target of 0.30 ns in the 7.2 ns grade
-       (port skew 0.154 and 0.211 ns, clock skew 0.288 and 0.394 ns, release
-       1.5, ``make signoff`` on 313857d, ``runs/release_1.5.rst``; release
-       1.4: 0.160 and 0.201 ns, 0.278 and 0.372 ns).
+       both grades and the clock skew target of 0.30 ns in the 125 MHz grade
+       (port skew 0.133 and 0.114 ns, clock skew 0.310 and 0.281 ns, release
+       1.6, ``make signoff`` on f883685, ``runs/release_1.6.rst``; release
+       1.5: 0.154 and 0.211 ns, 0.288 and 0.394 ns).
      - The flow balances the tree on placement parasitics. The routed wires
        above the gates move each group by 0.107 ns on average with 0.036 ns
        of scatter, which no estimate tried matched. A clock trim on the
@@ -170,26 +197,16 @@ Layout and power
        spares beside each gate at the clock tree stage and switched in by the
        trim, or a second pass of the tree stage with each group's routed
        offset.
-   * - Three clock gates of the 125 MHz grade see up to 134.8 ps of slew at
-       their clock pins at the typical corner, over the target of 125 ps
-       (release 1.5, ``make clock-tree-report`` in ``make signoff`` on
-       313857d; the three, 134.0 to 134.8 ps, from a query of the typical
-       SPEF of the same layout; release 1.4: 129.8 ps). The flop pins, which
-       sign-off checks, read 113.2 ps.
-     - They share one register-tree leaf (``clkbuf_leaf_39_core_clk_tap``,
-       ``sg13g2_buf_4``), which the placement estimate kept under the leaf
-       slew limit.
-     - Upsizing register-tree leaves that drive gates, with the balance
-       step after it.
    * - ``repair_tie_fanout`` gives every load a tie cell of its own, with or
        without ``-max_fanout``.
      - The flow shares the ties in a step of its own
        (``flow/share_ties.tcl``), which the cell-class table and the sign-off
        fanout check cover.
      - None needed.
-   * - Seven kinds of spare are up to 10.3 um beyond the plan's distance of
-       about 200 um from some cells (worst ``xor2_1``, 210.3 um; release 1.5,
-       ``make spare-report`` in ``make signoff`` on 313857d, 125 MHz grade).
+   * - Six kinds of spare are up to 10.3 um beyond the plan's distance of
+       about 200 um from some cells in each grade (worst ``xor2_1``, 210.3
+       um; release 1.6, ``make spare-report`` in ``make signoff`` on
+       f883685).
      - The worst cells stand in two pockets: north-east of the decision macro
        (x about 240, y about 460 um) and along the west edge of the east
        macro (x about 2154, y 690 to 920 um), where the grid's column 8
@@ -218,14 +235,31 @@ Layout and power
        flip-flop's input at the end of a long Metal3 run
        (``runs/gain_hold.rst``), but no committed bad patch makes it fail.
      - A self-test patch with a long new net on one layer.
-   * - Before release 1.6 the ECO stage's held copy left out the router's
-       patch rectangles of the held wiring.
+   * - Until the gain hold ECO, the ECO stage's held copy left out the
+       router's patch rectangles of the held wiring.
      - The wire path iterator of the database does not return them; the
        release 1.5 trial's eight nets passed sign-off's routing check, but
        the first gain hold ECO at 7.2 ns made ten spacing violations and a
        short against them. The stage now reads them from the base's DEF.
      - A wire iterator in the database's Tcl interface that returns the
        patches.
+   * - The detailed router can leave wires of one net that meet only by
+       their shapes, which the extractor reads as separate parts. The
+       post-route ECO cuts such a tie net at its parts with a new tie cell
+       (one in release 1.6's 7.2 ns grade, ``eco_tie_0``), and stops on such
+       a net of any other driver.
+     - Routing the net again gave the same wires. The cause in the router's
+       or the extractor's handling of these wires was not found.
+     - A router or extractor release that joins such wires, or a repair of
+       the wire order that the extraction reads.
+   * - The ECO stage has not run on release 1.6's layout. Its trial patch
+       and the bad patches of its self-test name nets of release 1.5's
+       layout, so ``make eco-trial`` and ``make eco-metal-selftest`` run at
+       commit ff36c6e only.
+     - Release 1.6 is a new layout with new net names, and no change was
+       asked of it in the metal.
+     - A trial patch and self-test patches written against release 1.6's
+       netlists.
    * - The ECO stage's timing is on the flow's own extraction, not
        sign-off's.
      - The stage prints the slack through the patch's nets for the edit's
@@ -281,8 +315,13 @@ Hand-off views
        the path (5.046) enables them.
      - A flags key in the sign-off configuration.
 
-Gain hold ECO (release 1.6)
----------------------------
+Gain hold ECO on release 1.5's base
+-----------------------------------
+
+These entries concern the gain hold as a metal-only ECO on release 1.5's
+base, the patches in ``eco/`` and the two gain hold sign-off configurations,
+which run at commit ff36c6e outside the build and CI. In release 1.6 the gain
+hold is in the RTL of the new layout of both grades.
 
 .. list-table::
    :header-rows: 1
@@ -291,12 +330,11 @@ Gain hold ECO (release 1.6)
    * - Weakness
      - Reason
      - What would close it
-   * - Release 1.6 has not been built and signed off from a clean checkout;
-       its figures are those of pre-release runs on the existing base
-       builds (``runs/gain_hold.rst``).
-     - The whole ``make signoff`` with both ECOs takes about three hours
-       more than the time that was left.
-     - The release run: ``make signoff`` from a clean checkout and
+   * - The ECO layouts have not been built and signed off from a clean
+       checkout. Their figures are those of pre-release runs at ef1fdf4 on
+       the existing base builds (``runs/gain_hold.rst``).
+     - Release 1.6 is the new layout, so the ECO form is not released.
+     - A release run at ff36c6e: ``make signoff`` from a clean checkout and
        ``signoff run --release`` on the four configurations.
    * - The directed bench's hold cases have not been run on the ECO
        netlists.
@@ -348,8 +386,9 @@ Gain hold ECO (release 1.6)
    1.5 in ``runs/spares.rst`` and ``runs/release_1.5.rst``. From release 1.4
    to release 1.5 the grade had no weakness of its own: its top and update
    are the 125 MHz grade's files with the grade's parameters, and both grades
-   are mapped with the Liberty that sign-off times with. Release 1.6 adds the
-   entry below.
+   are mapped with the Liberty that sign-off times with. The gain hold ECO on
+   release 1.5's base adds the entry below, which does not concern release
+   1.6.
 
 .. list-table::
    :header-rows: 1

@@ -1,9 +1,11 @@
 Gain hold, metal-only ECO of both grades
 ========================================
 
-Release 1.6 adds ``MODE`` bit 2, the gain hold (``doc/interface.rst``,
-``doc/specification.rst``), to both grades in the metal and via layers alone,
-on each grade's release 1.5 base. The RTL, model and bench changes are the
+This record is of ``MODE`` bit 2, the gain hold (``doc/interface.rst``,
+``doc/specification.rst``), added to both grades in the metal and via layers
+alone, on each grade's release 1.5 base. That form was not released: release
+1.6 is a new layout with the gain hold in its RTL (``runs/release_1.6.rst``),
+and the ECO form runs at commit ff36c6e, outside ``make signoff`` and CI. The RTL, model and bench changes are the
 patches ``eco/gain_hold_rtl.patch``, ``eco/gain_hold_model.patch`` and
 ``eco/gain_hold_bench.patch``, applied to a copy by ``make
 gain-hold-sources``. The edits are ``eco/gain_hold_edits_125mhz.patch`` and
@@ -12,13 +14,11 @@ gain-hold-sources``. The edits are ``eco/gain_hold_edits_125mhz.patch`` and
 ``signoff/condor_ce_gain_hold.toml`` and ``signoff/condor_ce_7p2_gain_hold.toml``.
 
 The figures below are those of the pre-release runs on the working tree of
-commit ef1fdf4 (this commit's sources; ``build/`` holding each grade's
-release 1.5 base, byte-identical to the release 1.5 record by ``make
-base-checksums``): ``make gain-hold-eco`` at 7 threads per grade, both grades
-side by side, the full sign-off of each ECO configuration, and ``make
-gain-hold-reports``. Release 1.6 itself, the whole ``make signoff`` from a
-clean checkout and ``--release`` on the four configurations, has not been
-run.
+commit ef1fdf4 (``build/`` holding each grade's release 1.5 base,
+byte-identical to the release 1.5 record by ``make base-checksums``): ``make
+gain-hold-eco`` at 7 threads per grade, both grades side by side, the full
+sign-off of each ECO configuration, and ``make gain-hold-reports``. No
+release run of the ECO form was made.
 
 Derivation
 ----------

@@ -513,3 +513,53 @@ standard-cell area.
      - 0
      - 628,911 / 615,314
      - :doc:`gain_hold`
+   * - release 1.6 RTL, first layout: word-0 write forwarded into s1
+     - e2f683f
+     - detailed routing of both grades, stopped
+     - +0.046 / +0.115 (global route)
+     - 0
+     - +0.080 / +0.050 (fast, global route)
+     - 0
+     -
+     -
+     - :doc:`release_1.6`: 7.2 ns placement worst endpoint ``history_s1`` behind the forward mux (-0.381, ideal clocks); 125 MHz worst endpoint the decision macro's ``B_MEN`` behind the restart's port path at the clock tree and global route stages
+   * - release 1.6 RTL, forward moved to s2
+     - 2f6e136
+     - synthesis, stopped
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`release_1.6`: the port path to ``B_MEN`` remained, so the restart's read was replaced by a copy of word 0
+   * - release 1.6 RTL, copy of word 0, make signoff of both grades from an empty build
+     - 8c81221 (layout), 822ec88 (model and benches)
+     - sign-off of both grades, stopped in DRC
+     - +0.554 / +0.572 (flow's ECO stage)
+     - 0
+     - +0.071 / +0.100 (fast, flow's ECO stage)
+     - 0
+     - 0
+     -
+     - :doc:`release_1.6`: 7.2 ns ``parasitics`` FAIL, ``tie_low_0283_net`` extracted in two parts (routing and LVS PASS); every other finished group PASS in both grades
+   * - release 1.6 RTL, split tie net rerouted in the post-route ECO
+     - 0d9ea9d
+     - ECO stage of the 7.2 ns grade, failed
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`release_1.6`: the reroute gave the same wires, and the stage stopped on ``tie_low_0283_net`` still split in its final extraction
+   * - release 1.6, make signoff from the ECO stage on, --record and --release of both grades
+     - f883685
+     - final, views, sign-off of both grades
+     - +0.503 / +0.572 (sign-off)
+     - 0
+     - +0.068 / +0.092 (fast, sign-off)
+     - 0
+     - 0
+     - 625,984 / 619,959
+     - :doc:`release_1.6`: 125 MHz ``record`` FAIL before ``--record`` (power and excepted endpoints moved); ``--release`` SIGNOFF PASS in both grades
