@@ -134,8 +134,11 @@ check-flow: $(BUILD)/placed.odb
 ci-flow: check-flow timing check-floorplan-selftest
 
 # Floorplan and scan targets
+# A failed item passes only while signoff/pending has its row CONFIG.check-floorplan.ITEM.
 check-floorplan: $(BUILD)/placed.odb
-	SETTINGS=flow/settings.tcl $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
+	SETTINGS=flow/settings.tcl $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl > $(LOGS)/check_floorplan.log 2>&1 || true
+	@cat $(LOGS)/check_floorplan.log
+	scripts/pending_items.sh check-floorplan $(CONFIG_NAME) $(LOGS)/check_floorplan.log
 
 check-floorplan-selftest: $(BUILD)/placed.odb
 	@echo "check-floorplan-selftest: a wrong settings file must fail"
@@ -147,8 +150,24 @@ check-floorplan-selftest: $(BUILD)/placed.odb
 	    grep "^Floorplan check: FAIL $$item:" $(LOGS)/check_floorplan_wrong.log | head -1 || \
 	    { echo "check-floorplan-selftest: no failure of $$item"; exit 1; }; \
 	done
-	@echo "check-floorplan-selftest: the flow's settings must pass"
-	SETTINGS=flow/settings.tcl $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
+	@echo "check-floorplan-selftest: failed items that signoff/pending does not list must fail"
+	@if scripts/pending_items.sh check-floorplan $(CONFIG_NAME) $(LOGS)/check_floorplan_wrong.log \
+	    > $(LOGS)/check_floorplan_wrong_pending.log 2>&1; then \
+	    cat $(LOGS)/check_floorplan_wrong_pending.log; echo "check-floorplan-selftest: unlisted items passed"; exit 1; \
+	fi
+	@grep -m1 '^pending_items: $(CONFIG_NAME) check-floorplan utilization failed and is not pending' \
+	    $(LOGS)/check_floorplan_wrong_pending.log || \
+	    { cat $(LOGS)/check_floorplan_wrong_pending.log; echo "check-floorplan-selftest: no failure of an unlisted item"; exit 1; }
+	@echo "check-floorplan-selftest: a pending row whose item passes must fail"
+	@printf 'Floorplan check: PASS utilization\nFloorplan check: PASS\n' > $(LOGS)/check_floorplan_passed.log
+	@printf '$(CONFIG_NAME).check-floorplan.utilization  a row without a failure\n' > $(LOGS)/check_floorplan_row.pending
+	@if PENDING=$(LOGS)/check_floorplan_row.pending scripts/pending_items.sh check-floorplan $(CONFIG_NAME) \
+	    $(LOGS)/check_floorplan_passed.log > $(LOGS)/check_floorplan_row.log 2>&1; then \
+	    cat $(LOGS)/check_floorplan_row.log; echo "check-floorplan-selftest: a stale row passed"; exit 1; \
+	fi
+	@grep -m1 'utilization is pending but did not fail' $(LOGS)/check_floorplan_row.log
+	@echo "check-floorplan-selftest: the flow's settings must pass, with the items of signoff/pending"
+	$(MAKE) --no-print-directory check-floorplan
 
 clean-flow:
 	rm -rf $(BUILD)

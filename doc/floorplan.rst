@@ -217,8 +217,9 @@ Scan
 ----
 
 Every flop is a scan flop. Chains are stitched by placement after global
-placement: seven chains of 657 to 659 flops on ``core_clk`` and one of 92 flops
-on ``cfg_clk``, so no chain crosses a clock domain. No chain ends on the first
+placement: seven chains on ``core_clk`` (six of 663 flops and one of 657 in the
+125 MHz grade, six of 671 and one of 666 in the 7.2 ns grade) and one of 92
+flops on ``cfg_clk``, so no chain crosses a clock domain. No chain ends on the first
 stage of a synchronizer.
 
 Spare cells

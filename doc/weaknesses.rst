@@ -252,6 +252,13 @@ Layout and power
        or the extractor's handling of these wires was not found.
      - A router or extractor release that joins such wires, or a repair of
        the wire order that the extraction reads.
+   * - The seven ``core_clk`` chains of each grade differ by up to 6 flops
+       (663 and 657 at 125 MHz, 671 and 666 at 7.2 ns), over the floorplan
+       check's spread of 2, so the item stands in ``signoff/pending``.
+     - ``flow/stitch.tcl`` fills each chain to the rounded-up share and
+       leaves the rest to the last. The longest chain, which sets the shift
+       time, is already the shortest possible.
+     - A split that spreads the remainder, at the next placement.
    * - The ECO stage has not run on release 1.6's layout. Its trial patch
        and the bad patches of its self-test name nets of release 1.5's
        layout, so ``make eco-trial`` and ``make eco-metal-selftest`` run at

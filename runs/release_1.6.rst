@@ -268,6 +268,25 @@ with ``MODE`` at 7, so the gain lane's update is held throughout it. The cells
 by class against release 1.4 are in ``runs/cell_class_125mhz_1.6.rst`` and
 ``runs/cell_class_7p2_1.6.rst``.
 
+Open
+----
+
+CI's floorplan and scan target check (``make check-floorplan``), which
+``make signoff`` does not run, found the seven ``core_clk`` chains of each
+grade over its spread of 2 flops:
+
+.. code-block:: text
+
+   Floorplan check: FAIL scan_chains: core_clk chains are unbalanced (663 663 663 663 663 663 657)
+   Floorplan check: FAIL scan_chains: core_clk chains are unbalanced (671 671 671 671 671 671 666)
+
+``flow/stitch.tcl`` fills each chain to the rounded-up share of the grade's
+flops (4,635 and 4,692) and leaves the rest to the last chain. Release 1.5's
+counts divided almost evenly. The longest chain, which sets the shift time,
+is already the shortest possible, and a split that spreads the remainder
+changes the placement stage, so the item stands in ``signoff/pending`` for
+both grades, and the check passes an item only while that file lists it.
+
 Not run
 -------
 

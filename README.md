@@ -89,8 +89,10 @@ signoff`; release 1.5's figures in brackets are from its run on 313857d. The
 power on the sustained workload is that of the locked bench's workload, which
 runs with the gain hold set (`doc/weaknesses.rst`). Figures marked "estimate"
 rest on the kit's SRAM Liberty, whose macro power is a typical table, and on
-activity from a simulation without cell delays. No check is open, so there is
-no `signoff/pending`. The known weaknesses of the block, its checks and its
+activity from a simulation without cell delays. No check of `signoff` is open.
+One own check is: the spread of the scan chains in both grades, which CI's
+floorplan and scan target check finds over its 2 flops (6 and 5), is listed in
+`signoff/pending`. The known weaknesses of the block, its checks and its
 flow are listed, each with its reason and what would close it, in
 `doc/weaknesses.rst`.
 
@@ -385,7 +387,7 @@ folder outside the checkout if you want results to survive a clean clone.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command, for both grades side by side: bench, mutants and coverage under `signoff`, the latency against the specification's table, the flow through global placement with its checks, `signoff --early` on the placed database, the floorplan and scan target check, scan shift and four-state |
+| `make ci` | the test command, for both grades side by side: bench, mutants and coverage under `signoff`, the latency against the specification's table, the flow through global placement with its checks, `signoff --early` on the placed database, the floorplan and scan target check (an item that fails passes only while `signoff/pending` lists it), scan shift and four-state |
 | `tb/run.sh [NAME]` | builds the testbench with Verilator, assertions on, and runs every bench run, or those matching NAME (`TB_OUT`, `TB_RTL`, `VERILATOR`, `TB_VERILATOR_ARGS` and `TB_PLUSARGS` change the folder, RTL, tool, build and runs; `TB_BENCH=condor_ce_directed_tb` builds the directed testbench of the configuration's `[[extra_bench]]` instead) |
 | `make place` | synthesis, floorplan, scan replacement, power grid, placement and scan stitching |
 | `make final` | clock tree, routing, fill, final database, netlist, DEF and GDS |
