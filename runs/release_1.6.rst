@@ -152,7 +152,8 @@ Checksums
 A later ECO's base is release 1.6's layout of its grade, and is held to these
 (``make eco-trial ECO_BASE_SHA256=FILE``; the same lines are in
 ``runs/release_1.6_125mhz.sha256`` and ``runs/release_1.6_7p2.sha256``,
-written with ``sha256sum`` in each grade's build folder of this run).
+written with ``sha256sum`` in each grade's build folder of this run, and
+matched by a rebuild from an empty build, below).
 
 .. code-block:: text
 
@@ -292,7 +293,11 @@ Not run
 
 ``make signoff`` was not run from an empty build at the release's own commit:
 the stages through routing ran at 8c81221, whose inputs to those stages are
-those of the release. No ATPG was run. The ECO stage's trial and self-test
+those of the release. A rebuild of both layouts from an empty build at
+7889bf2 (``make build/condor_ce/final.gds`` at 8 threads and the 7.2 ns
+grade's at 7, side by side) gave ``final.def``, ``final.gds`` and ``final.v``
+byte-identical to the checksums above in both grades; the sign-off runs were
+not repeated on it. No ATPG was run. The ECO stage's trial and self-test
 name nets of release 1.5's layout and were not run on these layouts; they run
 at ff36c6e. The views of ``capture`` were not written, as in release 1.5. The
 gain hold ECO on release 1.5's base (``runs/gain_hold.rst``) was not built

@@ -20,7 +20,8 @@ rebuilt both grades to GDS (8c81221 through routing, f883685 from the
 post-route ECO on, with the same inputs to the earlier stages), wrote their
 views and passed the own checks; `signoff run ... --release` then gave SIGNOFF
 PASS with nothing open for each grade (`runs/release_1.6.rst`, which also
-says where the run departed from a single `make signoff`).
+says where the run departed from a single `make signoff`). A rebuild from an
+empty build at 7889bf2 gave both layouts byte for byte.
 Release 1.5's layout has neither change. The gain hold as a metal-only ECO on
 release 1.5's base (`eco/`, `doc/eco.rst`), the ECO trial and the ECO stage's
 self-test run at commit ff36c6e, outside `make signoff` and CI.
