@@ -125,18 +125,21 @@ proc free_scan_output {bterm} {
 }
 
 # Split each clock's order into balanced chains and wire them
+# Each chain takes its share of the flops that are left, rounded up, so that the chains of a clock differ by one flop,
+# or by two where a synchronizer pair, which stays whole, ends a chain.
 set report [open $build_dir/reports/scan_chains.rpt w]
 set chain 0
 dict for {clock count} $scan_chains {
     set units [stripe_order [dict get $flops_by_clock $clock]]
-    set total [llength [dict get $flops_by_clock $clock]]
-    set target [expr {int(ceil(double($total) / $count))}]
+    set remaining [llength [dict get $flops_by_clock $clock]]
     for {set index 0} {$index < $count} {incr index} {
+        set target [expr {($remaining + $count - $index - 1) / ($count - $index)}]
         set members {}
         while {[llength $units] && ([llength $members] < $target || $index == $count - 1)} {
             lappend members {*}[lindex $units 0]
             set units [lrange $units 1 end]
         }
+        set remaining [expr {$remaining - [llength $members]}]
         if {![llength $members]} {
             error "Stitch: $clock has too few flops for $count chains"
         }

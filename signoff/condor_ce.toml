@@ -33,3 +33,8 @@ plusargs = ["+test=init_sweep +seed=1", "+test=abort_write +seed=2", "+test=step
             "+test=hold_boundary +seed=6 +cfg_phase_ns=4.6", "+test=hold_notch +seed=7", "+test=hold_enables +seed=8",
             "+test=hold_reset +seed=9", "+test=hold_registers +seed=10 +cfg_period_ns=19.4",
             "+test=squash_tail +seed=11", "+test=restart_symbol +seed=12", "+test=restart_write +seed=13"]
+
+# Release target: sign-off's clock skew at most 0.30 ns
+[[goal]]
+figure = "clock_skew_ns"
+max = 0.30
