@@ -147,3 +147,62 @@ proc global_connect_inst {inst} {
         if {$name eq "VSS"} { $iterm connect [[ord::get_db_block] findNet VSS] }
     }
 }
+
+# The driver instance of a pin's net
+proc net_driver {iterm} {
+    foreach candidate [[$iterm getNet] getITerms] {
+        if {[$candidate isOutputSignal]} { return [$candidate getInst] }
+    }
+    return ""
+}
+
+# The cells that the fine trim may swap for a group: its last chain stage and the one buffer that its gate drives
+proc trim_cells {group} {
+    global group_anchor
+    lassign [dict get $group_anchor $group] loads near
+    set last [net_driver [lindex $loads 0]]
+    if {$last eq "" || ![string match clkdelay_* [$last getName]]} { set last "" }
+    set root ""
+    if {[is_clock_gate $near]} {
+        set below [clock_loads [[$near findITerm GCLK] getNet]]
+        if {[llength $below] == 1 && [[[lindex $below 0] getInst] findITerm X] ne "NULL"} {
+            set root [[lindex $below 0] getInst]
+        }
+    }
+    return [list $last $root]
+}
+
+# Apply a trim option {stage last_cell root_cell} to a group
+# Returns the steps that undo it, or "none" if the group lacks a cell that the option swaps. A stage is one more
+# chain buffer at the head of the group's chain.
+proc apply_trim {group option} {
+    global group_anchor chains clock_balance_cell
+    lassign $option stage last_cell root_cell
+    lassign [trim_cells $group] last root
+    if {($root_cell ne "" && $root eq "") || ($last_cell ne "" && !$stage && $last eq "")} { return none }
+    set steps {}
+    if {$stage} {
+        lassign [dict get $group_anchor $group] loads near
+        set chain [expr {[dict exists $chains $group] ? [dict get $chains $group] : {}}]
+        if {[llength $chain]} { set loads [list [[lindex $chain end] findITerm A]] }
+        lappend steps [list stage [insert_clock_buffer $loads $near $clock_balance_cell] {}]
+        lassign [trim_cells $group] last root
+    }
+    foreach inst [list $last $root] cell [list $last_cell $root_cell] {
+        if {$cell eq ""} continue
+        lappend steps [list swap $inst [[$inst getMaster] getName]]
+        $inst swapMaster [[ord::get_db] findMaster $cell]
+    }
+    return $steps
+}
+
+proc undo_trim {steps} {
+    foreach step [lreverse $steps] {
+        lassign $step kind inst cell
+        if {$kind eq "stage"} {
+            remove_clock_buffer $inst
+        } else {
+            $inst swapMaster [[ord::get_db] findMaster $cell]
+        }
+    }
+}

@@ -339,6 +339,71 @@ foreach entry [lrange [lsort -real -increasing -index 2 $group_lates] 0 4] {
 }
 print_balance "after delay chains"
 
+# Trim each group in fine steps
+# Each group is brought as late as the tree's latest flop allows, so that the earliest flops rise towards it. The chain
+# cells are legalized first, since their moves changed the arrivals by up to 0.03 ns. Every option, a combination of
+# one more chain stage and the listed cells, is timed on every group at once, since a group's cells load only its own
+# branch, and each group keeps the option that leaves its earliest flop latest without taking its latest flop more
+# than the allowance past the tree's latest flop.
+detailed_placement
+estimate_parasitics -placement
+walk_register_tree
+set trim_aim 0.0
+set trim_best [dict create]
+dict for {group pins} $group_flops {
+    set trim_aim [expr {max($trim_aim, [latest $pins])}]
+    dict set trim_best $group [list {} [earliest $pins]]
+}
+set trim_limit [expr {$trim_aim + $clock_trim_allowance}]
+set trim_options {}
+foreach stage {0 1} {
+    foreach last_cell [concat {{}} $clock_trim_last_cells] {
+        foreach root_cell [concat {{}} $clock_trim_root_cells] {
+            if {$stage || $last_cell ne "" || $root_cell ne ""} {
+                lappend trim_options [list $stage $last_cell $root_cell]
+            }
+        }
+    }
+}
+foreach option $trim_options {
+    set undo {}
+    set applied {}
+    dict for {group pins} $group_flops {
+        set steps [apply_trim $group $option]
+        if {$steps eq "none"} continue
+        lappend applied $group
+        lappend undo $steps
+    }
+    estimate_parasitics -placement
+    foreach group $applied {
+        set pins [dict get $group_flops $group]
+        if {[latest $pins] > $trim_limit} continue
+        set early [earliest $pins]
+        if {$early > [lindex [dict get $trim_best $group] 1]} {
+            dict set trim_best $group [list $option $early]
+        }
+    }
+    foreach steps [lreverse $undo] { undo_trim $steps }
+    puts [format "Clock balance: trim option %-40s timed on %d groups" [join $option /] [llength $applied]]
+}
+set trimmed [dict create]
+dict for {group best} $trim_best {
+    lassign $best option early
+    if {![llength $option]} continue
+    foreach step [apply_trim $group $option] {
+        lassign $step kind inst cell
+        if {$kind eq "stage"} {
+            dict lappend chains $group $inst
+            dict incr trimmed stage
+        } else {
+            dict incr trimmed [[$inst getMaster] getName]
+        }
+    }
+}
+estimate_parasitics -placement
+puts [format "Clock balance: fine trim up to %.3f ns; %s" $trim_limit [expr {[dict size $trimmed] ? $trimmed : "nothing changed"}]]
+print_balance "after fine trim"
+
 # Legalize the trunk and the tree
 global_connect
 detailed_placement

@@ -147,6 +147,16 @@ set clock_balance_cell sg13g2_buf_1
 set clock_balance_ceiling 2.30
 set clock_balance_step 0.09
 set clock_balance_rounds 9
+# Fine trim after the chains
+# The chains leave each group up to a step under the latest flop. Each group then takes the option that raises its
+# earliest flop most without taking its latest flop more than the allowance past the latest flop of the tree: one more
+# chain stage, its last chain stage as sg13g2_buf_4 (about 0.03 ns later than sg13g2_buf_1, from its larger input), and
+# the buffer that its gate drives as sg13g2_buf_16 or sg13g2_buf_4 (about 0.03 and 0.05 ns later than sg13g2_buf_8),
+# alone or together. The steps were measured on release 1.6's 125 MHz clock tree stage, where sg13g2_buf_2 under a gate
+# added 0.12 ns but up to 0.39 ns with slow slews, and is therefore not listed.
+set clock_trim_allowance 0.01
+set clock_trim_last_cells {sg13g2_buf_4}
+set clock_trim_root_cells {sg13g2_buf_16 sg13g2_buf_4}
 # Clusters of at most 8, the Liberty fanout limit that sign-off applies to clocks
 set cluster_size 8
 set cluster_diameter 60
