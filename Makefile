@@ -27,6 +27,8 @@ export PLACEMENT_RC
 FUNC_SDC = constraints/condor_ce_func.sdc $(if $(GRADE),constraints/$(CONFIG_NAME)_func.sdc)
 SDC_FILES = $(FUNC_SDC) constraints/condor_ce_shift.sdc $(if $(GRADE),constraints/$(CONFIG_NAME)_shift.sdc)
 LOGS = $(BUILD)/logs
+# Routed clock offsets that the clock tree stage balances with (flow/layout_settings.tcl, make clock-offsets)
+CLOCK_OFFSETS = flow/clock_offsets_$(if $(GRADE),$(GRADE),125mhz).tsv
 
 # Reports of a metal-only ECO's database
 # REPORT_ODB names the database that the insertion, spare and cell class reports read in place of the flow's, and no
@@ -261,7 +263,7 @@ route: $(BUILD)/routed.odb
 eco: $(BUILD)/eco.odb
 final: $(BUILD)/final.gds
 
-$(BUILD)/cts.stamp: $(BUILD)/placed.odb flow/cts.tcl flow/clock_balance.tcl $(LAYOUT_SETTINGS) $(FLOW_SETTINGS) $(SDC_FILES) FORCE
+$(BUILD)/cts.stamp: $(BUILD)/placed.odb flow/cts.tcl flow/clock_balance.tcl $(CLOCK_OFFSETS) $(LAYOUT_SETTINGS) $(FLOW_SETTINGS) $(SDC_FILES) FORCE
 	$(stamp)
 
 $(BUILD)/cts.odb: $(BUILD)/cts.stamp
@@ -656,6 +658,22 @@ clock-tree-report-selftest: $(BUILD)/placed.odb $(BUILD)/final.gds
 	@echo "clock-tree-report-selftest: the final database must pass"
 	ODB=$(BUILD)/final.odb SIGNOFF_DIR=$(SIGNOFF_DIR) REPORT=$(BUILD)/reports/clock_tree.rpt \
 	    $(OPENROAD) -exit -no_init -threads $(THREADS) scripts/clock_tree_report.tcl 2>&1 | tee $(LOGS)/clock_tree_report.log
+
+# Routed clock offsets of this build's balance groups
+# The clock tree stage balances with the grade's table in flow/ (CLOCK_OFFSETS). This writes a new table from the
+# build's clock tree stage and routed layout into reports/; copying it over the committed one changes the next layout.
+.PHONY: clock-offsets
+
+clock-offsets: $(BUILD)/cts.odb $(BUILD)/eco.odb
+	@mkdir -p $(LOGS)
+	KIND=estimate ODB=$(BUILD)/cts.odb OUT=$(BUILD)/reports/clock_arrivals_estimate.txt \
+	    $(OPENROAD) -exit -no_init -threads $(THREADS) scripts/clock_arrivals.tcl 2>&1 | tee $(LOGS)/clock_arrivals_estimate.log
+	KIND=routed ODB=$(BUILD)/eco.odb SPEF=$(BUILD)/eco_slow.spef OUT=$(BUILD)/reports/clock_arrivals_routed.txt \
+	    $(OPENROAD) -exit -no_init -threads $(THREADS) scripts/clock_arrivals.tcl 2>&1 | tee $(LOGS)/clock_arrivals_routed.log
+	python3 scripts/clock_offsets.py $(BUILD)/reports/clock_arrivals_estimate.txt $(BUILD)/reports/clock_arrivals_routed.txt \
+	    "clock tree stage (cts.odb) and post-route ECO (eco.odb, eco_slow.spef) of $(CONFIG_NAME) at $$(git rev-parse --short HEAD), $(THREADS) threads" \
+	    > $(BUILD)/reports/clock_offsets.tsv
+	@echo "clock-offsets: wrote $(BUILD)/reports/clock_offsets.tsv"
 
 # Clock insertion on sign-off's layout and parasitics
 .PHONY: insertion-signoff insertion-signoff-selftest

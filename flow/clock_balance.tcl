@@ -206,3 +206,74 @@ proc undo_trim {steps} {
         }
     }
 }
+
+# The cell area that a trim's steps add, in um2
+proc trim_area {steps} {
+    set area 0.0
+    foreach step $steps {
+        lassign $step kind inst cell
+        set master [$inst getMaster]
+        set added [expr {[$master getWidth] * [$master getHeight] / 1e6}]
+        if {$kind eq "swap"} {
+            set old [[ord::get_db] findMaster $cell]
+            set added [expr {$added - [$old getWidth] * [$old getHeight] / 1e6}]
+        }
+        set area [expr {$area + $added}]
+    }
+    return $area
+}
+
+# Read a table of routed clock offsets (scripts/clock_offsets.py): a group and its offset in ns on each line
+# A group missing from the table takes the table's mean offset.
+proc read_clock_offsets {path} {
+    global clock_offset_default
+    if {![file readable $path]} { error "Clock balance: cannot read the clock offsets $path" }
+    set handle [open $path]
+    set offsets [dict create]
+    foreach line [split [read $handle] \n] {
+        if {$line eq "" || [string index $line 0] eq "#"} continue
+        set fields [split $line \t]
+        if {[llength $fields] != 2 || ![string is double -strict [lindex $fields 1]]} {
+            error "Clock balance: unparsed line in $path: $line"
+        }
+        dict set offsets [lindex $fields 0] [lindex $fields 1]
+    }
+    close $handle
+    if {![dict size $offsets]} { error "Clock balance: no offsets in $path" }
+    set clock_offset_default [expr {[tcl::mathop::+ {*}[dict values $offsets]] / [dict size $offsets]}]
+    puts [format "Clock balance: %d routed offsets from %s, mean %.3f ns" [dict size $offsets] $path $clock_offset_default]
+    return $offsets
+}
+
+proc group_offset {group} {
+    global clock_offsets clock_offset_default
+    if {[dict exists $clock_offsets $group]} { return [dict get $clock_offsets $group] }
+    return $clock_offset_default
+}
+
+proc routed_latest {group} {
+    global group_flops
+    return [expr {[latest [dict get $group_flops $group]] + [group_offset $group]}]
+}
+
+proc routed_earliest {group} {
+    global group_flops
+    return [expr {[earliest [dict get $group_flops $group]] + [group_offset $group]}]
+}
+
+proc print_routed_balance {label} {
+    global group_flops clock_offsets
+    walk_register_tree
+    set low {}
+    set high {}
+    set missing 0
+    dict for {group pins} $group_flops {
+        lappend low [routed_earliest $group]
+        lappend high [routed_latest $group]
+        if {![dict exists $clock_offsets $group]} { incr missing }
+    }
+    set low [tcl::mathfunc::min {*}$low]
+    set high [tcl::mathfunc::max {*}$high]
+    puts [format "Clock balance: routed estimate %-20s %.3f to %.3f ns, spread %.3f ns, %d groups without an offset" \
+        $label $low $high [expr {$high - $low}] $missing]
+}

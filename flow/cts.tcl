@@ -211,9 +211,9 @@ puts "Clock tree: $macro_drivers macro branch leaves made $macro_leaf_buffer"
 # The builder balanced the tree with its root cell at every leaf, so resizing the leaves slowed each gate's subtree by
 # its own amount, and its delay buffers now hold back subtrees that have become late. Each round below times the flops
 # at the slow corner on placement parasitics. Delay buffers with a flop above the ceiling below them are removed from
-# the top down, leaves of flops still above it are upsized, and every group of flops that ends a step or more under
-# the latest group gets a chain of small buffers ahead of its gate, or ahead of the flop where the register tree clocks
-# it with no gate.
+# the top down and leaves of flops still above it are upsized. Every group of flops whose routed arrival, the estimate
+# plus the group's routed offset, starts more than the window under the latest group then gets a chain of small
+# buffers ahead of its gate, or ahead of the flop where the register tree clocks it with no gate, and a fine trim.
 source flow/clock_balance.tcl
 
 # Time the tree from the port, as the insertion limits are given
@@ -268,19 +268,25 @@ estimate_parasitics -placement
 puts "Clock balance: $upsized_leaves leaves of flops later than $clock_balance_ceiling ns upsized"
 print_balance "after leaf upsizing"
 
-# Aim the chains at the latest group
-# Groups that neither removal nor upsizing brought under the ceiling set the level for the others.
+# Set the window of routed arrival
+# Each group's arrival is read as the routed layout will give it: the placement estimate plus the group's routed offset
+# from the grade's table (clock_offsets_file). The latest group, which removal and upsizing could bring no lower,
+# sets the top of the window, and the groups whose earliest flop lies under its floor are delayed.
+set clock_offsets [read_clock_offsets $clock_offsets_file]
 walk_register_tree
-set chain_ceiling $clock_balance_ceiling
+set chain_ceiling 0.0
 dict for {group pins} $group_flops {
-    set chain_ceiling [expr {max($chain_ceiling, [latest $pins])}]
+    set chain_ceiling [expr {max($chain_ceiling, [routed_latest $group])}]
 }
-puts [format "Clock balance: chains aim at %.3f ns" $chain_ceiling]
+set chain_floor [expr {$chain_ceiling - $clock_balance_window}]
+puts [format "Clock balance: routed window %.3f to %.3f ns" $chain_floor $chain_ceiling]
+print_routed_balance "before the chains"
 
 # Delay the early groups
 # A chain of small buffers goes ahead of each gate clock pin or ungated flop, beside it. Each round adds one buffer to
-# every group that a step more still leaves under the ceiling, and takes one out of every group above it. A group's
-# step is what its last buffer added when timed, and the last round only takes buffers out.
+# every group whose earliest flop lies under the floor, if a step more leaves its latest flop under the ceiling, and
+# takes one out of every group above the ceiling. A group's step is what its last buffer added when timed, and the
+# last round only takes buffers out.
 set chains [dict create]
 set last_step [dict create]
 set before_step [dict create]
@@ -290,7 +296,7 @@ for {set round 0} {$round < $clock_balance_rounds} {incr round} {
     set taken 0
     set last_round [expr {$round == $clock_balance_rounds - 1}]
     dict for {group pins} $group_flops {
-        set late [latest $pins]
+        set late [routed_latest $group]
         set chain [expr {[dict exists $chains $group] ? [dict get $chains $group] : {}}]
         if {[dict exists $before_step $group]} {
             dict set last_step $group [expr {$late - [dict get $before_step $group]}]
@@ -304,7 +310,7 @@ for {set round 0} {$round < $clock_balance_rounds} {incr round} {
             }
             continue
         }
-        if {$last_round} continue
+        if {$last_round || [routed_earliest $group] >= $chain_floor} continue
         set step $clock_balance_step
         lassign [dict get $group_anchor $group] loads near
         if {[llength $chain]} {
@@ -325,36 +331,27 @@ for {set round 0} {$round < $clock_balance_rounds} {incr round} {
 set chain_cells 0
 dict for {group chain} $chains { incr chain_cells [llength $chain] }
 puts "Clock balance: $chain_cells buffers in chains ahead of [llength [lsearch -all -not [lmap chain [dict values $chains] {llength $chain}] 0]] groups"
-walk_register_tree
-set group_lates {}
-dict for {group pins} $group_flops {
-    set length [expr {[dict exists $chains $group] ? [llength [dict get $chains $group]] : 0}]
-    lappend group_lates [list $group [latest $pins] [earliest $pins] $length]
-}
-foreach entry [lrange [lsort -real -decreasing -index 1 $group_lates] 0 4] {
-    puts [format "Clock balance: late group %-60s %.3f to %.3f ns, chain of %d" [lindex $entry 0] [lindex $entry 2] [lindex $entry 1] [lindex $entry 3]]
-}
-foreach entry [lrange [lsort -real -increasing -index 2 $group_lates] 0 4] {
-    puts [format "Clock balance: early group %-59s %.3f to %.3f ns, chain of %d" [lindex $entry 0] [lindex $entry 2] [lindex $entry 1] [lindex $entry 3]]
-}
+print_routed_balance "after the chains"
 print_balance "after delay chains"
 
-# Trim each group in fine steps
-# Each group is brought as late as the tree's latest flop allows, so that the earliest flops rise towards it. The chain
-# cells are legalized first, since their moves changed the arrivals by up to 0.03 ns. Every option, a combination of
-# one more chain stage and the listed cells, is timed on every group at once, since a group's cells load only its own
-# branch, and each group keeps the option that leaves its earliest flop latest without taking its latest flop more
-# than the allowance past the tree's latest flop.
+# Trim the groups still under the floor in fine steps
+# The chain cells are legalized first, since their moves changed the arrivals by up to 0.03 ns. Every option, a
+# combination of one more chain stage and the listed cells, is timed on every such group at once, since a group's cells
+# load only its own branch. An option counts only if it leaves the group's latest flop within the allowance of the
+# ceiling. A group keeps the option that brings its earliest flop over the floor with the least added cell area, which
+# stands for the power of its clock pins and cells, or, where none does, the one that raises its earliest flop most,
+# the least area again deciding among those within the tolerance.
 detailed_placement
 estimate_parasitics -placement
 walk_register_tree
-set trim_aim 0.0
-set trim_best [dict create]
+set trim_limit [expr {$chain_ceiling + $clock_trim_allowance}]
+set trim_groups {}
+set trim_results [dict create]
 dict for {group pins} $group_flops {
-    set trim_aim [expr {max($trim_aim, [latest $pins])}]
-    dict set trim_best $group [list {} [earliest $pins]]
+    if {[routed_earliest $group] >= $chain_floor} continue
+    lappend trim_groups $group
+    dict set trim_results $group [list [list {} [routed_earliest $group] 0.0]]
 }
-set trim_limit [expr {$trim_aim + $clock_trim_allowance}]
 set trim_options {}
 foreach stage {0 1} {
     foreach last_cell [concat {{}} $clock_trim_last_cells] {
@@ -368,27 +365,33 @@ foreach stage {0 1} {
 foreach option $trim_options {
     set undo {}
     set applied {}
-    dict for {group pins} $group_flops {
+    foreach group $trim_groups {
         set steps [apply_trim $group $option]
         if {$steps eq "none"} continue
         lappend applied $group
         lappend undo $steps
     }
     estimate_parasitics -placement
-    foreach group $applied {
-        set pins [dict get $group_flops $group]
-        if {[latest $pins] > $trim_limit} continue
-        set early [earliest $pins]
-        if {$early > [lindex [dict get $trim_best $group] 1]} {
-            dict set trim_best $group [list $option $early]
-        }
+    foreach group $applied steps $undo {
+        if {[routed_latest $group] > $trim_limit} continue
+        dict lappend trim_results $group [list $option [routed_earliest $group] [trim_area $steps]]
     }
     foreach steps [lreverse $undo] { undo_trim $steps }
     puts [format "Clock balance: trim option %-40s timed on %d groups" [join $option /] [llength $applied]]
 }
 set trimmed [dict create]
-dict for {group best} $trim_best {
-    lassign $best option early
+dict for {group results} $trim_results {
+    set reaching {}
+    foreach result $results {
+        if {[lindex $result 1] >= $chain_floor} { lappend reaching $result }
+    }
+    if {![llength $reaching]} {
+        set best [tcl::mathfunc::max {*}[lmap result $results {lindex $result 1}]]
+        foreach result $results {
+            if {[lindex $result 1] >= $best - $clock_trim_tolerance} { lappend reaching $result }
+        }
+    }
+    set option [lindex [lsort -real -index 2 $reaching] 0 0]
     if {![llength $option]} continue
     foreach step [apply_trim $group $option] {
         lassign $step kind inst cell
@@ -401,7 +404,9 @@ dict for {group best} $trim_best {
     }
 }
 estimate_parasitics -placement
-puts [format "Clock balance: fine trim up to %.3f ns; %s" $trim_limit [expr {[dict size $trimmed] ? $trimmed : "nothing changed"}]]
+puts [format "Clock balance: fine trim of %d groups under %.3f ns; %s" [llength $trim_groups] $chain_floor \
+    [expr {[dict size $trimmed] ? $trimmed : "nothing changed"}]]
+print_routed_balance "after the trim"
 print_balance "after fine trim"
 
 # Legalize the trunk and the tree

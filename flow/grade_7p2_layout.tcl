@@ -10,3 +10,6 @@ set macro_root_delay {}
 # against +0.071 ns), because the input budget counts from the mean register arrival that each finds on its own
 # parasitics. The larger margin covers that difference.
 set eco_hold_margin 0.10
+
+# Routed clock offsets of the grade's balance groups (flow/layout_settings.tcl)
+set clock_offsets_file flow/clock_offsets_7p2.tsv

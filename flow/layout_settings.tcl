@@ -139,22 +139,29 @@ set clock_tree_options {-dont_use_dummy_load}
 set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 # Balance after the leaf resizing
 # Flops are brought under the ceiling at the slow corner on placement parasitics by removing the builder's delay buffers
-# above late flops, and early groups get chains of the smallest buffer up to the latest group. One sg13g2_buf_1 driving a gate clock pin adds
-# about 0.09 ns there, which sets the step and with it the spread that is left. The routed tree read each group 0.107 ns
-# later on average at sign-off, with 0.036 ns of scatter (trial a, 7.2 ns grade), so a ceiling of 2.30 ns keeps the
-# worst flop near 2.45 ns at the clock tree stage and under 2.60 ns at sign-off.
+# above late flops, and leaves of flops still above it are upsized. The groups are then balanced on their routed
+# arrival: the placement estimate plus each group's routed offset, read from a table that scripts/clock_offsets.py
+# wrote from a routed layout of the grade (make clock-offsets). The offsets lie 0.02 to 0.24 ns late with 0.04 ns of
+# scatter, and the offsets of one group in two layouts of the same placement agreed within 0.022 ns (standard
+# deviation), where the estimate alone left the whole scatter (runs/clock_skew.rst). The latest group sets the
+# window's top, and every group whose earliest flop lies more than the window under it gets a chain of the smallest
+# buffer. One sg13g2_buf_1 driving a gate clock pin adds about 0.09 ns there.
 set clock_balance_cell sg13g2_buf_1
 set clock_balance_ceiling 2.30
 set clock_balance_step 0.09
 set clock_balance_rounds 9
+set clock_balance_window 0.16
+set clock_offsets_file flow/clock_offsets_125mhz.tsv
 # Fine trim after the chains
-# The chains leave each group up to a step under the latest flop. Each group then takes the option that raises its
-# earliest flop most without taking its latest flop more than the allowance past the latest flop of the tree: one more
-# chain stage, its last chain stage as sg13g2_buf_4 (about 0.03 ns later than sg13g2_buf_1, from its larger input), and
-# the buffer that its gate drives as sg13g2_buf_16 or sg13g2_buf_4 (about 0.03 and 0.05 ns later than sg13g2_buf_8),
-# alone or together. The steps were measured on release 1.6's 125 MHz clock tree stage, where sg13g2_buf_2 under a gate
-# added 0.12 ns but up to 0.39 ns with slow slews, and is therefore not listed.
+# A group that the chains leave under the window's floor takes the option that brings its earliest flop over it with
+# the least added cell area: one more chain stage, its last chain stage as sg13g2_buf_4 (about 0.03 ns later than
+# sg13g2_buf_1, from its larger input), and the buffer that its gate drives as sg13g2_buf_16 or sg13g2_buf_4 (about
+# 0.03 and 0.05 ns later than sg13g2_buf_8), alone or together, none taking its latest flop more than the allowance
+# past the window's top. The steps were measured on release 1.6's 125 MHz clock tree stage, where sg13g2_buf_2 under a
+# gate added 0.12 ns but up to 0.39 ns with slow slews, and is therefore not listed. Where no option reaches the floor,
+# the options within the tolerance of the highest earliest flop count as equal.
 set clock_trim_allowance 0.01
+set clock_trim_tolerance 0.01
 set clock_trim_last_cells {sg13g2_buf_4}
 set clock_trim_root_cells {sg13g2_buf_16 sg13g2_buf_4}
 # Clusters of at most 8, the Liberty fanout limit that sign-off applies to clocks
