@@ -179,14 +179,24 @@ puts "Clock tree: $leaves_resized of [llength $leaves] leaf buffers made $clock_
 
 # Upsize slow buffers
 # The builder's own leaves under the tap drive clusters of gates up to 1,391 um across, and the macro branch's last
-# level drives the macro pins, so any tree buffer above the slew limit takes the next larger cell.
+# level drives the macro pins, so any tree buffer above the slew limit takes the next larger cell. A buffer that drives
+# clock gates has a lower limit: the gates' clock pins are held to 125 ps at the typical corner when routed, and four
+# gates behind an sg13g2_buf_4 estimated at 149.9 ps here read 181 ps routed, while three behind one estimated at
+# 128.6 ps read under 110 ps (125 MHz grade, cc64719).
+set gate_driver_slew_limit 0.14
 set next_cell [dict create $clock_leaf_buffer $clock_root_buffer $clock_root_buffer sg13g2_buf_16]
 estimate_parasitics -placement
 set upsized 0
 foreach inst [$block getInsts] {
     set cell [[$inst getMaster] getName]
     if {![string match clkbuf_* [$inst getName]] || ![dict exists $next_cell $cell]} continue
-    if {[get_property [get_pins [$inst getName]/X] slew_max] <= $leaf_slew_limit} continue
+    set limit $leaf_slew_limit
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] findMTerm GCLK] ne "NULL"} {
+            set limit [expr {min($limit, $gate_driver_slew_limit)}]
+        }
+    }
+    if {[get_property [get_pins [$inst getName]/X] slew_max] <= $limit} continue
     $inst swapMaster [[ord::get_db] findMaster [dict get $next_cell $cell]]
     incr upsized
 }
