@@ -146,10 +146,19 @@ setting.
 The builder balances the tree before the leaves are resized, so the flow
 balances it again afterwards (``flow/clock_balance.tcl``). It takes the
 builder's delay buffers out above flops later than 2.30 ns at the slow
-corner, and puts a chain of ``sg13g2_buf_1``, about 0.09 ns a stage, ahead of
-each gate or ungated flop that ends a stage or more under the latest group.
-The step and the routed wires above the gates, which the placement estimate
-misses by 0.036 ns (one standard deviation), set the skew that is left.
+corner and upsizes the leaves of flops still above it. It then balances each
+group of flops (those under one gate, or one ungated flop) on its routed
+arrival: the placement estimate plus the group's routed offset, read from a
+table per grade that ``make clock-offsets`` writes from a routed layout
+(``flow/clock_offsets_125mhz.tsv``, ``flow/clock_offsets_7p2.tsv``). The
+routed wires above the gates move the groups by 0.01 to 0.24 ns, which the
+estimate alone does not see. The latest group sets the top of a window of
+0.16 ns; every group whose earliest flop lies under it gets a chain of
+``sg13g2_buf_1``, about 0.09 ns a stage, ahead of its gate or flop, and a fine
+trim (its last stage as ``sg13g2_buf_4``, the buffer under its gate as
+``sg13g2_buf_16`` or ``sg13g2_buf_4``) of the least added area that brings
+it into the window. The offsets' scatter between two layouts, about 0.02 ns,
+sets the skew that is left (``runs/clock_skew.rst``).
 
 The budget at the slow corner is 2.7 ns of insertion delay at every flop and
 macro clock pin: at most 1.2 ns for the trunk and 1.0 ns for the tree, gates
@@ -217,10 +226,12 @@ Scan
 ----
 
 Every flop is a scan flop. Chains are stitched by placement after global
-placement: seven chains on ``core_clk`` (six of 663 flops and one of 657 in the
-125 MHz grade, six of 671 and one of 666 in the 7.2 ns grade) and one of 92
-flops on ``cfg_clk``, so no chain crosses a clock domain. No chain ends on the first
-stage of a synchronizer.
+placement: seven chains on ``core_clk`` (one of 663 flops and six of 662 in the
+125 MHz grade, two of 671 and five of 670 in the 7.2 ns grade) and one of 92
+flops on ``cfg_clk``, so no chain crosses a clock domain. Each chain takes its
+share of the flops still left, rounded up, so the chains of a clock differ by
+one flop, or two where a synchronizer pair ends a chain. No chain ends on the
+first stage of a synchronizer.
 
 Spare cells
 -----------

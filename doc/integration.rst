@@ -376,8 +376,8 @@ any cell, and do nothing.
 The base layers of a released layout are frozen. A late change of the
 block's function is made by rewiring spares in the metal and via layers
 alone, with the stage of ``doc/eco.rst``, starting from the released layout
-of the grade and held to its checksums (release 1.6's are in
-``runs/release_1.6_125mhz.sha256`` and ``runs/release_1.6_7p2.sha256``). Such a change reroutes only the changed nets, on
+of the grade and held to its checksums (release 1.7's are in
+``runs/release_1.7_125mhz.sha256`` and ``runs/release_1.7_7p2.sha256``). Such a change reroutes only the changed nets, on
 Metal1 to Metal4 with their vias (Via1 to Via3), so it changes the masks of
 Metal1, Via1, Metal2, Via2, Metal3, Via3 and Metal4 and no other: Metal5,
 Via4, TopVia1 and TopMetal1 (the grid), the pins, the outline and every layer
@@ -419,6 +419,22 @@ outside the build and CI, and is not release 1.6.
 Release 1.6 of a grade is delivered with the views that ``make views`` writes
 from its layout. The generated tables on this page name the run that made
 them, and ``runs/release_1.6.rst`` gives the figures of the new layouts.
+
+Release 1.7
+-----------
+
+Release 1.7 is a new layout of both grades with the function, ports,
+registers, latency and timing targets of release 1.6. It changes two things
+that an integrator sees. The seven ``core_clk`` scan chains of each grade are
+balanced: 663 and six of 662 flops in the 125 MHz grade, two of 671 and five
+of 670 in the 7.2 ns grade, where release 1.6 had six of 663 and one of 657,
+and six of 671 and one of 666. Test patterns for release 1.6 do not fit
+release 1.7; the chains' order is in the scan table below and in the netlist.
+The register clock tree is balanced on its routed arrival, so the flops'
+clock arrival at the slow corner spans less (``runs/clock_skew.rst``), and
+the timing views of release 1.7 replace those of release 1.6. It is a new set
+of all masks of each grade; ``runs/release_1.7.rst`` gives the figures and
+checksums of the new layouts.
 
 Generated tables
 ----------------

@@ -68,7 +68,7 @@ Test and scan
      - Chip integration times the block in ``func`` and ``shift``. The
        capture cycle is timed by sign-off only.
      - Views of the third mode, if the chip's test flow needs them.
-   * - Release 1.6's RTL has no formal proof against an earlier release. The
+   * - The RTL of releases 1.6 and 1.7 has no formal proof against an earlier release. The
        eqy proof against release 1.3's RTL and the netlist comparison with
        release 1.4 run at commit ff36c6e only.
      - Release 1.6 changes the function (the gain hold and the abort rules),
@@ -183,30 +183,38 @@ Layout and power
        but the multi-pin nets of those macros (the shared read address) still
        see the offset.
      - A placer release that models turned macros.
-   * - The register clock tree misses the port skew target of 0.10 ns in
-       both grades and the clock skew target of 0.30 ns in the 125 MHz grade
-       (port skew 0.133 and 0.114 ns, clock skew 0.310 and 0.281 ns, release
-       1.6, ``make signoff`` on f883685, ``runs/release_1.6.rst``; release
-       1.5: 0.154 and 0.211 ns, 0.288 and 0.394 ns).
-     - The flow balances the tree on placement parasitics. The routed wires
-       above the gates move each group by 0.107 ns on average with 0.036 ns
-       of scatter, which no estimate tried matched. A clock trim on the
-       routed extraction (trial b) left Metal2 faults that the incremental
-       router did not clear.
-     - A trim after routing whose edits route clean, such as stages left as
-       spares beside each gate at the clock tree stage and switched in by the
-       trim, or a second pass of the tree stage with each group's routed
-       offset.
+   * - The macro clock pins of the 125 MHz grade read 124.2 ps of slew at
+       the typical corner, 0.8 ps under the target of 125 ps (release 1.7,
+       ``make clock-tree-report`` in ``make signoff`` on 431ee76; release
+       1.6: 105.0 ps), and the grade's setup keeps 15 ps over its target
+       (+0.415 ns).
+     - The macro branch is release 1.6's; its last level drives two macros
+       over up to 583 um. Why its routed slew rose was not looked into. The
+       setup path starts at ``in_index`` as in release 1.6.
+     - A larger or split last level of the macro branch, if a later layout
+       moves it over the target.
+   * - The clock tree stage balances with a table of routed offsets measured
+       on an earlier layout of the grade (``flow/clock_offsets_*.tsv``, from
+       the trial layouts of 86aa1f3). A change that moves the placement or
+       the upper tree leaves the table stale.
+     - The placement estimate misses each group's routed arrival by 0.01 to
+       0.24 ns; the offsets of two layouts of one placement agreed within
+       0.022 ns (standard deviation), so a table serves the layouts of its
+       placement (``runs/clock_skew.rst``). A group that the table does not
+       name takes its mean offset.
+     - After such a change: build, ``make clock-offsets``, copy the table into
+       ``flow/`` and build again; or a wire estimate of the clock nets that
+       matches routing.
    * - ``repair_tie_fanout`` gives every load a tie cell of its own, with or
        without ``-max_fanout``.
      - The flow shares the ties in a step of its own
        (``flow/share_ties.tcl``), which the cell-class table and the sign-off
        fanout check cover.
      - None needed.
-   * - Six kinds of spare are up to 10.3 um beyond the plan's distance of
-       about 200 um from some cells in each grade (worst ``xor2_1``, 210.3
-       um; release 1.6, ``make spare-report`` in ``make signoff`` on
-       f883685).
+   * - Six kinds of spare in the 125 MHz grade and five in the 7.2 ns grade
+       are up to 10.3 um beyond the plan's distance of about 200 um from some
+       cells (worst ``xor2_1``, 210.3 um; release 1.7, ``make spare-report``
+       in ``make signoff`` on 431ee76).
      - The worst cells stand in two pockets: north-east of the decision macro
        (x about 240, y about 460 um) and along the west edge of the east
        macro (x about 2154, y 690 to 920 um), where the grid's column 8
@@ -246,26 +254,19 @@ Layout and power
    * - The detailed router can leave wires of one net that meet only by
        their shapes, which the extractor reads as separate parts. The
        post-route ECO cuts such a tie net at its parts with a new tie cell
-       (one in release 1.6's 7.2 ns grade, ``eco_tie_0``), and stops on such
+       (one in the 7.2 ns grade of releases 1.6 and 1.7, ``eco_tie_0``), and stops on such
        a net of any other driver.
      - Routing the net again gave the same wires. The cause in the router's
        or the extractor's handling of these wires was not found.
      - A router or extractor release that joins such wires, or a repair of
        the wire order that the extraction reads.
-   * - The seven ``core_clk`` chains of each grade differ by up to 6 flops
-       (663 and 657 at 125 MHz, 671 and 666 at 7.2 ns), over the floorplan
-       check's spread of 2, so the item stands in ``signoff/pending``.
-     - ``flow/stitch.tcl`` fills each chain to the rounded-up share and
-       leaves the rest to the last. The longest chain, which sets the shift
-       time, is already the shortest possible.
-     - A split that spreads the remainder, at the next placement.
-   * - The ECO stage has not run on release 1.6's layout. Its trial patch
+   * - The ECO stage has not run on the layouts of releases 1.6 and 1.7. Its trial patch
        and the bad patches of its self-test name nets of release 1.5's
        layout, so ``make eco-trial`` and ``make eco-metal-selftest`` run at
        commit ff36c6e only.
-     - Release 1.6 is a new layout with new net names, and no change was
-       asked of it in the metal.
-     - A trial patch and self-test patches written against release 1.6's
+     - Releases 1.6 and 1.7 are new layouts with new net names, and no change was
+       asked of them in the metal.
+     - A trial patch and self-test patches written against release 1.7's
        netlists.
    * - The ECO stage's timing is on the flow's own extraction, not
        sign-off's.
@@ -327,8 +328,8 @@ Gain hold ECO on release 1.5's base
 
 These entries concern the gain hold as a metal-only ECO on release 1.5's
 base, the patches in ``eco/`` and the two gain hold sign-off configurations,
-which run at commit ff36c6e outside the build and CI. In release 1.6 the gain
-hold is in the RTL of the new layout of both grades.
+which run at commit ff36c6e outside the build and CI. Since release 1.6 the gain
+hold is in the RTL of the layout of both grades.
 
 .. list-table::
    :header-rows: 1
@@ -340,7 +341,7 @@ hold is in the RTL of the new layout of both grades.
    * - The ECO layouts have not been built and signed off from a clean
        checkout. Their figures are those of pre-release runs at ef1fdf4 on
        the existing base builds (``runs/gain_hold.rst``).
-     - Release 1.6 is the new layout, so the ECO form is not released.
+     - Since release 1.6 the gain hold is in the base layers, so the ECO form is not released.
      - A release run at ff36c6e: ``make signoff`` from a clean checkout and
        ``signoff run --release`` on the four configurations.
    * - The directed bench's hold cases have not been run on the ECO
@@ -394,8 +395,8 @@ hold is in the RTL of the new layout of both grades.
    to release 1.5 the grade had no weakness of its own: its top and update
    are the 125 MHz grade's files with the grade's parameters, and both grades
    are mapped with the Liberty that sign-off times with. The gain hold ECO on
-   release 1.5's base adds the entry below, which does not concern release
-   1.6.
+   release 1.5's base adds the entry below, which does not concern releases
+   1.6 and 1.7.
 
 .. list-table::
    :header-rows: 1

@@ -563,3 +563,43 @@ standard-cell area.
      - 0
      - 625,984 / 619,959
      - :doc:`release_1.6`: 125 MHz ``record`` FAIL before ``--record`` (power and excepted endpoints moved); ``--release`` SIGNOFF PASS in both grades
+   * - trial 0: balanced scan chains, release 1.6's clock balance
+     - 04cfc7d
+     - final of the 125 MHz grade
+     -
+     -
+     -
+     - 0
+     - 0
+     -
+     - :doc:`clock_skew`: the same tree as release 1.6; routed flops 2.198 to 2.547 ns, skew 0.332 ns (flow extraction)
+   * - attempt 1: fine trim to the latest flop, both grades
+     - 86aa1f3
+     - final; ``signoff --only clocks,power,slack`` of the 125 MHz grade
+     - +0.417 (sign-off, 125 MHz)
+     - 0
+     - +0.072 (fast, sign-off, 125 MHz)
+     - 0
+     - 0
+     -
+     - :doc:`clock_skew`: skew 0.277 / 0.216 ns, but clock power 11.66 mW and worst flop 2.615 ns at 125 MHz, over their targets
+   * - attempt 2: balance on routed offsets, both grades, then ``make signoff`` from an empty build
+     - cc64719
+     - sign-off of both grades
+     - +0.413 / +0.613 (sign-off)
+     - 0
+     - +0.079 / +0.096 (fast, sign-off)
+     - 0
+     - 0
+     - 625,939 / 618,992
+     - :doc:`clock_skew`: SIGNOFF PASS in both grades, skew 0.223 / 0.216 ns; the clock tree report read 181.2 ps at four 125 MHz gates, over the 125 ps target
+   * - release 1.7: gate drivers upsized above 0.14 ns, both lanes of make signoff from the clock tree stage, --release of both grades
+     - 431ee76
+     - final, views, sign-off of both grades
+     - +0.415 / +0.597 (sign-off)
+     - 0
+     - +0.081 / +0.096 (fast, sign-off)
+     - 0
+     - 0
+     - 625,734 / 618,765
+     - :doc:`release_1.7`: ``--release`` SIGNOFF PASS in both grades with nothing open; clock skew 0.218 / 0.224 ns, port skew 0.084 / 0.071 ns, gate clock pins 105.6 / 101.7 ps

@@ -13,28 +13,31 @@ with seven 512x32 coefficient macros and one 512x16 decision macro.
 
 ## Status
 
-Release 1.6 is the block's latest release. It is a new layout of both speed
-grades, built from RTL that has the gain hold (`MODE` bit 2) and the mended
-abort rules, each grade signed off by its own configuration. From a clean clone, `make signoff`
-rebuilt both grades to GDS (8c81221 through routing, f883685 from the
-post-route ECO on, with the same inputs to the earlier stages), wrote their
-views and passed the own checks; `signoff run ... --release` then gave SIGNOFF
-PASS with nothing open for each grade (`runs/release_1.6.rst`, which also
-says where the run departed from a single `make signoff`). A rebuild from an
-empty build at 7889bf2 gave both layouts byte for byte.
-Release 1.5's layout has neither change. The gain hold as a metal-only ECO on
-release 1.5's base (`eco/`, `doc/eco.rst`), the ECO trial and the ECO stage's
-self-test run at commit ff36c6e, outside `make signoff` and CI.
+Release 1.7 is the block's latest release. It is a new layout of both speed
+grades with the function of release 1.6 (the gain hold, `MODE` bit 2, and the
+mended abort rules): its scan chains are balanced and its register clock tree
+is balanced on routed arrival (`runs/clock_skew.rst`). Each grade is signed
+off by its own configuration, which now holds sign-off's clock skew to
+0.30 ns. A clean clone of cc64719 with an empty build ran `make signoff`
+through synthesis, placement and both grades' sign-off; a clean clone of
+431ee76, which changes only the clock tree stage, took that build's stages
+through placement and ran both grades' lanes of `make signoff` from the clock
+tree on. `signoff run ... --release` then gave SIGNOFF PASS with nothing open
+for each grade (`runs/release_1.7.rst`, which also says where the run departed
+from a single `make signoff`).
+The gain hold as a metal-only ECO on release 1.5's base (`eco/`,
+`doc/eco.rst`), the ECO trial and the ECO stage's self-test run at commit
+ff36c6e, outside `make signoff` and CI.
 
 | Grade | Configuration | `core_clk` | Latency | Verdict |
 |---|---|---|---|---|
-| 125 MHz | `signoff/condor_ce.toml` | 8.0 ns | 10 cycles | SIGNOFF PASS, release 1.6, f883685, `--release` |
-| 7.2 ns | `signoff/condor_ce_7p2.toml` | 7.2 ns (138.9 MHz) | 11 cycles | SIGNOFF PASS, release 1.6, f883685, `--release` |
+| 125 MHz | `signoff/condor_ce.toml` | 8.0 ns | 10 cycles | SIGNOFF PASS, release 1.7, 431ee76, `--release` |
+| 7.2 ns | `signoff/condor_ce_7p2.toml` | 7.2 ns (138.9 MHz) | 11 cycles | SIGNOFF PASS, release 1.7, 431ee76, `--release` |
 | 125 MHz, metal-only ECO trial | `signoff/condor_ce_eco_trial.toml` | 8.0 ns | 10 cycles | SIGNOFF PASS, release 1.5, 313857d, `[frozen]` against release 1.5's 125 MHz layout; runs at ff36c6e |
 | 125 MHz, gain hold ECO on release 1.5's base | `signoff/condor_ce_gain_hold.toml` | 8.0 ns | 10 cycles | SIGNOFF PASS in a pre-release run on ef1fdf4's sources; runs at ff36c6e; not released |
 | 7.2 ns, gain hold ECO on release 1.5's base | `signoff/condor_ce_7p2_gain_hold.toml` | 7.2 ns (138.9 MHz) | 11 cycles | SIGNOFF PASS in a pre-release run on ef1fdf4's sources; runs at ff36c6e; not released |
 
-Release 1.6 changes the function, so the RTL proof against release 1.3's RTL
+Releases 1.6 and 1.7 change the function, so the RTL proof against release 1.3's RTL
 (`make equivalence`) and the netlist comparison with release 1.4 (`make
 compare-release`) no longer apply; they run at commit ff36c6e. The outline is
 frozen at core 2,370.24 x 1,580.04 um and die 2,390.40 x 1,602.72 um
@@ -43,61 +46,93 @@ frozen at core 2,370.24 x 1,580.04 um and die 2,390.40 x 1,602.72 um
 
 | Target (specification) | Limit | 125 MHz grade | 7.2 ns grade |
 |---|---|---|---|
-| Clock period, `core_clk`, slow corner, 5% OCV, 0.25 ns uncertainty | 8.0 ns / 7.2 ns, TNS 0 | setup +0.503 ns | setup +0.572 ns |
-| Clock period, `cfg_clk`; scan shift and capture | 20 ns; 40 ns | met; shift and capture setup +2.217 ns | met; shift and capture setup +1.333 ns |
-| Hold, 50 ps uncertainty, fast corner, every mode | slack >= 0 | +0.068 ns | +0.092 ns |
-| West input delay | 3.6 ns | worst +0.503 ns, port skew 0.133 ns | worst +1.643 ns, port skew 0.114 ns |
-| East output delay | 4.4 ns | worst +1.318 ns | worst +0.885 ns |
+| Clock period, `core_clk`, slow corner, 5% OCV, 0.25 ns uncertainty | 8.0 ns / 7.2 ns, TNS 0 | setup +0.415 ns | setup +0.597 ns |
+| Clock period, `cfg_clk`; scan shift and capture | 20 ns; 40 ns | met; shift and capture setup +2.296 ns | met; shift and capture setup +1.109 ns |
+| Hold, 50 ps uncertainty, fast corner, every mode | slack >= 0 | +0.081 ns | +0.096 ns |
+| West input delay | 3.6 ns | worst +0.415 ns, port skew 0.084 ns | worst +1.357 ns, port skew 0.071 ns |
+| East output delay | 4.4 ns | worst +1.408 ns | worst +1.082 ns |
 | Register port on `cfg_clk` | 8 ns | met | met |
 | Crossing bound | one `core_clk` period | 8.0 ns | 7.2 ns |
-| Clock insertion at every flop and macro pin, sign-off extraction, slow corner | <= 2.7 ns | 2.527 ns worst flop, macro lead 1.03 to 1.18 ns | 2.504 ns worst flop, macro lead 1.11 to 1.26 ns |
+| Clock insertion at every flop and macro pin, sign-off extraction, slow corner | <= 2.7 ns | 2.454 ns worst flop, macro lead 1.07 to 1.17 ns | 2.541 ns worst flop, macro lead 1.15 to 1.28 ns |
 | Decision in to coefficients out | <= 13 cycles, fixed; 11 in the 7.2 ns grade | 10 cycles for every subband | 11 cycles for every subband |
 | Throughput | 512 beats in 512 cycles | 512 | 512 |
-| Static IR drop per rail | <= 3% | 0.06% (0.72 mV) at 77.9 mW | 0.07% (0.82 mV) at 88.2 mW |
-| Power on the sustained workload (estimate) | | 77.9 mW, of which 10.9 mW in the clock network | 88.2 mW, of which 11.9 mW in the clock network |
-| Cells | about 31,000 plus the grade's stages | 29,662 logic cells, 38,015 placed, 688 of them spares | 28,476 logic cells, 36,909 placed, 688 of them spares |
-| Cell area | | 625,984 um2, of which 11,391 um2 spares | 619,959 um2, of which 11,391 um2 spares |
+| Static IR drop per rail | <= 3% | 0.06% (0.74 mV) at 77.9 mW | 0.07% (0.82 mV) at 88.2 mW |
+| Power on the sustained workload (estimate) | | 77.9 mW, of which 10.8 mW in the clock network | 88.2 mW, of which 12.1 mW in the clock network |
+| Cells | about 31,000 plus the grade's stages | 29,662 logic cells, 37,982 placed, 688 of them spares | 28,476 logic cells, 36,871 placed, 688 of them spares |
+| Cell area | | 625,734 um2, of which 11,391 um2 spares | 618,765 um2, of which 11,391 um2 spares |
 | Coverage | 90% lines and branches | 97.7% and 96.4% | 97.8% and 96.4% |
 | Mutants | 26 of 30, 14 of 20, one in every added stage | 30 of 30, 20 of 20 | 30 of 30, 20 of 20; `make grade-mutants` 7 of 7 |
 | DRC, LVS | clean | 0 markers with the full deck, LVS clean | 0 markers with the full deck, LVS clean |
 
-The targets of the releases are met except the port skew in both grades and
-the clock skew in the 125 MHz grade, which the register clock tree has missed
-since release 1.4 and for which no new trial was asked (`doc/weaknesses.rst`).
-The clock-pin slew at the gates of the 125 MHz grade, listed in release 1.5,
-is within its target in this layout.
+The targets of the releases are met in both grades, the clock skew and the
+port skew among them, except the spare distance of the spare plan, which five
+or six kinds of spare miss by up to 10.3 um (`doc/weaknesses.rst`).
 
-| Release target | Limit | 125 MHz grade (release 1.5) | 7.2 ns grade (release 1.5) |
+| Release target | Limit | 125 MHz grade (release 1.6) | 7.2 ns grade (release 1.6) |
 |---|---|---|---|
 | Spare cells | about 42 clusters of 16, about 670 cells, about 12,900 um2 with ties | 43 clusters, 688 cells, 11,391 um2 | 43 clusters, 688 cells, 11,391 um2 |
-| Spare distance, any cell to the nearest spare of each kind | about 200 um | 210.3 um worst (`xor2_1`), six kinds 0.8 to 10.3 um over | 210.3 um worst (`xor2_1`), six kinds 2.1 to 10.3 um over |
+| Spare distance, any cell to the nearest spare of each kind | about 200 um | 210.3 um worst (`xor2_1`), six kinds 0.8 to 10.3 um over | 210.3 um worst (`xor2_1`), five kinds 2.7 to 10.3 um over |
 | Spare connections | tied, on no chain, clock or reset tree; unchanged after insertion | `make spare-report` PASS | `make spare-report` PASS |
-| Setup, `func`, slow | >= +0.40 ns | +0.503 ns (+0.560) | +0.572 ns (+0.459) |
-| Hold, fast, every mode | >= +0.05 ns | +0.068 ns (+0.078) | +0.092 ns (+0.082) |
-| Clock insertion, worst flop, sign-off, slow; at the clock tree stage | <= 2.60 ns; 2.45 / 2.50 ns | 2.527 ns; 2.381 ns (2.575; 2.414) | 2.504 ns; 2.365 ns (2.577; 2.351) |
-| Hold buffers | <= 550 | 409 (532) | 438 (446) |
-| Clock network power, sustained workload, typical | <= 11.5 / 12.9 mW | 10.85 mW (10.80) | 11.94 mW (11.98) |
-| Clock-tree buffer area, `core_clk` | <= 32,000 um2 | 24,772 um2 (24,964) | 24,603 um2 (24,349) |
-| Clock-pin slew, typical, flops / gates / macros | <= 125 ps | 102.0 / 103.7 / 105.0 ps (113.2 / 134.8 / 108.5) | 91.3 / 111.0 / 111.6 ps (95.5 / 100.1 / 98.5) |
-| Macro groups, setup slow (read data, port-A address, write data, enables, port-B address, enables) | >= +0.40 ns | +1.317, +5.473, +5.798, +4.758, +1.074, +2.240 ns | +0.607, +5.034, +4.879, +4.464, +1.732, +2.901 ns |
-| Macro groups, hold, worst of both corners | >= +0.05 ns | +0.084 ns (port-A write data, fast; +0.088) | +0.120 ns (port-A write data, fast; +0.145) |
-| Clock skew, port skew (listed) | 0.30 ns, 0.10 ns | **0.310 ns, 0.133 ns** (0.288, 0.154) | 0.281 ns, **0.114 ns** (0.394, 0.211) |
+| Scan chains of a clock | lengths within 2 flops | 663, 662 x6 (663 x6, 657) | 671 x2, 670 x5 (671 x6, 666) |
+| Setup, `func`, slow | >= +0.40 ns | +0.415 ns (+0.503) | +0.597 ns (+0.572) |
+| Hold, fast, every mode | >= +0.05 ns | +0.081 ns (+0.068) | +0.096 ns (+0.092) |
+| Clock insertion, worst flop, sign-off, slow; at the clock tree stage | <= 2.60 ns; 2.45 / 2.50 ns | 2.454 ns; 2.394 ns (2.527; 2.381) | 2.541 ns; 2.422 ns (2.504; 2.365) |
+| Hold buffers | <= 550 | 403 (409) | 338 (438) |
+| Clock network power, sustained workload, typical | <= 11.5 / 12.9 mW | 10.82 mW (10.85) | 12.08 mW (11.94) |
+| Clock-tree buffer area, `core_clk` | <= 32,000 um2 | 24,592 um2 (24,772) | 25,088 um2 (24,603) |
+| Clock-pin slew, typical, flops / gates / macros | <= 125 ps | 101.8 / 105.6 / 124.2 ps (102.0 / 103.7 / 105.0) | 88.7 / 101.7 / 116.5 ps (91.3 / 111.0 / 111.6) |
+| Macro groups, setup slow (read data, port-A address, write data, enables, port-B address, enables) | >= +0.40 ns | +1.335, +5.465, +5.579, +4.684, +1.060, +2.230 ns | +0.597, +4.950, +4.517, +4.517, +1.305, +2.964 ns |
+| Macro groups, hold, worst of both corners | >= +0.05 ns | +0.113 ns (port-A write data, fast; +0.084) | +0.126 ns (port-A write data, fast; +0.120) |
+| Clock skew, port skew | 0.30 ns, 0.10 ns | 0.218 ns, 0.084 ns (**0.310**, **0.133**) | 0.224 ns, 0.071 ns (0.281, **0.114**) |
 
-Every figure in the tables is from the release 1.6 run on f883685: the
+Every figure in the tables is from the release 1.7 runs on 431ee76: the
 sign-off runs, `make insertion-signoff`, `make macro-paths`, `make
 clock-tree-report`, `make cell-classes` and `make spare-report` of `make
-signoff`; release 1.5's figures in brackets are from its run on 313857d. The
-power on the sustained workload is that of the locked bench's workload, which
-runs with the gain hold set (`doc/weaknesses.rst`). Figures marked "estimate"
-rest on the kit's SRAM Liberty, whose macro power is a typical table, and on
-activity from a simulation without cell delays. No check of `signoff` is open.
-One own check is: the spread of the scan chains in both grades, which CI's
-floorplan and scan target check finds over its 2 flops (6 and 5), is listed in
-`signoff/pending`. The known weaknesses of the block, its checks and its
+signoff`, and the clock tree stage's log; release 1.6's figures in brackets
+are from its run on f883685. The power on the sustained workload is that of
+the locked bench's workload, which runs with the gain hold set
+(`doc/weaknesses.rst`). Figures marked "estimate" rest on the kit's SRAM
+Liberty, whose macro power is a typical table, and on activity from a
+simulation without cell delays. No check of `signoff` is open, and
+`signoff/pending` is gone: CI's floorplan and scan target check passes the
+balanced chains. The known weaknesses of the block, its checks and its
 flow are listed, each with its reason and what would close it, in
 `doc/weaknesses.rst`.
 
 ![Layout of the 7.2 ns grade](runs/layout_7p2.png)
+
+## Release 1.7
+
+Release 1.7 is a new layout of both grades with release 1.6's function. It
+mends two figures that release 1.6's layout had lost: the balance of the
+scan chains in both grades, and the 125 MHz grade's clock skew.
+`runs/clock_skew.rst` gives the causes and the attempts, and
+`runs/release_1.7.rst` the release runs.
+
+- `flow/stitch.tcl` gives each chain its share of the flops still left,
+  rounded up, so the seven `core_clk` chains of a grade differ by one flop
+  (663 and 662 x6; 671 x2 and 670 x5). The floorplan check fails release
+  1.6's placements and passes these, and `signoff/pending`, which listed the
+  item, is gone.
+- The clock tree stage balances the register tree on each group's routed
+  arrival: the placement estimate plus a routed offset from a committed
+  table per grade (`flow/clock_offsets_*.tsv`, written by `make
+  clock-offsets` from the routed trial layouts of 86aa1f3). The latest group
+  sets the top of a window of 0.16 ns; chains and a fine trim of cells lift
+  only the groups whose earliest flop lies under it, each with the least
+  added area. A tree buffer that drives clock gates is upsized above 0.14 ns
+  of estimated slew.
+- Each grade's sign-off configuration holds `clock_skew_ns` to at most
+  0.30 ns; release 1.6's 125 MHz layout (0.310 ns) fails it.
+- A first attempt, a fine trim that lifted every group to the latest flop,
+  met the skew (0.277 ns) but took the clock power to 11.66 mW and the worst
+  flop to 2.615 ns; it is recorded and left out.
+- What it gained: clock skew 0.218 / 0.224 ns and port skew 0.084 /
+  0.071 ns (125 MHz / 7.2 ns), both targets now met in both grades, with
+  setup +0.415 / +0.597 ns, hold +0.081 / +0.096 ns, worst flop insertion
+  2.454 / 2.541 ns, clock power 10.82 / 12.08 mW and 403 / 338 hold buffers.
+- Test patterns of release 1.6 do not fit release 1.7's chains
+  (`doc/integration.rst`).
 
 ## Release 1.6
 
@@ -388,7 +423,7 @@ folder outside the checkout if you want results to survive a clean clone.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command, for both grades side by side: bench, mutants and coverage under `signoff`, the latency against the specification's table, the flow through global placement with its checks, `signoff --early` on the placed database, the floorplan and scan target check (an item that fails passes only while `signoff/pending` lists it), scan shift and four-state |
+| `make ci` | the test command, for both grades side by side: bench, mutants and coverage under `signoff`, the latency against the specification's table, the flow through global placement with its checks, `signoff --early` on the placed database, the floorplan and scan target check (a failed item would pass only while a `signoff/pending` file listed it; there is none), scan shift and four-state |
 | `tb/run.sh [NAME]` | builds the testbench with Verilator, assertions on, and runs every bench run, or those matching NAME (`TB_OUT`, `TB_RTL`, `VERILATOR`, `TB_VERILATOR_ARGS` and `TB_PLUSARGS` change the folder, RTL, tool, build and runs; `TB_BENCH=condor_ce_directed_tb` builds the directed testbench of the configuration's `[[extra_bench]]` instead) |
 | `make place` | synthesis, floorplan, scan replacement, power grid, placement and scan stitching |
 | `make final` | clock tree, routing, fill, final database, netlist, DEF and GDS |
@@ -402,6 +437,7 @@ folder outside the checkout if you want results to survive a clean clone.
 | `make cell-classes` | placed cells and area by class, the spare cells a class of their own, failing on a cell that fits no class |
 | `make spare-report` | the spare cells of the final database by kind and region and the largest distance from any standard cell to the nearest spare of each kind; fails on a spare missing, moved, resized, off its ties or driving a net, or on a count or mix other than the plan's (`make spare-report-selftest` shows it failing on four bad inputs first) |
 | `scripts/route_usage.tcl`, `scripts/route_usage.py` | the global router's usage per 50 um tile by layer on a database, and whether given spare grid points lie in a tile at or above the usage threshold |
+| `make clock-offsets` | each balance group's routed clock offset from the build's clock tree stage and routed layout, written to `reports/clock_offsets.tsv`; the clock tree stage balances with the grade's committed table `flow/clock_offsets_*.tsv` (`runs/clock_skew.rst`) |
 | `make clock-tree-report` | the clock network by level and cell from the final database, with slew, insertion, each gate subtree's latency, macro lead, capacitance and the clock power from the sign-off run |
 | `make eco-trial` (at ff36c6e) | applies the trial patch to the 125 MHz final database with the metal-only ECO stage (`flow/eco_metal.tcl`) and signs the result off with `signoff/condor_ce_eco_trial.toml`, whose `[frozen]` names that database; `ECO_PATCH`, `ECO_BASE` and `ECO_BASE_SHA256` select another patch, base and the checksums it must match |
 | `make eco-metal-selftest` (at ff36c6e) | shows the ECO stage stopping on eight bad inputs: a spare not taken, a net with Metal5 wiring, an unknown edit, three clock connections other than a taken spare flip-flop's clock pin to a clock net, a spare pin without room (routing violations) and held wiring changed |
@@ -415,7 +451,7 @@ folder outside the checkout if you want results to survive a clean clone.
 | `make latency-table` | compares the latency that the grade's sign-off run measured with the specification's Latency by grade table |
 | `make grade-mutants` | seven mutants in the 7.2 ns grade's added stages, each of which the locked testbench must fail |
 | `make grade-trial` | times a 125 MHz sign-off layout with the 7.2 ns grade's constraints and counts the endpoints by group |
-| `make records` | regenerates `runs/closure_paths.rst`, `doc/cell_class_table.rst`, the cell classes against release 1.4 (`runs/cell_class_*_1.6.rst`) and the generated tables of `doc/integration.rst` from a whole run |
+| `make records` | regenerates `runs/closure_paths.rst`, `doc/cell_class_table.rst`, the cell classes against release 1.4 (`runs/cell_class_*_1.7.rst`) and the generated tables of `doc/integration.rst` from a whole run |
 | `scripts/spare_leakage.py` | the spare cells' leakage against the block's from a sign-off run's power table |
 
 `GRADE=7p2` on any `make` command selects the 7.2 ns grade: its design file
@@ -439,7 +475,7 @@ redone only when the content of its inputs changes.
 | `constraints/` | SDC of the `func` and `shift` modes |
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
 | `scripts/` | the project's own checks |
-| `signoff/` | sign-off configuration, locked limits, pending list |
+| `signoff/` | sign-off configurations and locked limits |
 | `doc/` | specification, interface, floorplan and clocking, spare cells and the metal-only ECO stage, integration notes, design review, known weaknesses |
 | `runs/` | table of runs and a record of each run that decided something |
 | `tests/` | inputs of the own checks, including the bad inputs that they must reject, and the ECO trial's patch |
