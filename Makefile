@@ -13,6 +13,8 @@ DESIGN_JSON ?= $(if $(GRADE),design_$(GRADE).json,design.json)
 BUILD ?= build/$(CONFIG_NAME)
 THREADS ?= 4
 YOSYS ?= yosys
+# Python with the klayout module
+PYTHON_EXE ?= python3
 OPENROAD ?= openroad
 export BUILD THREADS GRADE DESIGN_JSON CONFIG_NAME
 
@@ -269,7 +271,7 @@ $(BUILD)/cts.stamp: $(BUILD)/placed.odb flow/cts.tcl flow/clock_balance.tcl $(CL
 $(BUILD)/cts.odb: $(BUILD)/cts.stamp
 	$(call run_openroad,cts)
 
-$(BUILD)/grt.stamp: $(BUILD)/cts.odb flow/global_route.tcl $(LAYOUT_SETTINGS) $(FLOW_SETTINGS) $(SDC_FILES) FORCE
+$(BUILD)/grt.stamp: $(BUILD)/cts.odb flow/global_route.tcl flow/macro_diodes.tcl $(LAYOUT_SETTINGS) $(FLOW_SETTINGS) $(SDC_FILES) FORCE
 	$(stamp)
 
 $(BUILD)/grt.odb: $(BUILD)/grt.stamp
@@ -281,7 +283,7 @@ $(BUILD)/routed.stamp: $(BUILD)/grt.odb flow/route.tcl $(LAYOUT_SETTINGS) $(FLOW
 $(BUILD)/routed.odb: $(BUILD)/routed.stamp
 	$(call run_openroad,route)
 
-$(BUILD)/eco.stamp: $(BUILD)/routed.odb flow/eco.tcl flow/spef_split_nets.py $(LAYOUT_SETTINGS) $(FLOW_SETTINGS) $(SDC_FILES) FORCE
+$(BUILD)/eco.stamp: $(BUILD)/routed.odb flow/eco.tcl flow/macro_diodes.tcl flow/spef_split_nets.py $(LAYOUT_SETTINGS) $(FLOW_SETTINGS) $(SDC_FILES) FORCE
 	$(stamp)
 
 $(BUILD)/eco.odb: $(BUILD)/eco.stamp
@@ -450,7 +452,7 @@ gain-hold-views:
 # The 7.2 ns grade runs at its own thread count, so that each grade's layout repeats exactly. Each grade's own
 # make runs one job at a time.
 GRADE_THREADS ?= 7
-.PHONY: signoff signoff-125mhz signoff-7p2 signoff-grade
+.PHONY: signoff signoff-125mhz signoff-7p2 signoff-grade signoff-steps
 
 signoff:
 	$(MAKE) -j2 signoff-125mhz signoff-7p2
@@ -527,7 +529,12 @@ eco-metal-selftest:
 	done
 
 # Whole sign-off of one grade
-signoff-grade: $(BUILD)/final.gds power-sources views
+# The strict antenna check takes over half an hour, so it runs beside the other steps.
+signoff-grade: $(BUILD)/final.gds
+	$(MAKE) -j2 antenna-strict signoff-steps
+
+signoff-steps: $(BUILD)/final.gds
+	$(MAKE) -j1 power-sources views
 	$(MAKE) own-checks SCAN_DATABASE=$(BUILD)/final.odb
 	$(MAKE) insertion
 	signoff run $(CONFIG) --out $(SIGNOFF_DIR)
@@ -540,6 +547,32 @@ signoff-grade: $(BUILD)/final.gds power-sources views
 	$(MAKE) clock-tree-report-selftest
 	$(if $(GRADE),$(MAKE) grade-mutants)
 	$(MAKE) records
+
+# Antenna ratios of the final GDS with the macros' own wire and gates (scripts/antenna_strict.sh)
+# signoff's antenna check reads a macro only through its LEF, so this check stands beside it.
+.PHONY: antenna-strict antenna-strict-selftest
+ANTENNA_THREADS ?= 4
+export ANTENNA_THREADS
+
+antenna-strict: $(FINAL_STAGE)
+	@mkdir -p $(LOGS)
+	scripts/antenna_strict.sh $(BUILD)/final.gds $(DESIGN) $(BUILD)/antenna_strict 2>&1 | \
+	    tee $(LOGS)/antenna_strict.log
+
+# A 300 um wire on one inverter's input must fail, and the inverter alone must pass
+antenna-strict-selftest:
+	@mkdir -p $(BUILD)/antenna_strict_selftest
+	$(PYTHON_EXE) scripts/antenna_case_gds.py --bad $(BUILD)/antenna_strict_selftest/bad.gds
+	$(PYTHON_EXE) scripts/antenna_case_gds.py $(BUILD)/antenna_strict_selftest/good.gds
+	@if scripts/antenna_strict.sh $(BUILD)/antenna_strict_selftest/bad.gds antenna_case \
+	    $(BUILD)/antenna_strict_selftest/bad > $(BUILD)/antenna_strict_selftest/bad.log 2>&1; then \
+	    cat $(BUILD)/antenna_strict_selftest/bad.log; echo "antenna-strict-selftest: the long wire passed"; exit 1; \
+	fi
+	@grep -m1 '^antenna-strict: Ant.b_Metal1: 2 markers, ratio up to 41' $(BUILD)/antenna_strict_selftest/bad.log || \
+	    { cat $(BUILD)/antenna_strict_selftest/bad.log; echo "antenna-strict-selftest: no Ant.b marker"; exit 1; }
+	scripts/antenna_strict.sh $(BUILD)/antenna_strict_selftest/good.gds antenna_case \
+	    $(BUILD)/antenna_strict_selftest/good
+	@echo "antenna-strict-selftest: passed"
 
 # Spare cells of the final database: by kind and region, distance to the nearest of each kind, and each one's
 # place, size and ties against the record of insertion

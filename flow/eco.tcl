@@ -4,6 +4,7 @@ source flow/settings.tcl
 source flow/views.tcl
 source flow/layout_settings.tcl
 source flow/stage_reports.tcl
+source flow/macro_diodes.tcl
 
 set_thread_count $threads
 read_db $build_dir/routed.odb
@@ -183,6 +184,10 @@ foreach line [split $split_report "\n"] {
     lappend split_ties $net
     puts "ECO: $net_name is split by the extraction, [llength $pins] of its pins moved to eco_tie_$index"
 }
+
+# Give the macro nets that the repairs made their antenna diodes (flow/macro_diodes.tcl)
+protect_macro_nets
+global_connect
 
 # Legalize only the new and resized cells
 # Legalizing everything moved neighbours up to 44 um and rerouted 194 nets, one of which lost 0.8 ns, so every

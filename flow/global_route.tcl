@@ -4,6 +4,7 @@ source flow/settings.tcl
 source flow/views.tcl
 source flow/layout_settings.tcl
 source flow/stage_reports.tcl
+source flow/macro_diodes.tcl
 set_thread_count $threads
 
 read_db $build_dir/cts.odb
@@ -93,6 +94,15 @@ global_route -end_incremental -congestion_report_file $congestion_report
 read_sdc [dict get $sdc_files func]
 estimate_parasitics -global_routing
 print_corner_timing "Global route after repair"
+
+# Put antenna diodes at the macros' pins (flow/macro_diodes.tcl), then legalize and reroute
+protect_macro_nets
+global_connect
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion_report
+estimate_parasitics -global_routing
+print_corner_timing "Global route after macro diodes"
 
 # Protect long nets against antenna charge
 repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_margin

@@ -53,6 +53,7 @@ run_grade() {
   check floorplan-targets make check-floorplan
   check scan-shift make scan-shift-selftest scan-shift
   check four-state make four-state-selftest four-state
+  check antenna-strict-selftest make antenna-strict-selftest
 }
 
 # Run both grades side by side
@@ -71,4 +72,4 @@ for grade_name in 125mhz 7p2; do
   grep '^failed ' "build/ci_counts_$grade_name" | sed "s/^failed /ci: failed check $grade_name /"
 done
 echo "ci: $passed passed, $failed failed"
-[ "$failed" -eq 0 ] && [ "$passed" -eq 14 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 16 ]
