@@ -2,17 +2,18 @@
 #
 # check_antennas judges a net into a macro by the antenna values of the macro's LEF and the routed wires alone. The
 # layout's GDS holds the macro's own wire and gates too, and there a route into an SRAM input can break the kit's
-# cumulative ratio (Ant.b) while check_antennas passes; the SRAM's own wire alone takes up to 41% of the limit. A
-# gate driven by a macro is joined to the macro's driver only on the macro's pin layer and above, so its route below
-# that layer has no driver to discharge it. Each macro input therefore gets an antenna diode beside its pin, and each
-# gate that a macro output drives gets one beside the gate, so that the diode joins the net on the lowest metal
-# wherever the route runs. make antenna-strict measures the result on the GDS (scripts/antenna_strict.sh).
+# cumulative ratio (Ant.b) while check_antennas passes. An SRAM input's own Metal2, by the macro's LEF, already gives
+# a ratio of up to 84.8 against the limit of 200 (A_ADDR[3]). A gate driven by a macro is joined to the macro's
+# driver only on the macro's pin layer and above, so its route below that layer has no driver to discharge it. Each
+# macro input therefore gets an antenna diode beside its pin, and each gate that a macro output drives gets one
+# beside the gate, so that the diode joins the net on the lowest metal wherever the route runs. make antenna-strict
+# measures the result on the GDS (scripts/antenna_strict.sh).
 #
 # The procedure adds only the diodes that are missing, so a stage that inserts buffers on those nets (the ECO stage's
 # slew and hold repair) calls it again. New diodes are placed at their pin, outside the macro's halo, and left for the
 # caller to legalize, connect to the supplies and route.
 
-# A diode on the net within this distance of a pin counts as beside it (um)
+# A diode on the net whose origin lies within this distance of a pin in x and in y counts as beside it (um)
 set macro_diode_reach 15.0
 
 proc macro_diode_free_name {block} {
@@ -100,7 +101,8 @@ proc protect_macro_nets {} {
                 foreach sink [$net getITerms] {
                     set sink_inst [$sink getInst]
                     set sink_master [$sink_inst getMaster]
-                    if {![$sink isInputSignal] || [$sink_master isBlock] || [$sink_master getName] eq $::antenna_diode} continue
+                    if {![$sink isInputSignal] || [$sink_master isBlock]} continue
+                    if {[$sink_master getName] eq $::antenna_diode} continue
                     incr sinks
                     lassign [$sink getAvgXY] found x y
                     if {!$found} {
