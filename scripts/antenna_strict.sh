@@ -18,6 +18,8 @@ deck_dir=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.tech/klayout/tech/drc/
 [ -s "$deck_dir/antenna.drc" ] || fail "no deck $deck_dir/antenna.drc"
 command -v klayout >/dev/null || fail "klayout is not installed"
 mkdir -p "$work" || fail "cannot make $work"
+# The deck takes a relative report path from the GDS's folder, so both are made absolute
+gds=$(realpath "$gds") && work=$(realpath "$work") || fail "cannot resolve $gds or $work"
 rm -f "$work/antenna.lyrdb" "$work/strict.drc"
 
 # The three edits: no net-wide diode flag, the diode layer joined to each layer's ratio, and a ratio of zero on a
@@ -33,5 +35,10 @@ echo "antenna-strict: $gds ($top), $threads threads"
 start=$(date +%s)
 klayout -b -r "$work/strict.drc" -rd input="$gds" -rd topcell="$top" -rd report="$work/antenna.lyrdb" \
     -rd threads="$threads" > "$work/klayout.log" 2>&1 || { tail -20 "$work/klayout.log"; fail "klayout stopped"; }
+# KLayout can end with status 0 after an error in the deck's last step, such as writing the report
+if grep -q '^ERROR' "$work/klayout.log"; then
+    grep -m3 -A3 '^ERROR' "$work/klayout.log"
+    fail "klayout reported an error"
+fi
 echo "antenna-strict: the deck took $(( $(date +%s) - start )) s"
 python3 "$(dirname "$0")/antenna_report.py" "$work/antenna.lyrdb"
