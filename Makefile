@@ -823,7 +823,7 @@ records-grade:
 	    scripts/closure_paths.sh $(SIGNOFF_DIR) 2>&1 | tee $(LOGS)/closure_paths.log
 	cp $(BUILD)/reports/cell_classes.rpt runs/cell_classes_$(GRADE).rpt
 	python3 scripts/cell_class_table.py --run "$(RUN)" --labels "release 1.4, 3ff6794" "this run" \
-	    --out runs/cell_class_$(GRADE)_1.7.rst runs/cell_classes_$(GRADE)_1.4.rpt $(BUILD)/reports/cell_classes.rpt
+	    --out runs/cell_class_$(GRADE)_1.8.rst runs/cell_classes_$(GRADE)_1.4.rpt $(BUILD)/reports/cell_classes.rpt
 
 records-125mhz:
 	CLOSURE_WORK=$(BUILD)/closure_paths scripts/closure_paths.sh $(SIGNOFF_DIR) 2>&1 | tee $(LOGS)/closure_paths.log
@@ -835,7 +835,7 @@ records-125mhz:
 	python3 scripts/cell_class_table.py --run "$(RUN)" --labels "release 1.0, c7485b9" "this run" \
 	    --out doc/cell_class_table.rst runs/cell_classes_1.0.rpt $(BUILD)/reports/cell_classes.rpt
 	python3 scripts/cell_class_table.py --run "$(RUN)" --labels "release 1.4, 3ff6794" "this run" \
-	    --out runs/cell_class_125mhz_1.7.rst runs/cell_classes_1.4.rpt $(BUILD)/reports/cell_classes.rpt
+	    --out runs/cell_class_125mhz_1.8.rst runs/cell_classes_1.4.rpt $(BUILD)/reports/cell_classes.rpt
 	python3 scripts/integration_tables.py --run "$(RUN)" \
 	    --arrival $(BUILD)/reports/arrival_slow.rpt $(BUILD)/reports/arrival_fast.rpt \
 	    --scan-chains $(BUILD)/reports/scan_chains.rpt --signoff-report $(SIGNOFF_DIR)/report.json
