@@ -254,8 +254,8 @@ puts "ECO: 0 nets break antenna rules"
 # check_antennas reads a net's metal from the routed database and its gate area from the LEF, and the GDS measure
 # (make antenna-strict) reads the drawn shapes, so the two differ slightly: one net of the 7.2 ns grade's layout of
 # 732d02b read 199.71 against the limit of 200 in check_antennas and 200.4 in the GDS. Each metal layer's cumulative
-# limit is lowered to 90% for one check and repair, and the technology's limits are put back before the database is
-# written.
+# limit is lowered to 90% for up to antenna_rounds rounds of check and repair, and the technology's limits are put
+# back before the database is written.
 set antenna_limits [dict create]
 foreach layer [[ord::get_db_tech] getLayers] {
     if {[$layer getType] ne "ROUTING" || ![$layer hasDefaultAntennaRule]} continue
@@ -267,20 +267,29 @@ foreach layer [[ord::get_db_tech] getLayers] {
 set margin_report $build_dir/reports/eco_antennas_margin.rpt
 set antenna_nets [check_antennas -report_file $margin_report]
 puts "ECO: $antenna_nets nets within 10% of the cumulative antenna limit"
-if {$antenna_nets > 0} {
+for {set round 1} {$antenna_nets > 0 && $round <= $antenna_rounds} {incr round} {
     repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_margin
     global_connect
     detailed_route -output_drc $drc_report -droute_end_iter $route_end_iteration -verbose 1
     set antenna_nets [check_antennas -report_file $margin_report]
-    puts "ECO: $antenna_nets nets within 10% of the cumulative antenna limit after repair"
+    puts "ECO: $antenna_nets nets within 10% of the cumulative antenna limit after repair round $round"
 }
 dict for {name limit} $antenna_limits {
     [[[ord::get_db_tech] findLayer $name] getDefaultAntennaRule] setCAR $limit
 }
+
+# The reroutes of the margin repair can move other nets over the technology's limits, so those are repaired again
+set antenna_nets [check_antennas -report_file $build_dir/reports/eco_antennas.rpt]
+for {set round 1} {$antenna_nets > 0 && $round <= $antenna_rounds} {incr round} {
+    puts "ECO: $antenna_nets nets break antenna rules after the margin repair, repair round $round"
+    repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_margin
+    global_connect
+    detailed_route -output_drc $drc_report -droute_end_iter $route_end_iteration -verbose 1
+    set antenna_nets [check_antennas -report_file $build_dir/reports/eco_antennas.rpt]
+}
 if {![design_is_routed -verbose]} {
     error "ECO: some nets are not routed after the antenna margin repair"
 }
-set antenna_nets [check_antennas -report_file $build_dir/reports/eco_antennas.rpt]
 if {$antenna_nets > 0} {
     error "ECO: $antenna_nets nets break antenna rules after the margin repair, see $build_dir/reports/eco_antennas.rpt"
 }
