@@ -1,34 +1,34 @@
 name,figure,value
 condor_ce,bench_latency_cycles,10
 condor_ce,bench_symbol_cycles,512
-condor_ce,cell_area_um2,625939
+condor_ce,cell_area_um2,633030
 condor_ce,core_area_um2,3.74507e+06
 condor_ce,die_area_um2,3.83114e+06
-condor_ce,excepted_endpoints,6096
+condor_ce,excepted_endpoints,6100
 condor_ce,exceptions,36
-condor_ce,hold_slack_ns,0.078844
+condor_ce,hold_slack_ns,0.07659
 condor_ce,max_delays_ns,8
 condor_ce,period_ns,8
-condor_ce,power_mw,77.9257
-condor_ce,setup_slack_ns,0.412844
+condor_ce,power_mw,77.9058
+condor_ce,setup_slack_ns,0.45678
 condor_ce,synth_cells,38831
-condor_ce,timed_endpoints,34347
-condor_ce,wire_length_um,2.40382e+06
+condor_ce,timed_endpoints,34349
+condor_ce,wire_length_um,2.4102e+06
 condor_ce_7p2,bench_latency_cycles,11
 condor_ce_7p2,bench_symbol_cycles,512
-condor_ce_7p2,cell_area_um2,618992
+condor_ce_7p2,cell_area_um2,626247
 condor_ce_7p2,core_area_um2,3.74507e+06
 condor_ce_7p2,die_area_um2,3.83114e+06
-condor_ce_7p2,excepted_endpoints,5946
+condor_ce_7p2,excepted_endpoints,5954
 condor_ce_7p2,exceptions,36
-condor_ce_7p2,hold_slack_ns,0.09614
+condor_ce_7p2,hold_slack_ns,0.096998
 condor_ce_7p2,max_delays_ns,7.2
 condor_ce_7p2,period_ns,7.2
-condor_ce_7p2,power_mw,88.2315
-condor_ce_7p2,setup_slack_ns,0.613285
+condor_ce_7p2,power_mw,88.271
+condor_ce_7p2,setup_slack_ns,0.550362
 condor_ce_7p2,synth_cells,36911
-condor_ce_7p2,timed_endpoints,34678
-condor_ce_7p2,wire_length_um,2.34649e+06
+condor_ce_7p2,timed_endpoints,34682
+condor_ce_7p2,wire_length_um,2.35361e+06
 condor_ce_7p2_gain_hold,bench_latency_cycles,11
 condor_ce_7p2_gain_hold,bench_symbol_cycles,512
 condor_ce_7p2_gain_hold,cell_area_um2,615314
