@@ -79,10 +79,11 @@ switch $view {
             puts "Hand-off: wrote $spef with extraction model $model, capacitance times $scale"
 
             # Write the parasitics without the antenna diodes
-            # The hand-off netlist leaves the diodes out, so their pins become plain nodes of their nets. Only their
-            # own pin capacitance, about 1 fF each, is lost. The timing model is written with the diodes in place.
+            # The hand-off netlist leaves the diodes out, so their pins become plain nodes of their nets, each with
+            # the diode's input capacitance from the corner's Liberty (about 1.1 fF). The timing model is written
+            # with the diodes in place.
             exec $::env(PYTHON_EXE) flow/spef_strip.py --spef $spef --masters {*}$physical_only \
-                --out $views_dir/${design}_$corner.spef >@ stdout 2>@ stderr
+                --liberty [dict get $cell_libs $corner] --out $views_dir/${design}_$corner.spef >@ stdout 2>@ stderr
         } elseif {![file exists $spef] || [file mtime $spef] < [file mtime $build_dir/final.odb]} {
             error "Hand-off: $spef is missing or older than final.odb, run VIEW=$corner first"
         } else {
