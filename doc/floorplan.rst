@@ -87,6 +87,15 @@ Soft blockages keep logic out of the mouths of the two channels of each row,
 20 um wide and 260 um deep, because the buses of both neighbours converge
 there.
 
+Every macro input and every gate that a macro output drives has an antenna
+diode (``sg13g2_antennanp``) beside it, in the first rows outside the halo
+for a macro pin (``flow/macro_diodes.tcl``). The global route stage puts them
+in after its repairs, and the ECO stage adds those that its own repairs make
+necessary: 1,310 in each grade of release 1.8 (2,368 macro inputs, 240
+driven gates), 7,131 um2 of cells. ``signoff``'s antenna check reads a macro
+only through its LEF, so ``make antenna-strict`` measures the GDS with the
+macros' own wire and gates.
+
 Pins
 ----
 

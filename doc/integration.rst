@@ -376,8 +376,8 @@ any cell, and do nothing.
 The base layers of a released layout are frozen. A late change of the
 block's function is made by rewiring spares in the metal and via layers
 alone, with the stage of ``doc/eco.rst``, starting from the released layout
-of the grade and held to its checksums (release 1.7's are in
-``runs/release_1.7_125mhz.sha256`` and ``runs/release_1.7_7p2.sha256``). Such a change reroutes only the changed nets, on
+of the grade and held to its checksums (release 1.8's are in
+``runs/release_1.8_125mhz.sha256`` and ``runs/release_1.8_7p2.sha256``). Such a change reroutes only the changed nets, on
 Metal1 to Metal4 with their vias (Via1 to Via3), so it changes the masks of
 Metal1, Via1, Metal2, Via2, Metal3, Via3 and Metal4 and no other: Metal5,
 Via4, TopVia1 and TopMetal1 (the grid), the pins, the outline and every layer
@@ -434,6 +434,20 @@ The register clock tree is balanced on its routed arrival, so the flops'
 clock arrival at the slow corner spans less (``runs/clock_skew.rst``), and
 the timing views of release 1.7 replace those of release 1.6. It is a new set
 of all masks of each grade; ``runs/release_1.7.rst`` gives the figures and
+checksums of the new layouts.
+
+Release 1.8
+-----------
+
+Release 1.8 is a new layout of both grades with the function, ports,
+registers, scan chains, latency and timing targets of release 1.7. Every
+macro input and every gate that a macro output drives has an antenna diode
+beside it, 1,310 in each grade, and the post-route repair protects the nets
+within 10% of the cumulative antenna limit, so the GDS with the macros' own
+wire and gates meets the kit's antenna rules (``make antenna-strict``). The
+hand-off netlist leaves the diodes out, as before; they are in the GDS and
+DEF. It is a new set of all masks of each grade, and its timing views replace
+those of release 1.7; ``runs/release_1.8.rst`` gives the figures and
 checksums of the new layouts.
 
 Generated tables

@@ -68,7 +68,7 @@ Test and scan
      - Chip integration times the block in ``func`` and ``shift``. The
        capture cycle is timed by sign-off only.
      - Views of the third mode, if the chip's test flow needs them.
-   * - The RTL of releases 1.6 and 1.7 has no formal proof against an earlier release. The
+   * - The RTL of releases 1.6 to 1.8 has no formal proof against an earlier release. The
        eqy proof against release 1.3's RTL and the netlist comparison with
        release 1.4 run at commit ff36c6e only.
      - Release 1.6 changes the function (the gain hold and the abort rules),
@@ -147,6 +147,39 @@ Timing and extraction
      - The sign-off run counts a diode as capacitance only. The post-route
        repair holds the diodes off their nets while it repairs fanout.
      - None needed.
+   * - ``signoff``'s antenna check (``check_antennas``) reads a macro only
+       through its LEF, so it passed release 1.7's 7.2 ns layout, whose GDS
+       breaks the kit's cumulative ratio on one SRAM address input (265 on
+       Metal4 against 200).
+     - The tool sees neither the macro's own wire nor its gates. ``make
+       antenna-strict`` stands beside it: a copy of the kit's antenna deck,
+       written at run time, in which a driver or diode counts on a layer only
+       when the metal up to that layer joins it, run on the whole GDS with
+       the macros. It runs in ``make signoff`` (about ten minutes a grade),
+       and CI runs only its self-test.
+     - A sign-off antenna check that reads the GDS with its macros.
+   * - ``check_antennas`` and the GDS measure differ slightly on ordinary
+       nets: one net of the 7.2 ns grade read 199.71 against the limit of
+       200 in ``check_antennas`` and 200.4 in ``make antenna-strict``
+       (layout of 732d02b).
+     - ``check_antennas`` takes the gate area from the cells' LEF and the
+       metal from the routed database. The ECO stage therefore repairs
+       every net over 90% of each metal layer's cumulative limit and puts the
+       technology's limits back before it writes the database.
+     - None needed while ``make antenna-strict`` passes.
+   * - The diodes beside the macros' pins are placed by the flow's own step
+       (``flow/macro_diodes.tcl``), and a diode counts as beside a pin when
+       its origin lies within 15 um of it in x and in y.
+     - OpenROAD has no command that protects a macro's pins; the step
+       inserts only the missing diodes, so the ECO stage's repairs get
+       theirs too.
+     - None needed while ``make antenna-strict`` passes.
+   * - The metal-only ECO stage (``flow/eco_metal.tcl``) adds no diode, and
+       ``make antenna-strict`` reads only a grade's ``final.gds``, not an
+       ECO's GDS.
+     - A diode is a new base-layer cell, so that stage repairs antennas with
+       jumpers alone. Its targets run at ff36c6e, before the strict check.
+     - Run the strict check on an ECO's GDS before its release.
    * - Macro power (40.7 of 89.1 mW, release 1.1, ``make signoff`` on
        c98013d, estimate) and the macros' clock arrival rest on the kit's SRAM
        Liberty, a typical table without an extracted view.
@@ -183,14 +216,14 @@ Layout and power
        but the multi-pin nets of those macros (the shared read address) still
        see the offset.
      - A placer release that models turned macros.
-   * - The macro clock pins of the 125 MHz grade read 124.2 ps of slew at
-       the typical corner, 0.8 ps under the target of 125 ps (release 1.7,
-       ``make clock-tree-report`` in ``make signoff`` on 431ee76; release
-       1.6: 105.0 ps), and the grade's setup keeps 15 ps over its target
-       (+0.415 ns).
+   * - The macro clock pins of the 125 MHz grade read 124.3 ps of slew at
+       the typical corner, 0.7 ps under the target of 125 ps (release 1.8,
+       ``make clock-tree-report`` in ``make signoff`` on 62ee864; release
+       1.7: 124.2 ps; release 1.6: 105.0 ps).
      - The macro branch is release 1.6's; its last level drives two macros
-       over up to 583 um. Why its routed slew rose was not looked into. The
-       setup path starts at ``in_index`` as in release 1.6.
+       over up to 583 um, and each macro clock pin now also carries an
+       antenna diode (about 1.1 fF). Why its routed slew rose from release
+       1.6 was not looked into.
      - A larger or split last level of the macro branch, if a later layout
        moves it over the target.
    * - The clock tree stage balances with a table of routed offsets measured
@@ -213,8 +246,8 @@ Layout and power
      - None needed.
    * - Six kinds of spare in the 125 MHz grade and five in the 7.2 ns grade
        are up to 10.3 um beyond the plan's distance of about 200 um from some
-       cells (worst ``xor2_1``, 210.3 um; release 1.7, ``make spare-report``
-       in ``make signoff`` on 431ee76).
+       cells (worst ``xor2_1``, 210.3 um; release 1.8, ``make spare-report``
+       in ``make signoff`` on 62ee864).
      - The worst cells stand in two pockets: north-east of the decision macro
        (x about 240, y about 460 um) and along the west edge of the east
        macro (x about 2154, y 690 to 920 um), where the grid's column 8
@@ -254,19 +287,19 @@ Layout and power
    * - The detailed router can leave wires of one net that meet only by
        their shapes, which the extractor reads as separate parts. The
        post-route ECO cuts such a tie net at its parts with a new tie cell
-       (one in the 7.2 ns grade of releases 1.6 and 1.7, ``eco_tie_0``), and stops on such
+       (one in the 7.2 ns grade of releases 1.6 to 1.8, ``eco_tie_0``), and stops on such
        a net of any other driver.
      - Routing the net again gave the same wires. The cause in the router's
        or the extractor's handling of these wires was not found.
      - A router or extractor release that joins such wires, or a repair of
        the wire order that the extraction reads.
-   * - The ECO stage has not run on the layouts of releases 1.6 and 1.7. Its trial patch
+   * - The ECO stage has not run on the layouts of releases 1.6 to 1.8. Its trial patch
        and the bad patches of its self-test name nets of release 1.5's
        layout, so ``make eco-trial`` and ``make eco-metal-selftest`` run at
        commit ff36c6e only.
-     - Releases 1.6 and 1.7 are new layouts with new net names, and no change was
+     - Releases 1.6 to 1.8 are new layouts with new net names, and no change was
        asked of them in the metal.
-     - A trial patch and self-test patches written against release 1.7's
+     - A trial patch and self-test patches written against release 1.8's
        netlists.
    * - The ECO stage's timing is on the flow's own extraction, not
        sign-off's.
@@ -396,7 +429,7 @@ hold is in the RTL of the layout of both grades.
    are the 125 MHz grade's files with the grade's parameters, and both grades
    are mapped with the Liberty that sign-off times with. The gain hold ECO on
    release 1.5's base adds the entry below, which does not concern releases
-   1.6 and 1.7.
+   1.6 to 1.8.
 
 .. list-table::
    :header-rows: 1

@@ -603,3 +603,33 @@ standard-cell area.
      - 0
      - 625,734 / 618,765
      - :doc:`release_1.7`: ``--release`` SIGNOFF PASS in both grades with nothing open; clock skew 0.218 / 0.224 ns, port skew 0.084 / 0.071 ns, gate clock pins 105.6 / 101.7 ps
+   * - macro diodes (global route and ECO stages), both grades, from the clock tree databases of fb7293e's flow
+     - 732d02b
+     - final; ``signoff --release`` of both grades; ``make antenna-strict`` by hand at 8db3e6c
+     - +0.451 / +0.560 (sign-off)
+     - 0
+     - +0.082 / +0.097 (fast, sign-off)
+     - 0
+     - 0
+     - 632,861 / 626,024
+     - :doc:`release_1.8`: SIGNOFF PASS in both grades; antenna-strict 0 markers at 125 MHz, 12 at 7.2 ns on one net at 200.4 (``check_antennas`` 199.71)
+   * - ECO stage repairs nets over 90% of the antenna limit, one round
+     - 2cc0cd7
+     - ECO stage; the 7.2 ns grade stopped
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`release_1.8`: net6455 left at 214.62 on Metal3 after the round's reroutes
+   * - release 1.8: margin repair in rounds, then at the technology's limits; record renewed at 62ee864; make signoff and --release of both grades; hand-off SPEF with the diodes' capacitance at 3b13bc5
+     - 43dfab2 (layouts), 62ee864, 3b13bc5
+     - final, views, sign-off of both grades
+     - +0.457 / +0.550 (sign-off)
+     - 0
+     - +0.077 / +0.097 (fast, sign-off)
+     - 0
+     - 0
+     - 633,030 / 626,247
+     - :doc:`release_1.8`: ``--release`` SIGNOFF PASS in both grades with nothing open; antenna-strict 0 markers in both; clock skew 0.240 / 0.215 ns

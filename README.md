@@ -13,31 +13,29 @@ with seven 512x32 coefficient macros and one 512x16 decision macro.
 
 ## Status
 
-Release 1.7 is the block's latest release. It is a new layout of both speed
-grades with the function of release 1.6 (the gain hold, `MODE` bit 2, and the
-mended abort rules): its scan chains are balanced and its register clock tree
-is balanced on routed arrival (`runs/clock_skew.rst`). Each grade is signed
-off by its own configuration, which now holds sign-off's clock skew to
-0.30 ns. A clean clone of cc64719 with an empty build ran `make signoff`
-through synthesis, placement and both grades' sign-off; a clean clone of
-431ee76, which changes only the clock tree stage, took that build's stages
-through placement and ran both grades' lanes of `make signoff` from the clock
-tree on. `signoff run ... --release` then gave SIGNOFF PASS with nothing open
-for each grade (`runs/release_1.7.rst`, which also says where the run departed
-from a single `make signoff`).
+Release 1.8 is the block's latest release. It is a new layout of both speed
+grades with release 1.7's function, constraints and clock tree: every macro
+input and every gate that a macro output drives has an antenna diode beside
+it, and the post-route repair takes the nets within 10% of the cumulative
+antenna limit, so that the GDS, counted with the macros' own wire and gates,
+meets the kit's antenna rules (`make antenna-strict`, 0 markers in each
+grade). Each grade is signed off by its own configuration: `signoff run ...
+--release` gave SIGNOFF PASS with nothing open for each grade on the
+release's layouts (`runs/release_1.8.rst`, which also says where the runs
+departed from a single `make signoff`).
 The gain hold as a metal-only ECO on release 1.5's base (`eco/`,
 `doc/eco.rst`), the ECO trial and the ECO stage's self-test run at commit
 ff36c6e, outside `make signoff` and CI.
 
 | Grade | Configuration | `core_clk` | Latency | Verdict |
 |---|---|---|---|---|
-| 125 MHz | `signoff/condor_ce.toml` | 8.0 ns | 10 cycles | SIGNOFF PASS, release 1.7, 431ee76, `--release` |
-| 7.2 ns | `signoff/condor_ce_7p2.toml` | 7.2 ns (138.9 MHz) | 11 cycles | SIGNOFF PASS, release 1.7, 431ee76, `--release` |
+| 125 MHz | `signoff/condor_ce.toml` | 8.0 ns | 10 cycles | SIGNOFF PASS, release 1.8, layouts of 43dfab2, `--release` at 62ee864 |
+| 7.2 ns | `signoff/condor_ce_7p2.toml` | 7.2 ns (138.9 MHz) | 11 cycles | SIGNOFF PASS, release 1.8, layouts of 43dfab2, `--release` at 62ee864 |
 | 125 MHz, metal-only ECO trial | `signoff/condor_ce_eco_trial.toml` | 8.0 ns | 10 cycles | SIGNOFF PASS, release 1.5, 313857d, `[frozen]` against release 1.5's 125 MHz layout; runs at ff36c6e |
 | 125 MHz, gain hold ECO on release 1.5's base | `signoff/condor_ce_gain_hold.toml` | 8.0 ns | 10 cycles | SIGNOFF PASS in a pre-release run on ef1fdf4's sources; runs at ff36c6e; not released |
 | 7.2 ns, gain hold ECO on release 1.5's base | `signoff/condor_ce_7p2_gain_hold.toml` | 7.2 ns (138.9 MHz) | 11 cycles | SIGNOFF PASS in a pre-release run on ef1fdf4's sources; runs at ff36c6e; not released |
 
-Releases 1.6 and 1.7 change the function, so the RTL proof against release 1.3's RTL
+Releases 1.6 to 1.8 carry release 1.6's change of function, so the RTL proof against release 1.3's RTL
 (`make equivalence`) and the netlist comparison with release 1.4 (`make
 compare-release`) no longer apply; they run at commit ff36c6e. The outline is
 frozen at core 2,370.24 x 1,580.04 um and die 2,390.40 x 1,602.72 um
@@ -46,50 +44,52 @@ frozen at core 2,370.24 x 1,580.04 um and die 2,390.40 x 1,602.72 um
 
 | Target (specification) | Limit | 125 MHz grade | 7.2 ns grade |
 |---|---|---|---|
-| Clock period, `core_clk`, slow corner, 5% OCV, 0.25 ns uncertainty | 8.0 ns / 7.2 ns, TNS 0 | setup +0.415 ns | setup +0.597 ns |
-| Clock period, `cfg_clk`; scan shift and capture | 20 ns; 40 ns | met; shift and capture setup +2.296 ns | met; shift and capture setup +1.109 ns |
-| Hold, 50 ps uncertainty, fast corner, every mode | slack >= 0 | +0.081 ns | +0.096 ns |
-| West input delay | 3.6 ns | worst +0.415 ns, port skew 0.084 ns | worst +1.357 ns, port skew 0.071 ns |
-| East output delay | 4.4 ns | worst +1.408 ns | worst +1.082 ns |
+| Clock period, `core_clk`, slow corner, 5% OCV, 0.25 ns uncertainty | 8.0 ns / 7.2 ns, TNS 0 | setup +0.457 ns | setup +0.550 ns |
+| Clock period, `cfg_clk`; scan shift and capture | 20 ns; 40 ns | met; shift and capture setup +2.190 ns | met; shift and capture setup +1.359 ns |
+| Hold, 50 ps uncertainty, fast corner, every mode | slack >= 0 | +0.077 ns | +0.097 ns |
+| West input delay | 3.6 ns | worst +0.457 ns, port skew 0.080 ns | worst +1.348 ns, port skew 0.072 ns |
+| East output delay | 4.4 ns | worst +1.409 ns | worst +1.082 ns |
 | Register port on `cfg_clk` | 8 ns | met | met |
 | Crossing bound | one `core_clk` period | 8.0 ns | 7.2 ns |
-| Clock insertion at every flop and macro pin, sign-off extraction, slow corner | <= 2.7 ns | 2.454 ns worst flop, macro lead 1.07 to 1.17 ns | 2.541 ns worst flop, macro lead 1.15 to 1.28 ns |
+| Clock insertion at every flop and macro pin, sign-off extraction, slow corner | <= 2.7 ns | 2.467 ns worst flop, macro lead 1.06 to 1.16 ns | 2.529 ns worst flop, macro lead 1.15 to 1.28 ns |
 | Decision in to coefficients out | <= 13 cycles, fixed; 11 in the 7.2 ns grade | 10 cycles for every subband | 11 cycles for every subband |
 | Throughput | 512 beats in 512 cycles | 512 | 512 |
-| Static IR drop per rail | <= 3% | 0.06% (0.74 mV) at 77.9 mW | 0.07% (0.82 mV) at 88.2 mW |
-| Power on the sustained workload (estimate) | | 77.9 mW, of which 10.8 mW in the clock network | 88.2 mW, of which 12.1 mW in the clock network |
-| Cells | about 31,000 plus the grade's stages | 29,662 logic cells, 37,982 placed, 688 of them spares | 28,476 logic cells, 36,871 placed, 688 of them spares |
-| Cell area | | 625,734 um2, of which 11,391 um2 spares | 618,765 um2, of which 11,391 um2 spares |
+| Static IR drop per rail | <= 3% | 0.06% (0.74 mV) at 77.9 mW | 0.07% (0.83 mV) at 88.3 mW |
+| Power on the sustained workload (estimate) | | 77.9 mW, of which 10.8 mW in the clock network | 88.3 mW, of which 12.1 mW in the clock network |
+| Cells | about 31,000 plus the grade's stages | 29,662 logic cells, 39,324 placed, 688 of them spares, 1,421 antenna diodes | 28,476 logic cells, 38,227 placed, 688 of them spares, 1,419 antenna diodes |
+| Cell area | | 633,030 um2, of which 11,391 um2 spares and 7,735 um2 antenna diodes | 626,247 um2, of which 11,391 um2 spares and 7,724 um2 antenna diodes |
 | Coverage | 90% lines and branches | 97.7% and 96.4% | 97.8% and 96.4% |
 | Mutants | 26 of 30, 14 of 20, one in every added stage | 30 of 30, 20 of 20 | 30 of 30, 20 of 20; `make grade-mutants` 7 of 7 |
 | DRC, LVS | clean | 0 markers with the full deck, LVS clean | 0 markers with the full deck, LVS clean |
+| Antenna rules in the GDS, macros' own wire and gates included | kit's limits | 0 markers (`make antenna-strict`) | 0 markers (`make antenna-strict`) |
 
 The targets of the releases are met in both grades, the clock skew and the
 port skew among them, except the spare distance of the spare plan, which five
 or six kinds of spare miss by up to 10.3 um (`doc/weaknesses.rst`).
 
-| Release target | Limit | 125 MHz grade (release 1.6) | 7.2 ns grade (release 1.6) |
+| Release target | Limit | 125 MHz grade (release 1.7) | 7.2 ns grade (release 1.7) |
 |---|---|---|---|
 | Spare cells | about 42 clusters of 16, about 670 cells, about 12,900 um2 with ties | 43 clusters, 688 cells, 11,391 um2 | 43 clusters, 688 cells, 11,391 um2 |
 | Spare distance, any cell to the nearest spare of each kind | about 200 um | 210.3 um worst (`xor2_1`), six kinds 0.8 to 10.3 um over | 210.3 um worst (`xor2_1`), five kinds 2.7 to 10.3 um over |
 | Spare connections | tied, on no chain, clock or reset tree; unchanged after insertion | `make spare-report` PASS | `make spare-report` PASS |
-| Scan chains of a clock | lengths within 2 flops | 663, 662 x6 (663 x6, 657) | 671 x2, 670 x5 (671 x6, 666) |
-| Setup, `func`, slow | >= +0.40 ns | +0.415 ns (+0.503) | +0.597 ns (+0.572) |
-| Hold, fast, every mode | >= +0.05 ns | +0.081 ns (+0.068) | +0.096 ns (+0.092) |
-| Clock insertion, worst flop, sign-off, slow; at the clock tree stage | <= 2.60 ns; 2.45 / 2.50 ns | 2.454 ns; 2.394 ns (2.527; 2.381) | 2.541 ns; 2.422 ns (2.504; 2.365) |
-| Hold buffers | <= 550 | 403 (409) | 338 (438) |
-| Clock network power, sustained workload, typical | <= 11.5 / 12.9 mW | 10.82 mW (10.85) | 12.08 mW (11.94) |
-| Clock-tree buffer area, `core_clk` | <= 32,000 um2 | 24,592 um2 (24,772) | 25,088 um2 (24,603) |
-| Clock-pin slew, typical, flops / gates / macros | <= 125 ps | 101.8 / 105.6 / 124.2 ps (102.0 / 103.7 / 105.0) | 88.7 / 101.7 / 116.5 ps (91.3 / 111.0 / 111.6) |
-| Macro groups, setup slow (read data, port-A address, write data, enables, port-B address, enables) | >= +0.40 ns | +1.335, +5.465, +5.579, +4.684, +1.060, +2.230 ns | +0.597, +4.950, +4.517, +4.517, +1.305, +2.964 ns |
-| Macro groups, hold, worst of both corners | >= +0.05 ns | +0.113 ns (port-A write data, fast; +0.084) | +0.126 ns (port-A write data, fast; +0.120) |
-| Clock skew, port skew | 0.30 ns, 0.10 ns | 0.218 ns, 0.084 ns (**0.310**, **0.133**) | 0.224 ns, 0.071 ns (0.281, **0.114**) |
+| Scan chains of a clock | lengths within 2 flops | 663, 662 x6 (the same) | 671 x2, 670 x5 (the same) |
+| Setup, `func`, slow | >= +0.40 ns | +0.457 ns (+0.415) | +0.550 ns (+0.597) |
+| Hold, fast, every mode | >= +0.05 ns | +0.077 ns (+0.081) | +0.097 ns (+0.096) |
+| Clock insertion, worst flop, sign-off, slow; at the clock tree stage | <= 2.60 ns; 2.45 / 2.50 ns | 2.467 ns; 2.394 ns (2.454; 2.394) | 2.529 ns; 2.422 ns (2.541; 2.422) |
+| Hold buffers | <= 550 | 403 (403) | 346 (338) |
+| Clock network power, sustained workload, typical | <= 11.5 / 12.9 mW | 10.82 mW (10.82) | 12.11 mW (12.08) |
+| Clock-tree buffer area, `core_clk` | <= 32,000 um2 | 24,592 um2 (24,592) | 25,088 um2 (25,088) |
+| Clock-pin slew, typical, flops / gates / macros | <= 125 ps | 101.7 / 105.8 / 124.3 ps (101.8 / 105.6 / 124.2) | 88.7 / 104.2 / 118.0 ps (88.7 / 101.7 / 116.5) |
+| Macro groups, setup slow (read data, port-A address, write data, enables, port-B address, enables) | >= +0.40 ns | +1.320, +5.418, +5.687, +4.643, +1.029, +2.728 ns | +0.599, +4.933, +4.510, +4.467, +1.208, +2.973 ns |
+| Macro groups, hold, worst of both corners | >= +0.05 ns | +0.119 ns (port-A write data, fast; +0.113) | +0.125 ns (port-A write data, fast; +0.126) |
+| Clock skew, port skew | 0.30 ns, 0.10 ns | 0.240 ns, 0.080 ns (0.218, 0.084) | 0.215 ns, 0.072 ns (0.224, 0.071) |
 
-Every figure in the tables is from the release 1.7 runs on 431ee76: the
-sign-off runs, `make insertion-signoff`, `make macro-paths`, `make
-clock-tree-report`, `make cell-classes` and `make spare-report` of `make
-signoff`, and the clock tree stage's log; release 1.6's figures in brackets
-are from its run on f883685. The power on the sustained workload is that of
+Every figure in the tables is from the release 1.8 runs on the layouts of
+43dfab2 (`runs/release_1.8.rst`): the sign-off runs, `make insertion-signoff`,
+`make macro-paths`, `make clock-tree-report`, `make cell-classes`, `make
+spare-report` and `make antenna-strict` of `make signoff` at 62ee864, and the
+clock tree stage's log; release 1.7's figures in brackets are from its run on
+431ee76. The power on the sustained workload is that of
 the locked bench's workload, which runs with the gain hold set
 (`doc/weaknesses.rst`). Figures marked "estimate" rest on the kit's SRAM
 Liberty, whose macro power is a typical table, and on activity from a
@@ -100,6 +100,31 @@ flow are listed, each with its reason and what would close it, in
 `doc/weaknesses.rst`.
 
 ![Layout of the 7.2 ns grade](runs/layout_7p2.png)
+
+## Release 1.8
+
+Release 1.8 is a new layout of both grades with release 1.7's function and
+constraints, built by release 1.7's flow through the clock tree stage. It
+mends the antenna rule in the GDS:
+release 1.7's 7.2 ns layout broke the kit's cumulative ratio on
+`u_coef_store.g_bank[3].u_ram.u_macro/B_ADDR[5]` (265 on Metal4 against
+200), counted with the macro's own wire and gates, which `signoff`'s antenna
+check does not read. `runs/release_1.8.rst` gives the runs.
+
+- `flow/macro_diodes.tcl` puts an antenna diode beside every macro input and
+  every gate that a macro output drives. The global route stage adds them
+  after its repairs (1,255 / 1,256), and the ECO stage adds the ones that its
+  own repairs need (55 / 54), 1,310 in each grade.
+- The ECO stage repairs every net over 90% of a metal layer's cumulative
+  limit (21 / 27 nets) and then puts the technology's limits back, since
+  `check_antennas` and the GDS measure differ slightly: one scan-enable
+  fanout net of the 7.2 ns grade read 199.71 in `check_antennas` and 200.4
+  in the GDS before it (layout of 732d02b).
+- `make antenna-strict` runs the kit's antenna deck, in a copy written at run
+  time in which a driver or diode counts on a layer only when the metal up to
+  it joins it, on each grade's GDS with the macros, and fails on any marker.
+  It runs in `make signoff`, and CI runs its self-test. Release 1.8: 0
+  markers in both grades.
 
 ## Release 1.7
 
@@ -418,12 +443,15 @@ checks the SRAM macros as black boxes, the kit's own layouts.
 The project needs the IHP SG13G2 kit in `$PDK_ROOT`, Yosys with
 `read_slang`, the equivalence checker eqy, OpenROAD, Verilator, Icarus
 Verilog, KLayout, Python 3 with NumPy (the spare report's distance table) and
-the sign-off tool `signoff`, which judges what the flow builds. Make `build` a link to a
+the sign-off tool `signoff`, which judges what the flow builds. `signoff`'s
+antenna check reads a macro only through its LEF, without the macro's own
+wire and gates that the GDS holds; the project's own `make antenna-strict` stands
+beside it in `make signoff` (`doc/weaknesses.rst`). Make `build` a link to a
 folder outside the checkout if you want results to survive a clean clone.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command, for both grades side by side: bench, mutants and coverage under `signoff`, the latency against the specification's table, the flow through global placement with its checks, `signoff --early` on the placed database, the floorplan and scan target check (a failed item would pass only while a `signoff/pending` file listed it; there is none), scan shift and four-state |
+| `make ci` | the test command, for both grades side by side: bench, mutants and coverage under `signoff`, the latency against the specification's table, the flow through global placement with its checks, `signoff --early` on the placed database, the floorplan and scan target check (a failed item would pass only while a `signoff/pending` file listed it; there is none), scan shift, four-state and the strict antenna check's self-test |
 | `tb/run.sh [NAME]` | builds the testbench with Verilator, assertions on, and runs every bench run, or those matching NAME (`TB_OUT`, `TB_RTL`, `VERILATOR`, `TB_VERILATOR_ARGS` and `TB_PLUSARGS` change the folder, RTL, tool, build and runs; `TB_BENCH=condor_ce_directed_tb` builds the directed testbench of the configuration's `[[extra_bench]]` instead) |
 | `make place` | synthesis, floorplan, scan replacement, power grid, placement and scan stitching |
 | `make final` | clock tree, routing, fill, final database, netlist, DEF and GDS |
@@ -434,6 +462,7 @@ folder outside the checkout if you want results to survive a clean clone.
 | `make insertion` | the flow's estimate of clock insertion at every flop and macro pin, against the 2.7 ns limit |
 | `make insertion-signoff` | clock insertion on the sign-off run's database and slow and fast parasitics |
 | `make macro-paths` | worst setup and hold by macro pin group at both corners on the sign-off run's database and parasitics, with each macro's clock lead, against +0.40 ns setup and +0.05 ns hold (`make macro-paths-selftest` shows it failing first) |
+| `make antenna-strict` | the kit's antenna deck on the grade's `final.gds` with the macros' own wire and gates, in a copy written at run time in which a driver or diode counts on a layer only when the metal up to that layer joins it; fails on any marker (about ten minutes a grade; `make antenna-strict-selftest` shows it failing on a 300 um wire on one inverter's input and passing the inverter alone) |
 | `make cell-classes` | placed cells and area by class, the spare cells a class of their own, failing on a cell that fits no class |
 | `make spare-report` | the spare cells of the final database by kind and region and the largest distance from any standard cell to the nearest spare of each kind; fails on a spare missing, moved, resized, off its ties or driving a net, or on a count or mix other than the plan's (`make spare-report-selftest` shows it failing on four bad inputs first) |
 | `scripts/route_usage.tcl`, `scripts/route_usage.py` | the global router's usage per 50 um tile by layer on a database, and whether given spare grid points lie in a tile at or above the usage threshold |
@@ -445,13 +474,13 @@ folder outside the checkout if you want results to survive a clean clone.
 | `make gain-hold-signoff [GRADE=7p2]` (at ff36c6e) | checks the grade's base against release 1.5's checksums, synthesizes the patched copy, compares its registers with the base's, applies the grade's edits with the ECO stage and signs the ECO layout off with its own configuration, then `make gain-hold-reports` (insertion, macro paths, spare report, cell classes, scan shift, clock tree, views written and read back) |
 | `make gain-hold-equivalence[-selftest] [GRADE=7p2]` (at ff36c6e) | eqy proof that the patched RTL with `shadow_mode[2]` cut to 0 equals release 1.5's RTL, and its failures on four bad inputs |
 | `make compare-netlists REV=...` | synthesizes the working tree and a revision and requires identical netlists |
-| `make signoff` | both grades from a clean checkout, side by side (`THREADS` for the 125 MHz grade, `GRADE_THREADS` for the 7.2 ns grade): the own checks, `signoff run` of each configuration, the latency check, insertion and macro paths on its parasitics, the view read-back, the cell classes, the spare report, the clock tree report, the grade's mutants and `make records` |
+| `make signoff` | both grades from a clean checkout, side by side (`THREADS` for the 125 MHz grade, `GRADE_THREADS` for the 7.2 ns grade): the strict antenna check beside the other steps, the own checks, `signoff run` of each configuration, the latency check, insertion and macro paths on its parasitics, the view read-back, the cell classes, the spare report, the clock tree report, the grade's mutants and `make records` |
 | `make compare-release` (at ff36c6e) | synthesizes the grade's release 1.4 netlist (first built at b642ddd) with that revision's own flow files and requires the netlist to equal it byte for byte |
 | `make equivalence` (at ff36c6e) | proves with eqy that the grade's RTL equals release 1.3's RTL of that grade (d018ade, read from git), the SRAMs as black boxes; `make equivalence-selftest` shows it failing on a copy with the update's shift a stage off first |
 | `make latency-table` | compares the latency that the grade's sign-off run measured with the specification's Latency by grade table |
 | `make grade-mutants` | seven mutants in the 7.2 ns grade's added stages, each of which the locked testbench must fail |
 | `make grade-trial` | times a 125 MHz sign-off layout with the 7.2 ns grade's constraints and counts the endpoints by group |
-| `make records` | regenerates `runs/closure_paths.rst`, `doc/cell_class_table.rst`, the cell classes against release 1.4 (`runs/cell_class_*_1.7.rst`) and the generated tables of `doc/integration.rst` from a whole run |
+| `make records` | regenerates `runs/closure_paths.rst`, `doc/cell_class_table.rst`, the cell classes against release 1.4 (`runs/cell_class_*_1.8.rst`) and the generated tables of `doc/integration.rst` from a whole run |
 | `scripts/spare_leakage.py` | the spare cells' leakage against the block's from a sign-off run's power table |
 
 `GRADE=7p2` on any `make` command selects the 7.2 ns grade: its design file
